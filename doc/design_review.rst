@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan of the shader slice was reviewed before design work began, by
+reviewers who had no part in it. They worked concrete cases through the plan,
+recomputed its budgets and reported the faults that they could show, and the
+plan was then fixed. Rows R1 to R14 are the findings of that review. Rows S1 to
+S3 come from a second review, made after the port rule and the core reset
+sequence changed.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run planned to cover it. Bench runs are named by their
+``+test=`` argument. The status changes from planned once the run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 19 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Planned test or run
+     - Status
+   * - R1
+     - FMA A issues at edge 0 and FMA B at edge 4, reloading the lane's
+       instruction register at edge 5. A's last pixel reaches OC at edge 6
+       and takes B's fields, scalars and constants.
+     - high
+     - A slot register loaded at edge 2 holds the fields and broadcast values
+       for the whole slot, and the control fields travel with each pixel. The
+       dependent issue distance stays 7.
+     - ``+test=broadcast``, ``+test=dependent``
+     - planned
+   * - R2
+     - ``t0*t4 + t8`` needs three words of one bank, and a doubled slot reads
+       only two, so one operand is stale. A FETCH of (t0, t4) needs two words
+       of one bank but was taken as free of conflicts.
+     - high
+     - The slot lasts m x 16/LANES cycles for the FMA class and FETCH, m being
+       the largest number of words that one bank must supply (1 to 3), and
+       the issue distance grows to match. The operand placement rule gives the
+       full rate, and the throughput workload keeps to it.
+     - ``+test=conflict``, with m = 2 and 3 for FMA and FETCH and the slot
+       length measured
+     - planned
+   * - R3
+     - FMAs writing t0, t4, t1 and t5 keep one bank's write port busy for 16
+       cycles while attribute beats arrive with ``attr_ready`` high. No half
+       of that bank can be written and beats are lost.
+     - medium
+     - A two-entry beat buffer. A beat leaves once both halves are written,
+       and the registered ``attr_ready`` is low while the buffer is full.
+     - ``+test=attrload``, with waves loaded while others keep a write port
+       busy and random ``attr_valid``
+     - planned
+   * - R4
+     - The hold closes the lane clock gate, so the collector skid loses the
+       read sampled before the hold and the write-port registers stop the
+       drain and attribute writes. A free-running distance counter lets a
+       dependent instruction issue before its held producer has written.
+     - medium
+     - The skid and the bank write-port registers are on a clock branch that
+       the hold does not close. The slot and distance counters advance only
+       in cycles without a hold.
+     - ``+test=backpressure``, with the hold on each phase of a slot while
+       texels and attributes arrive
+     - planned
+   * - R5
+     - With two FETCHes a wave and four staging regions of 16 texels, a region
+       lives about L + 28 cycles for a texture latency of L cycles. At L = 200
+       the rate falls to a quad every 28.5 cycles.
+     - medium
+     - 16 quad slots of four texels, each freed as its quad drains. The
+       specification derives the latency hidden at the full rate, and the
+       workload's texture model stays within it.
+     - ``+test=workload`` (cycles_per_quad), ``+test=latency`` for a longer
+       latency with the rate falling and no deadlock
+     - planned
+   * - R6
+     - A hold freezes a wave's last FMA write-backs after its end EXPORT has
+       read. The slot is freed, a new wave loads t12, and the frozen
+       write-backs overwrite it when the hold drops. A quad slot still
+       draining does the same.
+     - high
+     - A slot is freed only when the end EXPORT has issued, the wave's
+       in-pipe count (moved with the pipe) is zero and none of its quad slots
+       is outstanding.
+     - ``+test=slotfree``, with a hold right after an end EXPORT while the
+       next wave's attributes wait
+     - planned
+   * - R7
+     - A wave has two quads outstanding when ``rst_n`` pulses. A new wave
+       reserves the same quad slot, and the old texels arrive and are drained
+       into it.
+     - high
+     - The texture unit, the attribute source and the render back end share
+       the core reset. The Shader slice interface states that no texel for a
+       request made before a core reset may arrive after it.
+     - ``+test=core_reset``, in mid-traffic with the bench models reset with
+       the core and an access in the first cycle after reset
+     - planned
+   * - R8
+     - The core commits an odd half and raises its acknowledge, and a core
+       reset clears the acknowledge before the ring side sees it. The request
+       is still high after the reset and {odd, 0} is written into the
+       instruction again.
+     - high
+     - The request detector leaves reset as "request already taken". The held
+       even half carries its instruction address and a valid bit that either
+       reset clears. The ring side accepts only while the configuration side
+       runs.
+     - ``+test=core_reset``, with the reset at each step of a transfer,
+       ``+test=ring_reset``
+     - planned
+   * - R9
+     - Constant c5 gets write A, refused while the transfer is busy, and then
+       write B, accepted. The retried A overwrites B. A refused odd half that
+       is retried after a later even half commits a mixed instruction.
+     - medium
+     - The ring master keeps at most one unacknowledged write for each slice,
+       a condition stated in the Shader slice interface.
+     - ``+test=ring_busy``
+     - planned
+   * - R10
+     - About 8,600 scan flip-flops alone take about 3,130 um2, so the cells
+       come to about 6,400 um2 and a core of 150 um by 100 um starts at 62%
+       instead of 54%.
+     - medium
+     - The first outline is about 161 um by 107 um, and the bank row and wire
+       lengths are rechecked on it.
+     - First placement run in the run table, utilization from the floorplan
+       check
+     - planned
+   * - R11
+     - Lockstep lanes deliver four quads on one edge. The exporter needs queue
+       entries, quad assembly registers and sixteen rounders, about 4,000
+       cells against the 3,000 estimated.
+     - medium
+     - The size estimate is corrected.
+     - First synthesis run, cell count by unit in the run table
+     - planned
+   * - R12
+     - If the slice takes the whole 3% from the array's landing points, the
+       array's grid has none left, and a feed over the whole M9 area hides the
+       drop.
+     - medium
+     - The 3% stays the slice's limit, measured from the stated landing points
+       on its M9 straps. The drop above them is in the array's budget, and the
+       power plan gives the feed points and their pitch.
+     - IR-drop check of the sign-off, with those feed points as the sources
+     - planned
+   * - R13
+     - The sign-off cell limit of 100,000 lets a netlist far above 50,000
+       cells pass, and the limits carry no insertion delay or skew goal.
+     - high, no change
+     - The cell limit guards against runaway synthesis, and the size is set
+       through LANES from the first count. The sign-off figures for clock
+       latency and skew leave out the SRAM clock pins, so the clock-tree
+       script measures insertion delay (at most 350 ps at SS) and skew (at
+       most 80 ps), and a miss is listed as pending.
+     - First synthesis run, clock-tree script on every routed run
+     - planned
+   * - R14
+     - At 57,500 cells or more with four lanes, the LANES rule selects two
+       lanes and halves the rate.
+     - medium, no change
+     - LANES is the sizing parameter, with two to four lanes accepted and the
+       rate scaling with them, and the throughput goal is normalized to four
+       lanes. The estimate is corrected first, and the choice is recorded with
+       both counts.
+     - First synthesis runs at LANES = 4 and 2, in the run table
+     - planned
+   * - S1
+     - With ``exp_ready`` or ``tex_req_ready`` seen only through its port
+       flip-flop, the output register learns of a transfer one cycle late. A
+       quad is sent twice while ready stays high, or lost if the register
+       moves on before a falling ready is seen.
+     - high
+     - ``exp_ready`` and ``tex_req_ready`` also enable the output register
+       load and the queue pop directly, besides feeding the port flip-flop
+       for the hold. The Shader slice interface states this as the exception
+       to the port rule.
+     - ``+test=backpressure``, with each quad checked to transfer once
+     - planned
+   * - S2
+     - After ``rst_n`` falls, the ring side's synchronized copy of the core
+       state stays high for a few ring cycles. A write accepted then is
+       acknowledged but dropped by the configuration side in reset, and a
+       short core reset can be missed by that copy.
+     - high
+     - The configuration side is reset only after a quiesce handshake with
+       the ring side, which first stops accepting and drains its transfer.
+       Short core resets are latched until the handshake completes.
+     - ``+test=core_reset``
+     - planned
+   * - S3
+     - The core's request synchronizer leaves a core reset at 0 while the
+       detector leaves it as "request already taken". A request still high
+       after the reset passes the synchronizer as a new rising request, and
+       the configuration write is repeated.
+     - high
+     - The request synchronizer resets to 1 and the detector to "request
+       already taken".
+     - ``+test=core_reset``, with the reset at each ``clk`` offset of a
+       transfer
+     - planned

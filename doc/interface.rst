@@ -1,0 +1,437 @@
+Shader slice interface
+======================
+
+The shader slice has four neighbours. The texture unit abuts the north edge,
+takes texture requests and returns texels. The attribute source on the west
+edge sends the attribute beats that start each wave, and the configuration ring
+enters and leaves on the same edge. The render back end takes the exported
+colors on the east edge. Reset and scan enter on the south edge. The ports are
+the same for every value of ``LANES``.
+
+The data ports run on ``clk`` and use valid and ready. A transfer happens at a
+rising edge of ``clk`` at which valid and ready are both high. Once the slice
+raises a valid output, it holds valid and the payload unchanged until the
+transfer. Its ready outputs come from flip-flops and do not depend on the valid
+inputs in the same cycle, so you can make your valid wait for the slice's ready
+or your ready wait for the slice's valid. The ring ports run on ``ring_clk`` and
+carry flits, which have no ready.
+
+Ports
+-----
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF. The
+budget of an input is the latest time after the clock edge at which it arrives
+at the pin. The budget of an output is the time that the neighbour needs before
+the next edge. The earliest arrival and the neighbour's hold time are both
+0 ps.
+
+North edge
+~~~~~~~~~~
+
+=============== ==== ===== ===== ====== ============================================
+Port            Dir  Width Clock Budget Use
+=============== ==== ===== ===== ====== ============================================
+clk             in   1                  Core clock, at the middle of the edge
+tex_req_valid   out  1     clk   500 ps Texture request valid
+tex_req_ready   in   1     clk   500 ps Texture unit takes the request
+tex_req_data    out  256   clk   500 ps Coordinates of the four pixels of a quad
+tex_req_tag     out  4     clk   500 ps Quad slot
+tex_req_sampler out  4     clk   500 ps Sampler index
+tex_rsp_valid   in   1     clk   500 ps Texel valid
+tex_rsp_ready   out  1     clk   500 ps Slice takes the texel
+tex_rsp_data    in   64    clk   500 ps One RGBA FP16 texel
+tex_rsp_tag     in   6     clk   500 ps Quad slot and pixel in the quad
+=============== ==== ===== ===== ====== ============================================
+
+West edge
+~~~~~~~~~
+
+=============== ==== ===== ======== ====== =========================================
+Port            Dir  Width Clock    Budget Use
+=============== ==== ===== ======== ====== =========================================
+attr_valid      in   1     clk      560 ps Attribute beat valid
+attr_ready      out  1     clk      560 ps Slice takes the beat
+attr_data       in   128   clk      560 ps Four 32-bit values
+attr_pixel      in   4     clk      560 ps Pixel of the wave, 0 to 15
+attr_group      in   2     clk      560 ps Group g, temporaries 4g to 4g+3
+attr_tag        in   16    clk      560 ps Tag of the wave
+attr_last       in   1     clk      560 ps Last beat of the wave
+ring_clk        in   1                     Ring clock
+ring_rst_n      in   1     ring_clk 2.5 ns Ring reset, active low
+ring_in_valid   in   1     ring_clk 2.5 ns Flit valid
+ring_in_hop     in   5     ring_clk 2.5 ns Slices left before the target
+ring_in_addr    in   9     ring_clk 2.5 ns Register address
+ring_in_data    in   32    ring_clk 2.5 ns Write data
+ring_in_ack     in   1     ring_clk 2.5 ns Write accepted by an earlier slice
+ring_out_valid  out  1     ring_clk 2.5 ns Flit valid
+ring_out_hop    out  5     ring_clk 2.5 ns Slices left before the target
+ring_out_addr   out  9     ring_clk 2.5 ns Register address
+ring_out_data   out  32    ring_clk 2.5 ns Write data
+ring_out_ack    out  1     ring_clk 2.5 ns Write accepted by this or an earlier slice
+=============== ==== ===== ======== ====== =========================================
+
+East edge
+~~~~~~~~~
+
+=============== ==== ===== ===== ====== ============================================
+Port            Dir  Width Clock Budget Use
+=============== ==== ===== ===== ====== ============================================
+exp_valid       out  1     clk   690 ps Export quad valid
+exp_ready       in   1     clk   690 ps Render back end takes the quad
+exp_data        out  256   clk   690 ps RGBA FP16 colors of the four pixels
+exp_tag         out  16    clk   690 ps Tag of the wave
+exp_quad        out  2     clk   690 ps Quad index q, pixels 4q to 4q+3
+=============== ==== ===== ===== ====== ============================================
+
+South edge
+~~~~~~~~~~
+
+=============== ==== ===== ============= ====== ===================================
+Port            Dir  Width Clock         Budget Use
+=============== ==== ===== ============= ====== ===================================
+rst_n           in   1     clk                  Core reset, active low
+scan_en         in   1     clk, ring_clk 5 ns   Scan shift enable
+scan_in         in   8     clk, ring_clk 5 ns   Scan chain inputs
+scan_out        out  8     clk, ring_clk 5 ns   Scan chain outputs
+=============== ==== ===== ============= ====== ===================================
+
+The south budgets apply in shift mode, in which both clocks run at 10 ns and
+every port of the slice is timed at 5 ns in and out. Chains 0 to 6 are on
+``clk`` and chain 7 on ``ring_clk``. In functional mode ``scan_en`` must be held
+low. ``rst_n`` and ``ring_rst_n`` can change at any time, because each passes a
+two-flop synchronizer of its own clock.
+
+Port registers and the ready exception
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input goes first into a flip-flop, with at most a buffer between, and
+each output comes straight from a flip-flop. ``exp_ready`` and
+``tex_req_ready`` are the stated exception. Each feeds a port flip-flop, which
+drives the pipeline hold, and also directly enables the load of its output
+register and the pop of its queue. A ready seen only through a flip-flop would
+reach the output register one cycle late, and the register would then send a
+quad twice or skip one. With the direct enable, each quad transfers exactly
+once.
+
+The path from these two pins to their enables has what is left of the cycle
+after the budget and the 35 ps setup uncertainty, which is about 525 ps for
+``exp_ready`` and 715 ps for ``tex_req_ready`` before the setup time of the
+registers. The Liberty models therefore give these two pins a longer setup time
+than the other inputs.
+
+Data layouts
+------------
+
+A quad q of a wave is pixels 4q to 4q+3, and pixel k of the quad (k = 0 to 3)
+is pixel 4q+k. FP16 colors are packed with R in the low bits. The FP32 values
+are passed as 32-bit patterns.
+
+============================ =======================================================
+Field                        Content
+============================ =======================================================
+tex_req_data[64k+31:64k]     u of pixel k, the FETCH's operand a
+tex_req_data[64k+63:64k+32]  v of pixel k, the FETCH's operand b
+tex_req_tag[3:0]             Quad slot, 0 to 15
+tex_req_sampler[3:0]         imm[3:0] of the FETCH
+tex_rsp_data[15:0]           R, FP16
+tex_rsp_data[31:16]          G, FP16
+tex_rsp_data[47:32]          B, FP16
+tex_rsp_data[63:48]          A, FP16
+tex_rsp_tag[5:2]             Quad slot of the request
+tex_rsp_tag[1:0]             Pixel k in the quad
+attr_data[31:0]              Temporary 4g of the pixel
+attr_data[63:32]             Temporary 4g+1
+attr_data[95:64]             Temporary 4g+2
+attr_data[127:96]            Temporary 4g+3
+attr_pixel[3:0]              Pixel p of the wave
+attr_group[1:0]              Group g
+attr_tag[15:0]               Tag of the wave
+attr_last                    Set on the last beat of the wave
+exp_data[64k+15:64k]         R of pixel k, from temporary 4g, FP16
+exp_data[64k+31:64k+16]      G of pixel k, from temporary 4g+1, FP16
+exp_data[64k+47:64k+32]      B of pixel k, from temporary 4g+2, FP16
+exp_data[64k+63:64k+48]      A of pixel k, from temporary 4g+3, FP16
+exp_tag[15:0]                Tag of the wave, as received on ``attr_tag``
+exp_quad[1:0]                Quad index q
+============================ =======================================================
+
+A request carries neither the wave nor the quad index. The quad slot names it
+until its four texels have been written into the temporaries. The drain writes
+R, G, B and A of a texel, converted to FP32, into temporaries 4g to 4g+3 of its
+pixel, g being the group of the FETCH.
+
+Transfers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Transfer
+     - Outcome
+   * - Texture request
+     - Each FETCH sends four requests, one for each quad of the wave, in any
+       order.
+   * - Texel return
+     - The texel is stored for pixel ``tex_rsp_tag[1:0]`` of the quad slot in
+       ``tex_rsp_tag[5:2]`` and later written into the temporaries.
+   * - Attribute beat
+     - The first beat after reset, or after a beat with ``attr_last``, takes
+       the lowest free wave slot. Each beat writes its four values into
+       temporaries 4g to 4g+3 of pixel ``attr_pixel``. Once the last beat has
+       been written, the wave is launched with its PC at the program start, s0
+       holding the tag and s1 to s7 cleared. Temporaries that no beat wrote
+       hold undefined values.
+   * - Color export
+     - Each EXPORT sends four quads, with ``exp_quad`` = 0 to 3. The quads
+       carry no group, so the back end tells the EXPORTs of a wave apart by
+       their order, which is given under Shared resources.
+
+``tex_rsp_ready`` is high whenever the core is out of reset, because a FETCH
+reserves its four quad slots before its requests leave. You can therefore send
+texels without waiting for it.
+
+``attr_ready`` is low while the two-entry beat buffer is full. Before the first
+beat of a wave it is also low while no wave slot is free. A beat leaves the
+buffer once both of its 64-bit words are in the banks, and the bank write ports
+serve FMA write-back first. ``attr_ready`` can therefore stay low while waves
+keep issuing FMAs to the same banks. Those waves finish or stop at a phase
+boundary, so the wait ends.
+
+Backpressure
+~~~~~~~~~~~~
+
+When ``exp_ready`` or ``tex_req_ready`` stays low until the quads already past
+issue could overflow its queue, the whole vector pipeline holds from the next
+cycle. A stall on one of the two ports therefore also stops the traffic on the
+other. Texel returns, the drain into the temporaries, attribute loads and the
+ring keep running during a hold.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain through the slices on ``ring_clk``, and it
+carries writes only. The ring master starts a flit with ``ack`` clear and
+``hop`` set to the number of slices between it and the target slice.
+
+Each valid flit that enters on ``ring_in_*`` leaves on ``ring_out_*`` after the
+stage latency, with ``hop`` reduced by one (modulo 32) and ``addr`` and ``data``
+unchanged. A flit whose ``hop`` is zero on arrival is addressed to this slice.
+The slice accepts it only if its transfer into ``clk`` is idle and its
+configuration side is running, and then sets ``ring_out_ack``. Otherwise the
+flit passes with ``ack`` clear and the master retries it. For a flit addressed
+to another slice, ``ring_out_ack`` equals ``ring_in_ack``.
+
+An accepted write crosses into ``clk`` by a handshaked word transfer and is
+written once into the register that its address selects.
+
+=============== ================================================================
+Address         Register
+=============== ================================================================
+0x000 to 0x0FF  Program store, instruction i at 2i (bits 31:0) and 2i+1
+                (bits 63:32)
+0x100 to 0x10F  Constants c0 to c15
+0x110           Program start, bits 6:0
+Others          Accepted and ignored
+=============== ================================================================
+
+You must write the even half of an instruction before its odd half. The even
+half is held with its instruction address and a valid bit. The odd half writes
+the 64-bit instruction into the program store only if the held half is valid
+for the same instruction. Any odd half clears the valid bit, so an odd half
+without a matching even half is ignored and also discards the held half. A
+later even half replaces the held one. Writes to the constants or the program
+start between the two halves leave the held half in place.
+
+Shared resources
+----------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Bank write port
+     - FMA write-back, texel drain, attribute load
+     - FMA write-back first, then the drain, then the attribute load.
+       Write-back does not wait. The drain and the loader write each bank of a
+       texel or beat independently.
+   * - Temporary of a FETCH
+     - A texel and an FMA result of the same wave, with no phase bit between
+       the FETCH and the FMA
+     - The temporary holds either value. Put a phase bit ahead of any
+       instruction that reads or writes a FETCH's destination.
+   * - Program store port
+     - Configuration write, instruction fetch
+     - The configuration write takes the port and the fetch waits one cycle.
+   * - Quad slot
+     - Texel return to a quad slot that is not outstanding. A quad slot is
+       outstanding from the FETCH that reserves it until its four texels have
+       been written into the temporaries.
+     - The texel is dropped.
+   * - Export port
+     - Quads of different waves
+     - The order is free, and the quads of two waves can interleave. Within a
+       wave the order is program order, then quad order. The back end sorts
+       the quads by ``exp_tag``.
+   * - Ring transfer
+     - A write to a slice whose transfer is busy
+     - Refused with ``ack`` clear. The master retries.
+   * - Ring transfer
+     - A write and a core reset
+     - The ring side never accepts while the configuration side is in reset.
+       A write accepted before the reset completes before the configuration
+       side is reset.
+   * - Constants
+     - Constant write while waves run
+     - Instructions issued after the write lands see the new value, and earlier
+       ones the old value.
+   * - Program start
+     - Program start write while waves load
+     - Waves launched after the write lands start at the new address.
+   * - Program store word
+     - Instruction write while waves run
+     - A wave may see the old or the new word if its instruction is rewritten
+       while it runs. Rewrite only instructions that no running wave will
+       fetch.
+
+Conditions on the neighbours
+----------------------------
+
+The slice relies on the following. A test that breaks one of them has no
+defined outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Neighbour
+     - Condition
+   * - Texture unit
+     - Answers each request with four texels, one for each pixel in the quad,
+       tagged with the request's quad slot. Texels of different requests can
+       come in any order and can interleave.
+   * - Texture unit
+     - Shares the core reset. No texel for a request made before a core reset
+       may arrive after it, because a new wave can reserve the same quad slot.
+   * - Attribute source
+     - Shares the core reset. Sends the beats of one wave together, first to
+       last, with ``attr_last`` on the last beat, before the first beat of the
+       next wave. Sends the same ``attr_tag`` on all beats of a wave and each
+       pixel and group at most once in a wave.
+   * - Render back end
+     - Shares the core reset. Does not rely on the order of quads between
+       waves.
+   * - Ring master
+     - Keeps at most one unacknowledged write for each slice, so a retry cannot
+       overtake a later write. Retries a write that returns with ``ack``
+       clear.
+   * - Chip top level
+     - Holds ``scan_en`` low in functional mode.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side. Each is
+synchronized to its own clock, after which the flip-flops reset synchronously.
+The table gives what each reset alone does at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port or state
+     - Core reset alone
+     - Ring reset alone
+   * - ``attr_ready``, ``tex_rsp_ready``
+     - Low
+     - Unchanged
+   * - ``tex_req_valid``, ``exp_valid``
+     - Low. Requests and quads not yet sent are dropped.
+     - Unchanged
+   * - ``ring_out_*``
+     - Flits pass, none is accepted
+     - ``ring_out_valid`` low. Flits in the stage are lost.
+   * - Accepted ring write
+     - Completes before the configuration side is reset
+     - Completes in the core if its request was raised before the reset
+   * - Waves, queues, quad slots
+     - Cleared
+     - Kept
+   * - Constants, program start
+     - Cleared
+     - Kept
+   * - Held even half
+     - Cleared
+     - Cleared
+   * - Program store
+     - Kept
+     - Kept
+
+A core reset resets the configuration side (the core half of the word transfer
+and the configuration registers) only after the ring side has stopped
+accepting and finished its transfer. A core reset shorter than this handshake
+is latched, so the configuration side is still reset. A request that is still
+high after the reset is not taken as a new write, so no write is repeated or
+merged with another. After a core reset you must write the constants and the
+program start again. The program store keeps its contents.
+
+A ring reset leaves the core running. The address and data of the word transfer
+have no reset, so a write whose request has been raised still lands.
+
+Latencies and depths
+--------------------
+
+These figures are fixed with the RTL and given in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Given in
+   * - Ring stage latency, ``ring_in_*`` to ``ring_out_*``
+     - Shader slice specification, Configuration ring
+   * - Accepted ring write to the register written in ``clk``
+     - Shader slice specification, Configuration ring
+   * - Texture request queue depth
+     - Shader slice specification, Export path and backpressure
+   * - Export queue depth
+     - Shader slice specification, Export path and backpressure
+   * - Shortest low time of ``rst_n`` and ``ring_rst_n``
+     - Shader slice specification, Resets
+   * - ``rst_n`` rising to ``attr_ready`` and ``tex_rsp_ready`` high
+     - Shader slice specification, Resets
+   * - Core reset to the ring side accepting again
+     - Shader slice specification, Resets
+   * - ``ring_rst_n`` rising to the first flit forwarded and accepted
+     - Shader slice specification, Resets
+
+Clocks and hand-off
+-------------------
+
+``clk`` enters at the middle of the north edge, beside the texture unit, and
+``ring_clk`` on the west edge. The two clocks are asynchronous. The core clock
+tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
+skew, to balance with the neighbouring slices and the texture unit.
+
+The static IR drop of the slice is held within 3% of each rail, measured from the
+points at which the shader array's grid lands on the slice's M9 straps. The
+drop of the array's grid above those points is in the array's budget.
+
+============== =================================================================
+View           Content
+============== =================================================================
+GDS            Layout of the macro
+LEF            Abstract with outline, pins, obstructions and the supply pins on
+               the M9 straps, from which the 32 copies are placed
+Liberty        Port timing models at SS and FF
+Netlist        Scan-inserted netlist with the order of the eight chains
+Clock latency  Insertion delay of each clock to the port registers of each port
+               group, at SS and FF
+============== =================================================================
