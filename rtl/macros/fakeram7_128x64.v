@@ -1,0 +1,25 @@
+// Single-port SRAM model, 128 x 64
+module fakeram7_128x64 (
+    input             clk,
+    input             ce_in,
+    input             we_in,
+    input      [6:0]  addr_in,
+    input      [63:0] wd_in,
+    output reg [63:0] rd_out
+);
+
+    reg [63:0] memory [0:127];
+
+    // Write or read
+    // A write cycle is not a read, so the output turns unknown as after an idle edge.
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            memory[addr_in] <= wd_in;
+
+        if (ce_in && !we_in)
+            rd_out <= memory[addr_in];
+        else
+            rd_out <= {64{1'bx}};
+    end
+
+endmodule

@@ -1,0 +1,31 @@
+// Register file model, 128 x 64
+module fakeregfile_128x64 (
+    input             rclk,
+    input             ren_in,
+    input      [6:0]  raddr_in,
+    output reg [63:0] rdata_out,
+    input             wclk,
+    input             wen_in,
+    input      [6:0]  waddr_in,
+    input      [63:0] wdata_in,
+    input      [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:127];
+
+    // Read port
+    // The output turns unknown after an edge without a read, so no user can rely on held data.
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= memory[raddr_in];
+        else
+            rdata_out <= {64{1'bx}};
+    end
+
+    // Write port, bit mask
+    always @(posedge wclk) begin
+        if (wen_in)
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+endmodule
