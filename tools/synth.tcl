@@ -1,0 +1,105 @@
+# Shader slice synthesis
+
+# Read the run settings
+set top        $::env(TOP)
+set lanes      $::env(LANES)
+set threads    $::env(THREADS)
+set file_list  $::env(RTL_LIST)
+set sdc_file   $::env(SDC_FILE)
+set out_dir    $::env(SYNTH_DIR)
+set report_dir $out_dir/reports
+set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count $threads
+puts "synthesis: $top with LANES = $lanes on $threads threads"
+
+# Read the slow corner, LVT and RVT
+# SLVT is left to timing repair in the layout. The standard cells come first
+# because the first Liberty file sets the time unit (ps).
+foreach vt {L R} {
+  foreach name [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                     OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+                     SEQ_${vt}VT_SS_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+  }
+}
+
+# Read the memories last
+foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64} {
+  read_liberty $lib_dir/$memory.lib
+}
+
+# Bar cells as the platform does
+# DFFHQx4 and DFFLQx4 have no scan twin, so flip-flops map to the QN cells
+# that the layout swaps for SDFH and SDFL.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
+
+# Keep every register of the RTL
+# Equal registers (the pipe_hold copies in the lanes and the scheduler) and
+# constant ones stay, so that the netlist pairs with the RTL by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the RTL
+set files {}
+set list [open $file_list]
+foreach line [split [read $list] \n] {
+  if {[string trim $line] ne ""} {
+    lappend files [string trim $line]
+  }
+}
+close $list
+read_rtl -top $top -parameter LANES=$lanes {*}$files
+
+# Group the cells by module
+# Logic is still optimized across the module borders, and the flat netlist
+# then names each cell by the path of its module, which the unit counts use.
+set_keep_hierarchy -all -across
+link_design $top
+
+# Read the constraints
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep the clock gates
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+
+# Build the netlist
+synthesize
+report_results
+
+# Write the netlist and the reports
+file mkdir $report_dir
+write_netlist -flat -paths $out_dir/1_synth.v
+report_cell_usage -flat > $report_dir/synth_cells.rpt
+report_checks -path_delay max -group_path_count 20 > $report_dir/synth_paths.rpt
+
+# Count cells per unit
+# A unit is the path down to an instance (u_*), with generate scopes kept:
+# the first table stops at the first instance, the second at the next one
+# inside it. Copies of a unit are folded together.
+set cells [get_cells *]
+set report [open $report_dir/synth_units.rpt w]
+puts $report "Cells per unit, $top at LANES = $lanes, [llength $cells] cells in all"
+foreach depth {1 2} {
+  set counts {}
+  foreach cell $cells {
+    set unit {}
+    set found 0
+    foreach part [lrange [split [get_full_name $cell] ./] 0 end-1] {
+      lappend unit $part
+      if {[string match u_* $part] && [incr found] == $depth} {
+        break
+      }
+    }
+    set unit [expr {[llength $unit] ? [regsub -all {\[[0-9]+\]} [join $unit .] {[*]}] : "(top)"}]
+    dict incr counts $unit
+  }
+  puts $report ""
+  puts $report [format "%-48s %8s" "Unit, to instance level $depth" "Cells"]
+  foreach unit [lsort -dictionary [dict keys $counts]] {
+    puts $report [format "%-48s %8d" $unit [dict get $counts $unit]]
+  }
+}
+close $report
+puts "synthesis: cells per unit in $report_dir/synth_units.rpt"
