@@ -1,0 +1,40 @@
+# Power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M5 straps every 5.4 um keep each M2 rail run under 2.7 um to the next strap
+# of its net. The M8 and M9 mesh at 21.6 um gives the array's grid a landing
+# strap of each net every 21.6 um in both directions, and M9 carries the pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Space the cuts of the upper vias
+# The default via arrays put V6 and V7 cuts 34 nm apart and V8 cuts too close
+# for the rule deck, so the cut pitch is set for those layers.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Memory grid
+# The memories have their supply pins on M4 across their whole width, so M5
+# straps every 2.16 um over each one pick them up and join the mesh above.
+# The grid's halo stays inside the rows' halo, so that the rails of the row
+# next to a memory still meet the core straps.
+set grid_halo [expr {$macro_halo - 0.12}]
+define_pdn_grid -name memories -voltage_domains CORE -macro -default \
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+
+pdngen

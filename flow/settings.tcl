@@ -1,0 +1,85 @@
+# Layout settings
+
+# Platform
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     $::env(FLOW_DIR)
+set report_dir   $flow_dir/reports
+set sdc_file     $::env(SDC_FILE)
+set threads      $::env(THREADS)
+
+set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set memories   {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64}
+set macro_lefs {}
+foreach memory $memories {
+  lappend macro_lefs $platform_dir/lef/$memory.lef
+}
+
+# Slow corner libraries
+# SLVT is read so that later timing repair can free it, and stays barred here.
+set slow_libs {}
+foreach vt {L R SL} {
+  foreach name [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+                     OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+                     SEQ_${vt}VT_SS_nldm_220123.lib] {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+foreach memory $memories {
+  lappend slow_libs $platform_dir/lib/NLDM/$memory.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_SL}
+
+# Scan twins
+# SDFH and SDFL have only QN, like the flip-flops that synthesis maps to, so a
+# swap keeps the function.
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+                DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+proc scan_twin {master_name} {
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> cell suffix]} {
+    return ""
+  }
+  if {![dict exists $::scan_twins $cell]} {
+    return ""
+  }
+  return [dict get $::scan_twins $cell]$suffix
+}
+
+# Floorplan
+set site             asap7sc7p5t
+set target_util      0.54
+set aspect_ratio     1.5
+set core_margin      2.16
+set size_step_x      0.054
+set size_step_y      0.27
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set macro_halo       1.08
+set bank_channel     17.28
+set bank_master      fakeregfile_128x64
+set staging_master   fakeregfile_64x64
+set program_master   fakeram7_128x64
+set north_macro_gap  20.0
+
+# Pins
+# The M4 and M5 tracks share an offset and pitch, which both the ports and
+# the memories' pins are aligned to.
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set pin_tracks           {0.012 0.048}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers  M5-M7
+
+# Scan
+set core_chains      7
+set scan_band_height 1.08
+set sync_first_stage {*.first_stage*}
+
+# Placement
+set place_density 0.62
