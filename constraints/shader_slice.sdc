@@ -26,8 +26,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # Test mode
 # Hold scan_en low in functional mode only, so that shift mode times it as a port.
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
+# The layout leaves it free instead (LAYOUT_SCAN_TIMED), so that its buffer tree and the shift paths are repaired.
+if {[info exists ::env(LAYOUT_SCAN_TIMED)] && $::env(LAYOUT_SCAN_TIMED)} {
+  set scan_timed 1
+} else {
+  set scan_timed 0
+}
+if {$mode eq "func" && !$scan_timed} {
+  set_case_analysis 0 [get_ports scan_en] ;# functional mode
 }
 
 # Drivers and loads
@@ -88,6 +94,15 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -max 2500 $ring_out
   set_output_delay {*}$ring_outside -min 0 $ring_out
 
+  # Scan ports for the layout
+  # With scan_en free, its fan-out and the first scan inputs get half a core cycle.
+  if {$scan_timed} {
+    set_input_delay {*}$core_outside -max 625 [concat [get_ports scan_en] $core_scan_in]
+    set_input_delay {*}$core_outside -min 0 [concat [get_ports scan_en] $core_scan_in]
+    set_input_delay {*}$ring_outside -max 2500 $ring_scan_in
+    set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+  }
+
   # Scan outputs in functional mode
   # The last flip-flop of each chain also serves the function, so its path to scan_out is timed at half a cycle.
   set_output_delay {*}$core_outside -max 625 $core_scan_out
@@ -110,13 +125,15 @@ if {$mode eq "func"} {
 
 # Asynchronous resets
 # Each reset pin feeds only its own two-flop synchronizer, so it is bounded to one core period and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] ;# reset pins to their synchronizers
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# asynchronous pins have no hold check
 
 # Ring to core word transfer
 # Request and acknowledge cross through synchronizers, and address and data are held stable for the whole handshake,
 # so every crossing is bounded to one core period and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] ;# request, address and data
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] ;# acknowledge and quiesce handshake
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] ;# synchronized, no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] ;# synchronized, no hold relation
