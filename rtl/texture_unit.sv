@@ -1,0 +1,377 @@
+// Texture request, return and drain
+module texture_unit #(
+    parameter int LANES = 4,
+    parameter int INDEX_WIDTH = $clog2(16 / LANES)
+) (
+    input  logic                         clk,
+    input  logic                         reset,
+    input  logic                         hold_next,
+
+    input  logic                         reserve_valid,
+    input  logic [2:0]                   reserve_wave,
+    input  logic [1:0]                   reserve_group,
+    input  logic [15:0]                  reserve_slots,
+    output logic                         slots_available,
+    output logic [15:0]                  next_slots,
+
+    input  logic [LANES-1:0]             pixel_valid,
+    input  logic [LANES*INDEX_WIDTH-1:0] pixel_index,
+    input  logic [LANES*64-1:0]          pixel_data,
+    input  logic                         start_next,
+    input  logic [15:0]                  request_slots,
+    input  logic [3:0]                   request_sampler,
+    output logic                         overflow_next,
+
+    output logic                         tex_req_valid,
+    input  logic                         tex_req_ready,
+    output logic [255:0]                 tex_req_data,
+    output logic [3:0]                   tex_req_tag,
+    output logic [3:0]                   tex_req_sampler,
+
+    input  logic                         tex_rsp_valid,
+    output logic                         tex_rsp_ready,
+    input  logic [63:0]                  tex_rsp_data,
+    input  logic [5:0]                   tex_rsp_tag,
+
+    output logic [7:0]                   drain_valid,
+    output logic [55:0]                  drain_address,
+    output logic [511:0]                 drain_data,
+    input  logic [7:0]                   drain_grant,
+
+    output logic [31:0]                  quad_free_count
+);
+
+    localparam int SLOTS = 16;
+
+    logic [SLOTS-1:0] outstanding;
+    logic [2:0]       slot_wave [SLOTS];
+    logic [1:0]       slot_group [SLOTS];
+    logic [1:0]       slot_quad [SLOTS];
+    logic [3:0]       waiting [SLOTS];
+
+    logic             first_found;
+    logic [7:0]       first_slots;
+    logic [SLOTS-1:0] first_rest;
+    logic             search_found;
+    logic [7:0]       search_slots;
+    logic [SLOTS-1:0] search_rest;
+    logic             lowest_found;
+    logic [15:0]      lowest_slots;
+    logic [31:0]      request_meta;
+    logic [7:0]       request_out_meta;
+
+    logic             response_valid_port;
+    logic [63:0]      response_data_port;
+    logic [5:0]       response_tag_port;
+    logic             response_ready_last;
+    logic             response_store;
+
+    logic [63:0]      candidates;
+    logic [7:0]       bank_space;
+    logic [3:0]       pair_space;
+    logic             pick_valid;
+    logic [5:0]       pick_index;
+    logic [5:0]       pick_start;
+    logic             inflight_valid;
+    logic [5:0]       inflight_index;
+    logic [1:0]       inflight_quad;
+    logic [63:0]      staged_texel;
+    logic [127:0]     converted;
+
+    // Two-entry drain queue in front of each bank
+    logic [1:0]       queue_count [8];
+    logic [63:0]      queue_data [8][2];
+    logic [6:0]       queue_address [8][2];
+    logic [5:0]       queue_texel [8][2];
+    logic [7:0]       half_written [SLOTS];
+    logic [7:0]       written_next [SLOTS];
+    logic [SLOTS-1:0] slot_drained;
+
+    // Queue the requests of each FETCH as one row
+    for (genvar c = 0; c < 4; c++) begin : g_meta
+        assign request_meta[8*c +: 8] = {request_sampler, request_slots[4*c +: 4]};
+    end
+
+    quad_queue #(
+        .LANES      (LANES),
+        .META_WIDTH (8)
+    ) u_request_queue (
+        .clk           (clk),
+        .reset         (reset),
+        .hold_next     (hold_next),
+        .pixel_valid   (pixel_valid),
+        .pixel_index   (pixel_index),
+        .pixel_data    (pixel_data),
+        .start_next    (start_next),
+        .quad_meta     (request_meta),
+        .overflow_next (overflow_next),
+        .out_ready     (tex_req_ready),
+        .out_valid     (tex_req_valid),
+        .out_data      (tex_req_data),
+        .out_meta      (request_out_meta),
+        .out_quad      ()
+    );
+
+    assign tex_req_tag = request_out_meta[3:0];
+    assign tex_req_sampler = request_out_meta[7:4];
+
+    // Find the four lowest free quad slots
+    // The search takes two cycles, two slots in each. The result trails a
+    // reservation by three cycles, which is harmless because the next FETCH
+    // issues a whole vector slot, at least four cycles, later.
+    always_comb begin
+        logic [SLOTS-1:0] free;
+        free = ~outstanding;
+        first_found = 1'b1;
+        first_slots = '0;
+        for (int j = 0; j < 2; j++) begin
+            logic hit;
+            hit = 1'b0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (!hit && free[s]) begin
+                    first_slots[4*j +: 4] = 4'(s);
+                    hit = 1'b1;
+                end
+            end
+            if (hit)
+                free[first_slots[4*j +: 4]] = 1'b0;
+            first_found = first_found && hit;
+        end
+        first_rest = free;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            search_found <= 1'b0;
+            search_rest <= '0;
+        end else begin
+            search_found <= first_found;
+            search_rest <= first_rest;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        search_slots <= first_slots;
+    end
+
+    always_comb begin
+        logic [SLOTS-1:0] free;
+        free = search_rest;
+        lowest_found = search_found;
+        lowest_slots = {8'd0, search_slots};
+        for (int j = 2; j < 4; j++) begin
+            logic hit;
+            hit = 1'b0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (!hit && free[s]) begin
+                    lowest_slots[4*j +: 4] = 4'(s);
+                    hit = 1'b1;
+                end
+            end
+            if (hit)
+                free[lowest_slots[4*j +: 4]] = 1'b0;
+            lowest_found = lowest_found && hit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            slots_available <= 1'b0;
+        else
+            slots_available <= lowest_found;
+    end
+
+    always_ff @(posedge clk) begin
+        next_slots <= lowest_slots;
+    end
+
+    // Sample the texel return port
+    always_ff @(posedge clk) begin
+        response_valid_port <= tex_rsp_valid;
+        response_data_port <= tex_rsp_data;
+        response_tag_port <= tex_rsp_tag;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            tex_rsp_ready <= 1'b0;
+            response_ready_last <= 1'b0;
+        end else begin
+            tex_rsp_ready <= 1'b1;
+            response_ready_last <= tex_rsp_ready;
+        end
+    end
+
+    // Keep texels only for outstanding quad slots
+    assign response_store = response_valid_port && response_ready_last && outstanding[response_tag_port[5:2]];
+
+    texel_store u_staging (
+        .clk           (clk),
+        .read_enable   (pick_valid),
+        .read_address  (pick_index),
+        .read_data     (staged_texel),
+        .write_enable  (response_store),
+        .write_address (response_tag_port),
+        .write_data    (response_data_port),
+        .write_mask    ('1)
+    );
+
+    // Pick the next texel to drain
+    // Both queues of the texel's pair must have room for it, counting the
+    // texel whose read is in flight. Every texel read is then queued, and its
+    // waiting bit is cleared as it arrives.
+    always_comb begin
+        for (int b = 0; b < 8; b++)
+            bank_space[b] = (queue_count[b] + {1'b0, inflight_valid && (inflight_quad == 2'(b / 2))}) < 2'd2;
+        for (int q = 0; q < 4; q++)
+            pair_space[q] = bank_space[2*q] && bank_space[2*q + 1];
+        for (int s = 0; s < SLOTS; s++)
+            candidates[4*s +: 4] = pair_space[slot_quad[s]] ? waiting[s] : 4'b0000;
+        if (inflight_valid)
+            candidates[inflight_index] = 1'b0;
+
+        // Start after the last pick
+        // A fixed order would let returns to low slots starve the others.
+        pick_valid = 1'b0;
+        pick_index = '0;
+        for (int i = 0; i < 64; i++) begin
+            logic [5:0] index;
+            index = pick_start + 6'(i);
+            if (!pick_valid && candidates[index]) begin
+                pick_valid = 1'b1;
+                pick_index = index;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            pick_start <= '0;
+        else if (pick_valid)
+            pick_start <= pick_index + 6'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            inflight_valid <= 1'b0;
+        else
+            inflight_valid <= pick_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        inflight_index <= pick_index;
+        inflight_quad <= slot_quad[pick_index[5:2]];
+    end
+
+    // Convert the texel to FP32
+    for (genvar k = 0; k < 4; k++) begin : g_convert
+        fp16_to_fp32 u_convert (
+            .half_value   (staged_texel[16*k +: 16]),
+            .single_value (converted[32*k +: 32])
+        );
+    end
+
+    // Queue the two halves of the texel at the banks of its pair
+    // R and G go to the bank with t[1] = 0, B and A to the bank with t[1] = 1.
+    // The halves drain independently. A bank busy with write-back holds back
+    // only its own half.
+    for (genvar b = 0; b < 8; b++) begin : g_queue
+        logic push;
+        logic pop;
+        logic [1:0] kept;
+
+        assign push = inflight_valid && (inflight_quad == 2'(b / 2));
+        assign pop = (queue_count[b] != 2'd0) && drain_grant[b];
+        assign kept = queue_count[b] - {1'b0, pop};
+
+        always_ff @(posedge clk) begin
+            if (reset)
+                queue_count[b] <= '0;
+            else
+                queue_count[b] <= kept + {1'b0, push};
+        end
+
+        always_ff @(posedge clk) begin
+            if (pop) begin
+                queue_data[b][0] <= queue_data[b][1];
+                queue_address[b][0] <= queue_address[b][1];
+                queue_texel[b][0] <= queue_texel[b][1];
+            end
+            if (push) begin
+                queue_data[b][kept[0]] <= converted[64*(b % 2) +: 64];
+                queue_address[b][kept[0]] <= {slot_wave[inflight_index[5:2]], inflight_index[1:0], slot_group[inflight_index[5:2]]};
+                queue_texel[b][kept[0]] <= inflight_index;
+            end
+        end
+
+        assign drain_valid[b] = (queue_count[b] != 2'd0);
+        assign drain_address[7*b +: 7] = queue_address[b][0];
+        assign drain_data[64*b +: 64] = queue_data[b][0];
+    end
+
+    // Mark the halves written and find drained quad slots
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++)
+            written_next[s] = half_written[s];
+        for (int b = 0; b < 8; b++) begin
+            if ((queue_count[b] != 2'd0) && drain_grant[b])
+                written_next[queue_texel[b][0][5:2]][2*queue_texel[b][0][1:0] + (b % 2)] = 1'b1;
+        end
+        for (int s = 0; s < SLOTS; s++)
+            slot_drained[s] = outstanding[s] && (written_next[s] == 8'hFF);
+    end
+
+    // Update the quad slots
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            outstanding <= '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                waiting[s] <= '0;
+                half_written[s] <= '0;
+            end
+        end else begin
+            if (response_store)
+                waiting[response_tag_port[5:2]][response_tag_port[1:0]] <= 1'b1;
+            if (inflight_valid)
+                waiting[inflight_index[5:2]][inflight_index[1:0]] <= 1'b0;
+            for (int s = 0; s < SLOTS; s++) begin
+                half_written[s] <= written_next[s];
+                if (slot_drained[s])
+                    outstanding[s] <= 1'b0;
+            end
+            if (reserve_valid) begin
+                for (int q = 0; q < 4; q++) begin
+                    outstanding[reserve_slots[4*q +: 4]] <= 1'b1;
+                    waiting[reserve_slots[4*q +: 4]] <= '0;
+                    half_written[reserve_slots[4*q +: 4]] <= '0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reserve_valid) begin
+            for (int q = 0; q < 4; q++) begin
+                slot_wave[reserve_slots[4*q +: 4]] <= reserve_wave;
+                slot_group[reserve_slots[4*q +: 4]] <= reserve_group;
+                slot_quad[reserve_slots[4*q +: 4]] <= 2'(q);
+            end
+        end
+    end
+
+    // Count the freed quad slots of each wave
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            quad_free_count <= '0;
+        end else begin
+            for (int w = 0; w < 8; w++) begin
+                logic [3:0] count;
+                count = '0;
+                for (int s = 0; s < SLOTS; s++)
+                    count = count + {3'b000, slot_drained[s] && (slot_wave[s] == 3'(w))};
+                quad_free_count[4*w +: 4] <= count;
+            end
+        end
+    end
+
+endmodule
