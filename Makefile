@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 # Design
 TOP      ?= shader_slice
-LANES    ?= 4
+LANES    ?= 2
 SDC_FILE ?= constraints/shader_slice.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
@@ -18,16 +18,32 @@ REPORT_DIR   := $(FLOW_DIR)/reports
 STAMP_DIR    := $(FLOW_DIR)/stamps
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_LIST     := $(FLOW_DIR)/rtl_files.txt
+VIEW_DIR     ?= build/views
+PYTHON_EXE   ?= python3
 
-export TOP LANES SDC_FILE THREADS FLOW_DIR PLATFORM_DIR RTL_LIST
+# Clock tree limits in ps, empty for those of flow/settings.tcl
+CLOCK_LATENCY_LIMIT ?=
+CLOCK_SKEW_LIMIT    ?=
+
+export TOP LANES SDC_FILE THREADS FLOW_DIR PLATFORM_DIR RTL_LIST VIEW_DIR
+export CLOCK_LATENCY_LIMIT CLOCK_SKEW_LIMIT
 export SYNTH_DIR := $(FLOW_DIR)
 
-.PHONY: synth floorplan place picture clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final views clock_tree ir_sources picture flow clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 picture: $(FLOW_DIR)/layout.png
+flow: final clock_tree views
+
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef) $(VIEW_DIR)/scan_chains.txt
+views: $(VIEWS)
 
 # Stage inputs
 # A stage reruns when the content of its inputs or settings changes. Dates
@@ -36,6 +52,13 @@ INPUTS_synth     = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 SETTINGS_synth   = $(TOP) $(LANES) $(RTL_FILES)
 INPUTS_floorplan = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 INPUTS_place     = flow/settings.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE)
+INPUTS_cts       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/cts.tcl $(SDC_FILE)
+INPUTS_grt       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FILE)
+INPUTS_route     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/detail_route.tcl
+INPUTS_eco       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/eco.tcl $(SDC_FILE)
+INPUTS_final     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/final.tcl $(SDC_FILE)
+INPUTS_gds       = flow/gds_merge.py
+INPUTS_views     = flow/settings.tcl flow/views.tcl flow/abstract.tcl $(SDC_FILE)
 INPUTS_picture   = flow/picture.tcl
 
 # Hash the inputs of a stage
@@ -53,11 +76,40 @@ $(FLOW_DIR)/1_synth.v: $(RTL_LIST)
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/floorplan.sum
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sum
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(STAMP_DIR)/cts.sum
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/grt.sum
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(STAMP_DIR)/route.sum
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sum
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(STAMP_DIR)/final.sum
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
-# Picture of the placed layout
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/3_place.def $(STAMP_DIR)/picture.sum
+# Stream the final layout
+# The memories have no layout of their own and stay empty cells, which the
+# report lists.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/{fakeregfile_128x64,fakeregfile_64x64,fakeram7_128x64}.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds \
+	  --allow-empty 'fake.*' --report $(REPORT_DIR)/6_final_gds.rpt --out $@ 2>&1 | tee $(LOG_DIR)/6_final_gds.log
+
+# Picture of the routed layout
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/picture.sum
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+
+# Hand-off parasitics and scan chains
+# ASAP7 has one set of RC rules, so the two corners' files are the same.
+$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/scan_chains.txt $@
+
+# Feed points for the IR-drop analysis
+ir_sources: $(FLOW_DIR)/6_final.def
+	$(PYTHON_EXE) flow/ir_sources.py $< signoff/$(TOP).toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

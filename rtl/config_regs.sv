@@ -2,6 +2,7 @@
 module config_regs (
     input  logic         clk,
     input  logic         config_reset,
+    input  logic         held_half_clear,
     input  logic         config_write_valid,
     input  logic [8:0]   config_write_address,
     input  logic [31:0]  config_write_data,
@@ -39,6 +40,8 @@ module config_regs (
             even_valid <= 1'b0;
             even_instruction <= '0;
             even_data <= '0;
+        end else if (held_half_clear) begin
+            even_valid <= 1'b0;
         end else if (program_write && low_half) begin
             even_valid <= 1'b1;
             even_instruction <= instruction;

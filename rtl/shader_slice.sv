@@ -1,6 +1,6 @@
 // Shader slice
 module shader_slice #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -60,6 +60,7 @@ module shader_slice #(
     logic [31:0]                  ring_write_data;
     logic                         accept_allowed;
     logic                         config_reset;
+    logic                         ring_reset_seen;
     logic                         config_write_valid;
     logic [8:0]                   config_write_address;
     logic [31:0]                  config_write_data;
@@ -176,12 +177,14 @@ module shader_slice #(
         .config_reset         (config_reset),
         .config_write_valid   (config_write_valid),
         .config_write_address (config_write_address),
-        .config_write_data    (config_write_data)
+        .config_write_data    (config_write_data),
+        .ring_reset_seen      (ring_reset_seen)
     );
 
     config_regs u_config_regs (
         .clk                   (clk),
         .config_reset          (config_reset),
+        .held_half_clear       (ring_reset_seen),
         .config_write_valid    (config_write_valid),
         .config_write_address  (config_write_address),
         .config_write_data     (config_write_data),

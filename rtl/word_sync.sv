@@ -12,7 +12,8 @@ module word_sync (
     output logic        config_reset,
     output logic        config_write_valid,
     output logic [8:0]  config_write_address,
-    output logic [31:0] config_write_data
+    output logic [31:0] config_write_data,
+    output logic        ring_reset_seen
 );
 
     typedef enum logic [1:0] {
@@ -184,5 +185,16 @@ module word_sync (
         quiesce_request <= (next_state == DRAIN) || (next_state == RESET);
         config_reset <= (next_state == RESET);
     end
+
+    // Carry the ring reset into clk
+    // A ring reset must drop the held even half, which lives in the core.
+    bit_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_ring_reset_sync (
+        .clk   (clk),
+        .reset (1'b0),
+        .d     (ring_reset),
+        .q     (ring_reset_seen)
+    );
 
 endmodule

@@ -3,7 +3,7 @@
 
 module shader_slice_tb;
 
-    localparam int LANES = 4;
+    localparam int LANES = 2;
     localparam int PIXELS = 16;
 
     // The ring clock runs 0.6% slow so that its phase to clk keeps moving.
