@@ -38,9 +38,10 @@ word_sync          The handshaked word transfer from ``ring_clk`` into ``clk``
 config_regs        Constants, the program start and program store writes
 ================== ==============================================================
 
-The number of lanes is the parameter ``LANES`` (4, or 2). Each lane handles one
-pixel a cycle, so a vector instruction occupies the lanes for ``P = 16/LANES``
-cycles.
+The number of lanes is the parameter ``LANES``. Each lane handles one pixel a
+cycle, so a vector instruction occupies the lanes for ``P = 16/LANES`` cycles.
+The slice is built with ``LANES = 2`` (see Size), so ``P = 8``. The RTL also
+builds at four lanes.
 
 Instruction word
 ----------------
@@ -185,9 +186,11 @@ OC is at ``2 + m*(k+1)``, and write-back at ``7 + m*(k+1)``.
 
 A wave's next vector-pipe instruction issues at least
 ``D = 7 + (m-1) x P`` cycles after its previous one, where m is the previous
-instruction's multiplier, whether or not it depends on it. With m = 1 the
-dependent issue distance is 7 cycles, within the limit of 9. The read of pixel
-k by the next instruction is then sampled after the write of pixel k.
+instruction's multiplier, whether or not it depends on it. The read of pixel
+k by the next instruction is then sampled after the write of pixel k. Because
+a vector instruction also waits for the previous slot to end, the distance seen
+from the ports is ``max(D, m x P)``. With m = 1 that is 7 cycles at four lanes
+and 8 cycles (the slot) at two, within the limit of 9.
 
 Scalar instructions
 ~~~~~~~~~~~~~~~~~~~
@@ -207,9 +210,16 @@ configuration write takes the port ahead of fetch for one cycle.
 
 Each cycle at most one instruction issues. A vector-pipe instruction issues
 only when the previous slot has ended, and a scalar instruction in any cycle in
-which no vector instruction issues. Among the waves that are ready, the one
-launched first issues. A wave is ready when its buffer holds an instruction,
-its issue distances have passed, and for FETCH four quad slots are free.
+which no vector instruction issues. At a slot boundary a ready vector
+instruction goes ahead of every scalar one. Within each class the wave launched
+first issues. A wave is ready when its buffer holds an instruction, its issue
+distances have passed, and for FETCH four quad slots are free. Every
+scalar-class word (NOP and the reserved opcodes too) holds back the wave's next
+instruction by two cycles. A vector instruction puts no distance in front of a
+following scalar one.
+
+Fetch for a wave stops once its end EXPORT is in the buffer. The PC wraps from
+127 to 0.
 
 An instruction with the phase bit set waits until every texel of the wave's
 earlier FETCHes has been written into its temporaries. A program that reads a
@@ -226,7 +236,9 @@ Texture path
 
 The staging memory (two-port 64x64) holds 16 quad slots of four RGBA FP16
 texels. FETCH reserves the four lowest free quad slots at issue, one for each
-quad of the wave, and cannot issue without them. Each lane reads (u, v) for its
+quad of the wave, and cannot issue without them. The slots are marked busy in
+the cycle after issue, and the search for the next four runs in the cycles that
+follow, which is safe because two FETCHes are at least one slot apart. Each lane reads (u, v) for its
 pixels and forms one 256-bit request a quad, tagged with the quad slot. The
 texture unit answers each request with four texels, each tagged
 ``{quad slot, pixel in quad}``, in any order. A return to a quad slot that is
@@ -235,8 +247,20 @@ not outstanding is dropped.
 The drain reads a returned texel from the staging memory, converts it to FP32
 and writes temporaries 4g to 4g+3 of its pixel as two full words, R and G into
 the bank with ``t[1]`` = 0 and B and A into the bank with ``t[1]`` = 1, at word
-g. A quad slot is freed, and the wave's outstanding count lowered, when its four
-texels are written.
+g. A quad slot is freed when the eight words of its four texels are written,
+and the wave's outstanding count is lowered in the next cycle.
+
+Latency hidden at the full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wave of a 16-instruction program occupies the lanes for ``16 x P`` cycles,
+128 at two lanes. With F FETCHes a wave, FETCHes issue at ``F / (16 x P)`` a
+cycle, and each holds four quad slots for the texture latency L plus its drain
+time T. The 16 slots then suffice while ``4 x F x (L + T) / (16 x P) <= 16``,
+that is ``L + T <= 64 x P / F``. The drain of one FETCH writes 32 words at up to
+one texel a cycle, so T is about 20 cycles. With two FETCHes a wave the slice
+hides about 236 cycles of latency at two lanes (about 108 at four). Beyond that
+the rate falls, and waves wait at their phase boundaries without a deadlock.
 
 Bank write ports
 ~~~~~~~~~~~~~~~~
@@ -255,11 +279,30 @@ free.
 
 Backpressure on ``exp_ready`` or ``tex_req_ready`` stops the whole vector
 pipeline. Each output queue computes one cycle ahead whether the quads already
-past issue could overflow it, and registers the result in ``pipe_hold``, one
-copy in each lane and one in the scheduler. During a hold there is no issue, no
-bank read and no FMA write-back, and the slot and issue-distance counters stop.
-A read sampled in the cycle before the hold is kept in a one-entry skid in the
-collector. Texel returns, the drain, attribute loads and the ring keep running.
+past issue could overflow it, and registers the result in ``pipe_hold``. The
+register is kept in several copies: one in each lane (``pipe_hold_lane``,
+driving the lane's clock gate and stage enables), one in the scheduler
+(``pipe_hold``) and one in each queue (``pipe_hold_queue``). During a hold there
+is no issue, no bank read and no FMA write-back, and the slot and
+issue-distance counters stop. A read sampled in the cycle before the hold is
+kept in a one-entry skid in the collector, which is clocked by the free-running
+clock. Texel returns, the drain, attribute loads and the ring keep running.
+
+Each queue (export and texture request) holds one row of four quads, filled by
+the lanes as the pixels of one EXPORT or FETCH leave their collectors, and an
+output register, so it stores five quads. The hold point is the collector
+register. An EXPORT or FETCH whose first pixel is already past the collector
+was let through while the row was free, and the next one of its kind reaches
+the collector at least one slot later. The queue therefore registers a hold
+when its row is still occupied and the first pixel of another instruction of
+its kind is in the collector or the pixel register. The row is freed when its
+last quad moves into the output register. At two lanes a slot lasts 8 cycles
+and the row drains in 5, so back-to-back EXPORTs or FETCHes do not hold the
+pipe while the port is ready.
+
+``exp_ready`` and ``tex_req_ready`` enable the output register's load and the
+row's pop directly, so each quad transfers exactly once. A copy of each in a
+port flip-flop feeds the hold computation.
 
 Attributes
 ----------
@@ -268,16 +311,23 @@ An attribute beat carries temporaries 4g to 4g+3 of one pixel of a wave. The
 loader takes a free wave slot on the wave's first beat, the lowest free slot
 first. The beats of one wave arrive together, ending with ``attr_last``, before
 the next wave's first beat. A beat waits in a two-entry buffer until both of its
-words are written. The wave is launched when its last beat is written: its PC
-is set to the program start, s0 to its tag and s1 to s7 to zero. Temporaries
-that no beat wrote hold undefined values.
+words have entered the write queues of their banks (two entries a bank, shared
+with the drain). The wave is launched once none of its words is left in those
+queues: its PC is set to the program start, s0 to its tag (zero-extended) and
+s1 to s7 to zero. Temporaries that no beat wrote hold undefined values.
+
+``attr_ready`` is a register. It is high in the next cycle only if the buffer
+can take one more beat after this edge and either a wave is being loaded or a
+wave slot is free. A wave already being loaded never waits for a free slot.
 
 Configuration ring
 ------------------
 
 A ring flit carries valid, hop, addr, data and ack. The slice takes the flit
 whose hop is zero and forwards every flit, with hop reduced by one (modulo 32)
-and ack set if the slice accepted it.
+and ack set if the slice accepted it. A flit for another slice keeps its ack.
+Because every ring input and output has its own flip-flop, a flit on
+``ring_in`` in ring cycle n leaves on ``ring_out`` in cycle n+2.
 
 ===================== =====================================================
 Address               Register
@@ -291,7 +341,7 @@ Others                Accepted and ignored
 
 An even (low) half is held with its instruction address and a valid bit. The
 odd half writes the 64-bit instruction only if the valid bit is set for the same
-instruction, and then clears it. Either reset clears the valid bit.
+instruction. Every odd half clears the valid bit, and so does either reset.
 
 The slice accepts a flit only while its transfer into ``clk`` is idle and the
 core's configuration side is running. The word then crosses by the handshaked
@@ -307,16 +357,40 @@ two-flop synchronizer of its own domain, and every flip-flop then resets
 synchronously.
 
 A core reset alone clears the waves, queues, quad slots, the constants and the
-program start. The program store keeps its contents. The configuration side
-(the core half of the word transfer and config_regs) is reset only once the ring
-side has stopped accepting and its transfer is idle, so a write accepted before
-a core reset completes before the reset, and no write is accepted while the
-configuration side is in reset. While the core is in reset, ``attr_ready``,
-``tex_rsp_ready``, ``exp_valid`` and ``tex_req_valid`` are low.
+program start. The program store keeps its contents. While the core is in
+reset, ``attr_ready``, ``tex_rsp_ready``, ``exp_valid`` and ``tex_req_valid``
+are low.
 
-A ring reset alone clears the ring stage and the ring half of the transfer.
-The address and data registers of the transfer have no reset, so a write whose
-request has been raised still completes in the core. The core keeps running.
+The configuration side (the core half of the word transfer and config_regs) is
+reset through a four-phase handshake with the ring side, so that no write is
+accepted while it is in reset and no accepted write is lost:
+
+========= ===================================================================
+State     Action
+========= ===================================================================
+RUN       The configuration side runs. A core reset moves to DRAIN
+DRAIN     Quiesce request raised. The ring side stops accepting and, once
+          its transfer is idle, raises quiet
+RESET     The configuration side is reset while the core reset lasts, for at
+          least one cycle
+RELEASE   Quiesce request dropped. When quiet is seen low, back to RUN. A
+          core reset seen here runs the sequence again after RUN
+========= ===================================================================
+
+A core reset of a single cycle still runs the whole sequence. The configuration
+side is reset about three ring cycles and five core cycles after the core
+reset, so ``ring_clk`` must run for a core reset to complete. The core's
+request synchronizer resets to 1 and its request detector to "request already
+taken", so a request still high after a reset is never taken as a new word.
+
+A ring reset alone clears the ring stage and the ring half of the transfer,
+and, through a synchronizer into ``clk``, the held even half. The address and
+data registers of the transfer have no reset, so a write whose request has been
+raised still completes in the core. The ring side's acknowledge synchronizer
+resets to 1, so it waits for the core's acknowledge to fall before it accepts
+again. ``clk`` must be at least twice as fast as ``ring_clk`` (it is four times
+as fast), because a ring reset can cut a request to one ring cycle. The core
+keeps running.
 
 Scan and clock gating
 ---------------------
@@ -325,3 +399,33 @@ Full scan uses muxed scan flip-flops in eight chains: chains 0 to 6 on ``clk``
 and chain 7 on ``ring_clk``. No chain ends on a synchronizer's first stage.
 Every wave slot and every lane has a clock gate with its test enable tied to
 ``scan_en``.
+
+Size
+----
+
+The plan estimated about 52,000 cells at four lanes. The first synthesis of the
+whole slice counted 75,569 cells at four lanes and 60,077 at two. After the RTL
+was completed, synthesis counted 68,788 and 58,258. The rule is to build the
+lane count whose cell count is nearer 50,000, so the slice is built with two
+lanes. Both counts are recorded in the run table.
+
+================================ =============== ===============
+Unit                             Plan, 4 lanes   Synthesis, 4 lanes
+================================ =============== ===============
+fma_lane, all lanes              24,000          14,860
+operand_collector, all lanes     5,000           11,115
+Bank write ports and wrappers    2,000           1,198
+wave_scheduler                   4,000           6,107
+scalar_alu and scalar registers  6,000           7,528
+Constants and configuration      2,000           1,801
+texture_unit                     3,500           12,060
+color_exporter and queue         4,000           3,643
+attribute_loader, ring, sync     1,500           5,651
+Top-level glue                   --              4,134
+Total                            about 52,000    68,788
+================================ =============== ===============
+
+The collectors, the texture unit and the attribute loader are larger than
+planned. They hold the slot registers, the per-bank write queues of the drain
+and the loader, and the quad-slot records, which the plan did not count. The
+registers come to about 14,900 against the planned 8,600.
