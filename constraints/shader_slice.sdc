@@ -94,13 +94,15 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -max 2500 $ring_out
   set_output_delay {*}$ring_outside -min 0 $ring_out
 
-  # Scan ports for the layout
-  # With scan_en free, its fan-out and the first scan inputs get half a core cycle.
+  # Scan ports in functional mode
+  # Each chain's first scan input and, in the layout, scan_en get half a cycle of their clock.
+  set_input_delay {*}$core_outside -max 625 $core_scan_in
+  set_input_delay {*}$core_outside -min 0 $core_scan_in
+  set_input_delay {*}$ring_outside -max 2500 $ring_scan_in
+  set_input_delay {*}$ring_outside -min 0 $ring_scan_in
   if {$scan_timed} {
-    set_input_delay {*}$core_outside -max 625 [concat [get_ports scan_en] $core_scan_in]
-    set_input_delay {*}$core_outside -min 0 [concat [get_ports scan_en] $core_scan_in]
-    set_input_delay {*}$ring_outside -max 2500 $ring_scan_in
-    set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+    set_input_delay {*}$core_outside -max 625 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   }
 
   # Scan outputs in functional mode
