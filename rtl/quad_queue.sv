@@ -34,6 +34,8 @@ module quad_queue #(
     logic                  load;
     logic                  first_pixel;
     logic                  row_start;
+    logic [INDEX_WIDTH-1:0] lane_index [LANES];
+    logic [1:0]            lane_quad [LANES];
 
     logic                  ready_port;
     logic                  last_quad_offered;
@@ -63,12 +65,19 @@ module quad_queue #(
     assign first_pixel = pixel_valid[0] && (pixel_index[INDEX_WIDTH-1:0] == '0);
     assign row_start = !pipe_hold_queue && first_pixel;
 
-    always_ff @(posedge clk) begin
-        for (int l = 0; l < LANES; l++) begin
-            logic [INDEX_WIDTH-1:0] index;
-            index = pixel_index[INDEX_WIDTH*l +: INDEX_WIDTH];
-            if (!pipe_hold_queue && pixel_valid[l])
-                quad_data[lane_column(l, index)][64*index[1:0] +: 64] <= pixel_data[64*l +: 64];
+    for (genvar l = 0; l < LANES; l++) begin : g_position
+        assign lane_index[l] = pixel_index[INDEX_WIDTH*l +: INDEX_WIDTH];
+        assign lane_quad[l] = lane_column(l, lane_index[l]);
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_quad
+        for (genvar k = 0; k < 4; k++) begin : g_pixel
+            always_ff @(posedge clk) begin
+                for (int l = 0; l < LANES; l++) begin
+                    if (!pipe_hold_queue && pixel_valid[l] && (lane_quad[l] == 2'(q)) && (lane_index[l][1:0] == 2'(k)))
+                        quad_data[q][64*k +: 64] <= pixel_data[64*l +: 64];
+                end
+            end
         end
     end
 
@@ -86,10 +95,8 @@ module quad_queue #(
             complete <= '0;
         end else begin
             for (int l = 0; l < LANES; l++) begin
-                logic [INDEX_WIDTH-1:0] index;
-                index = pixel_index[INDEX_WIDTH*l +: INDEX_WIDTH];
-                if (!pipe_hold_queue && pixel_valid[l] && (index[1:0] == 2'd3))
-                    complete[lane_column(l, index)] <= 1'b1;
+                if (!pipe_hold_queue && pixel_valid[l] && (lane_index[l][1:0] == 2'd3))
+                    complete[lane_quad[l]] <= 1'b1;
             end
             if (load && head_available)
                 complete[read_quad] <= 1'b0;
