@@ -150,8 +150,8 @@ module word_sync (
     //   DRAIN    quiesce_request high, running until the ring side is quiet
     //   RESET    config_reset high, held while core_reset is high
     //   RELEASE  running, quiesce_request low, waiting for quiet to fall
-    // The machine has no reset of its own. An unknown state goes to DRAIN, and
-    // a core reset that arrives in RELEASE is kept until RELEASE has finished.
+    // An unknown state goes to DRAIN, and a core reset that arrives in RELEASE
+    // is kept until RELEASE has finished.
     always_comb begin
         next_state = state;
         case (state)
@@ -179,11 +179,21 @@ module word_sync (
         endcase
     end
 
+    // Enter RESET directly while both resets are asserted
+    // The ring side then accepts nothing and has no transfer, so no handshake
+    // is needed, and this gives the machine a known state at power-up.
     always_ff @(posedge clk) begin
-        state <= next_state;
-        reset_pending <= (state == RELEASE) && (reset_pending || core_reset);
-        quiesce_request <= (next_state == DRAIN) || (next_state == RESET);
-        config_reset <= (next_state == RESET);
+        if (core_reset && ring_reset_seen) begin
+            state <= RESET;
+            reset_pending <= 1'b0;
+            quiesce_request <= 1'b1;
+            config_reset <= 1'b1;
+        end else begin
+            state <= next_state;
+            reset_pending <= (state == RELEASE) && (reset_pending || core_reset);
+            quiesce_request <= (next_state == DRAIN) || (next_state == RESET);
+            config_reset <= (next_state == RESET);
+        end
     end
 
     // Carry the ring reset into clk

@@ -58,6 +58,7 @@ module config_path_tb;
     logic         config_write_valid;
     logic [8:0]   config_write_address;
     logic [31:0]  config_write_data;
+    logic         ring_reset_seen;
 
     logic [511:0] constants;
     logic [6:0]   program_start;
@@ -109,12 +110,14 @@ module config_path_tb;
         .config_reset         (config_reset),
         .config_write_valid   (config_write_valid),
         .config_write_address (config_write_address),
-        .config_write_data    (config_write_data)
+        .config_write_data    (config_write_data),
+        .ring_reset_seen      (ring_reset_seen)
     );
 
     config_regs u_config_regs (
         .clk                   (clk),
         .config_reset          (config_reset),
+        .held_half_clear       (ring_reset_seen),
         .config_write_valid    (config_write_valid),
         .config_write_address  (config_write_address),
         .config_write_data     (config_write_data),
@@ -409,6 +412,8 @@ module config_path_tb;
                 model_start = config_write_data[6:0];
             end
         end
+        if (ring_reset_seen === 1'b1)
+            model_even_valid = 1'b0;
     end
 
     // Clock and reset helpers
