@@ -1,3 +1,7 @@
+# Floorplan check case: a miniature of the slice with one fault for each
+# failing check in expected_failures.txt. The second bank of lane 1 is R180,
+# the staging memory sits at the south edge, a row runs through the bank
+# halos, exp_valid is on the west edge, a wire uses M8 and a flop has no scan.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,3 @@
+// Unknown control output monitor binding
+
+bind shader_slice xcheck_monitor xcheck (.*);
