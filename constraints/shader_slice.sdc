@@ -134,8 +134,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# asynchronous pins h
 
 # Ring to core word transfer
 # Request and acknowledge cross through synchronizers, and address and data are held stable for the whole handshake,
-# so every crossing is bounded to one core period and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] ;# request, address and data
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] ;# acknowledge and quiesce handshake
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] ;# synchronized, no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] ;# synchronized, no hold relation
+# so every register-to-register crossing is bounded to one core period and has no hold check. The bounds start at
+# registers, so that scan_en, which reaches both domains from one pin, keeps its own port timing in shift mode.
+set ring_registers [all_registers -clock ring_clk]
+set core_registers [all_registers -clock clk]
+set_max_delay 1250 -ignore_clock_latency -from $ring_registers -to [get_clocks clk] ;# request, address and data
+set_max_delay 1250 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk] ;# acknowledge and quiesce handshake
+set_false_path -hold -from $ring_registers -to [get_clocks clk] ;# synchronized, no hold relation
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk] ;# synchronized, no hold relation
