@@ -189,7 +189,8 @@ module shader_slice_tb;
     int quads_exported = 0;
     longint quad_cycles [$];
 
-    // Texture requests
+    // Texture requests and returns
+    longint last_texel_cycle = -1;
     bit request_matched [0:MAX_REQUESTS - 1];
     int requests_seen = 0;
     longint request_cycles [$];
@@ -760,6 +761,10 @@ module shader_slice_tb;
         if (core_reset_acted && tex_req_valid === 1'b1 && tex_req_ready === 1'b1)
             check_request();
 
+        // Last texel taken
+        if (tex_rsp_valid === 1'b1 && tex_rsp_ready === 1'b1)
+            last_texel_cycle = cycle;
+
         // Texture model errors
         if (texture.error_seen)
             fail(texture.error_message);
@@ -905,6 +910,20 @@ module shader_slice_tb;
         $display("backpressure: exp_ready low %0d of %0d cycles, tex_req_ready low %0d of %0d cycles",
                  export_pattern.cycles_low, export_pattern.cycles_total,
                  request_pattern.cycles_low, request_pattern.cycles_total);
+
+        // Scalar sums of several waves between frequent holds
+        ring_segment(1);
+        ring_wait_idle();
+        export_pattern.mode = PATTERN_BURSTS;
+        export_pattern.low_min = 8;
+        export_pattern.low_max = 40;
+        export_pattern.high_min = 1;
+        export_pattern.high_max = 10;
+        attr_percent = 100;
+        send_segment(1);
+        wait_waves_done();
+        $display("backpressure: scalar waves done, exp_ready low %0d of %0d cycles",
+                 export_pattern.cycles_low, export_pattern.cycles_total);
     endtask
 
     task automatic run_plain(input int latency_min, input int latency_max, input int percent);
@@ -1005,6 +1024,8 @@ module shader_slice_tb;
 
     task automatic run_latency();
         real cycles_per_quad;
+        longint release_cycles;
+        int late_gaps [4];
         texture.latency_min = 300;
         texture.latency_max = 400;
         send_segment(0);
@@ -1013,6 +1034,39 @@ module shader_slice_tb;
                           / real'(quad_cycles.size() - 1);
         $display("latency: texels after 300 to 400 cycles, %s cycles per quad over %0d quads",
                  fixed2(cycles_per_quad), quad_cycles.size());
+
+        // Hold back one quad slot at a time and time its release
+        // With the pipe idle, the drain and the release of the last quad slot
+        // take a fixed number of cycles, so every wave must show the same
+        // distance from its last texel to its first export.
+        ring_segment(1);
+        ring_wait_idle();
+        texture.latency_min = 16;
+        texture.latency_max = 48;
+        texture.late_delay = 140;
+
+        // Leave out gaps of one cycle, because two texels of one quad in
+        // consecutive cycles wait for each other in the drain.
+        late_gaps = '{2, -2, 3, -3};
+        release_cycles = -1;
+        for (int index = 0; index < int'(params[PARAM_CASE + 1]); index++) begin
+            int wave;
+            longint distance;
+            wave = int'(params[PARAM_CASE]) + index;
+            texture.late_slot = index % 12;
+            texture.late_gap = late_gaps[(index % 12 + index / 12) % 4];
+            send_wave(wave);
+            wait_waves_done();
+            distance = wave_first_export_cycle[wave] - last_texel_cycle;
+            if (release_cycles < 0)
+                release_cycles = distance;
+            if (distance != release_cycles)
+                fail($sformatf("quad slot %0d returned with gap %0d: first export %0d cycles after the last texel, other waves %0d",
+                               texture.late_slot, texture.late_gap, distance, release_cycles));
+        end
+        texture.late_slot = -1;
+        $display("latency: each of quad slots 0 to 11 held back, first export %0d cycles after the last texel",
+                 release_cycles);
     endtask
 
     task automatic run_core_reset();
@@ -1200,10 +1254,44 @@ module shader_slice_tb;
         wait_waves_done();
         ring_segment(1);
         ring_wait_idle();
-        send_segment(1);
-        wait_waves_done();
+
+        // Fill all eight wave slots while the texels are held back, twice
+        for (int round = 0; round < 2; round++)
+            fill_wave_slots(1, round * int'(params[PARAM_CASE]), int'(params[PARAM_CASE]));
         $display("slotfree: exp_ready low %0d of %0d cycles", export_pattern.cycles_low,
                  export_pattern.cycles_total);
+    endtask
+
+    // Send waves that cannot finish until their texels return
+    task automatic fill_wave_slots(input int segment, input int skip, input int count);
+        int launched;
+        int seen;
+        longint start_cycle;
+        texture.paused = 1'b1;
+        launched = waves_launched;
+        seen = 0;
+        for (int wave = 0; wave < wave_count; wave++) begin
+            if (wave_segment(wave) == segment) begin
+                if (seen >= skip && seen < skip + count)
+                    send_wave(wave);
+                seen++;
+            end
+        end
+
+        // Expect exactly eight waves to be launched
+        start_cycle = cycle;
+        while (waves_launched < launched + 8) begin
+            if (cycle - start_cycle > 3000)
+                fail($sformatf("only %0d waves were launched while all waited for their texels",
+                               waves_launched - launched));
+            @(posedge clk);
+        end
+        wait_cycles(200);
+        if (waves_launched != launched + 8)
+            fail("a ninth wave was launched while eight waited for their texels");
+        $display("slotfree: eight waves launched with the texels held back, the ninth waits");
+        texture.paused = 1'b0;
+        wait_waves_done();
     endtask
 
     // Watchdog

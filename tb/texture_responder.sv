@@ -21,6 +21,13 @@ module texture_responder (
     int latency_max = 40;
     int return_percent = 100;
     int stray_percent = 0;
+    bit paused = 1'b0;
+
+    // Texels of one quad slot come late, one at a time, in pixel order for a
+    // positive gap and in reverse order for a negative one.
+    int late_slot = -1;
+    int late_delay = 0;
+    int late_gap = 1;
     int unsigned random_state = 32'h9e37_79b9;
 
     longint cycle = 0;
@@ -89,6 +96,8 @@ module texture_responder (
                 for (int k = 0; k < 4; k++) begin
                     int latency;
                     latency = latency_min + int'(next_random() % unsigned'(latency_max - latency_min + 1));
+                    if (int'(req_tag) == late_slot)
+                        latency = late_delay + (late_gap >= 0 ? k : k - 3) * late_gap;
                     due.push_back(cycle + longint'(latency));
                     texels.push_back({req_tag, 2'(k),
                                       texel(req_data[64 * k +: 32], req_data[64 * k + 32 +: 32], req_sampler)});
@@ -109,7 +118,7 @@ module texture_responder (
                 outstanding[slot] = 0;
                 slot_used[slot] = 1'b0;
             end
-        end else if (!presenting) begin
+        end else if (!presenting && !paused) begin
             int ready_count;
             int choice;
             ready_count = 0;

@@ -285,6 +285,77 @@ def workload_case(name, seed, waves, shuffle=False):
     return case
 
 
+# Three FETCHes ahead of one phase bit, using quad slots 0 to 11
+def release_program():
+    words = [
+        asm.fetch(1, T(0), T(1), 1),
+        asm.fetch(2, T(0), T(2), 2),
+        asm.fetch(3, T(1), T(3), 3),
+        asm.export(3, phase=1),
+        asm.export(2),
+        asm.export(1, end=1),
+    ]
+    keep_placement(words)
+    return words
+
+
+RELEASE_START = 32
+RELEASE_WAVES = 48
+
+
+def latency_case():
+    case = workload_case("latency", 1008, 16)
+    case.program(0, RELEASE_START, release_program())
+    case.start(1, RELEASE_START)
+    for _ in range(RELEASE_WAVES):
+        case.wave(1, case.make_beats([0], lambda p, t: fp16_exact(case.rng, -2, 2)))
+    case.number(PARAM_CASE, 16, "waves of the workload")
+    case.number(PARAM_CASE + 1, RELEASE_WAVES, "waves with one late quad slot")
+    return case
+
+
+# Scalar sums between EXPORTs, so that holds catch scalars in flight
+# Every addend is the wave's own s2, a tag field in fraction bits 22:13, so a
+# sum that took another instruction's operand shows in the FP16 export.
+def scalar_hold_program():
+    words = [
+        asm.sand(2, S(0), IMM, imm=0x3FF),
+        asm.sshl(2, S(2), IMM, imm=13),
+        asm.sor(1, S(1), IMM, imm=0x3F800000),
+        asm.sor(3, S(3), IMM, imm=0x40800000),
+        asm.export(0),
+        asm.sadd(1, S(1), S(2)),
+        asm.ssub(3, S(3), S(2)),
+        asm.sadd(1, S(1), S(2)),
+        asm.export(0),
+        asm.ssub(3, S(3), S(2)),
+        asm.sadd(1, S(1), S(2)),
+        asm.export(0),
+        asm.ssub(3, S(3), S(2)),
+        asm.sadd(1, S(1), S(2)),
+        asm.ssub(3, S(3), S(2)),
+        asm.fmul(T(4), S(1), IMM, imm=0x3F800000),
+        asm.fmul(T(5), S(3), IMM, imm=0x3F800000),
+        asm.fadd(T(6), S(1), S(3)),
+        asm.ffma(T(7), T(0), S(1), S(3)),
+        asm.export(1, end=1),
+    ]
+    keep_placement(words)
+    return words
+
+
+SCALAR_HOLD_START = 32
+
+
+def backpressure_case():
+    case = workload_case("backpressure", 1003, 24, shuffle=True)
+    case.program(0, SCALAR_HOLD_START, scalar_hold_program())
+    case.start(1, SCALAR_HOLD_START)
+    for _ in range(24):
+        case.wave(1, case.make_beats([0], lambda p, t: fp16_exact(case.rng, -2, 2)))
+    return case
+
+
 # Dependent FFMA chains of two lengths
 def chain_program(length, multiplier=1):
     if multiplier == 1:
@@ -378,6 +449,12 @@ FP_ROWS = [
 ]
 
 
+# FP16 subnormal ties that only the lowest sticky bit breaks, on both lanes
+STICKY_ROW = [0x34200001, 0x33000004, 0xB4200001, 0xB3000004]
+STICKY_SWAPPED = [0x33000004, 0x34200001, 0xB3000004, 0xB4200001]
+STICKY_ROWS = {6: STICKY_ROW, 7: STICKY_SWAPPED, 14: STICKY_ROW, 15: STICKY_SWAPPED}
+
+
 def fpcorner_case():
     case = Case("fpcorner", 1004)
     case.program(0, 0, fpcorner_program())
@@ -385,7 +462,7 @@ def fpcorner_case():
     case.start(0, 0)
     corners = fp_corner_values()
     rows = list(FP_ROWS)
-    for _ in range(16):
+    for wave in range(16):
         table = {}
         for pixel in range(16):
             if rows and case.rng.random() < 0.5:
@@ -402,6 +479,12 @@ def fpcorner_case():
                         row.append(case.rng.getrandbits(32))
             for temporary in range(8):
                 table[(pixel, temporary)] = row[temporary]
+
+        # Place the sticky rows in the first wave without moving the draws
+        if wave == 0:
+            for pixel, row in STICKY_ROWS.items():
+                for temporary, value in enumerate(row):
+                    table[(pixel, temporary)] = value
         case.wave(0, case.make_beats([0, 1], lambda p, t: table[(p, t)], shuffle=True))
     return case
 
@@ -616,8 +699,9 @@ def slotfree_case():
     for _ in range(24):
         case.wave(0, case.make_beats([3, 0], lambda p, t: fp16_exact(case.rng, -3, 3), group_major=True))
     case.start(1, 8)
-    for _ in range(16):
+    for _ in range(20):
         case.wave(1, case.make_beats([2, 0], lambda p, t: fp16_exact(case.rng, -3, 3), group_major=True))
+    case.number(PARAM_CASE, 10, "waves of each round with the texels held back")
     return case
 
 
@@ -832,12 +916,12 @@ def main():
     cases = [
         workload_case("workload", 1001, 32),
         dependent_case(),
-        workload_case("backpressure", 1003, 24, shuffle=True),
+        backpressure_case(),
         fpcorner_case(),
         conflict_case(),
         broadcast_case(),
         attrload_case(),
-        workload_case("latency", 1008, 16),
+        latency_case(),
         core_reset_case(),
         ring_reset_case(),
         ring_busy_case(),
