@@ -191,9 +191,11 @@ Transfers
 reserves its four quad slots before its requests leave. You can therefore send
 texels without waiting for it.
 
-``attr_ready`` is low while the two-entry beat buffer is full. Before the first
-beat of a wave it is also low while no wave slot is free. A beat leaves the
-buffer once both of its 64-bit words are in the banks, and the bank write ports
+``attr_ready`` is low while the two-entry beat buffer is full, and while no wave
+is being loaded and no wave slot is free. The first beats of the next wave can
+therefore enter the buffer while the current wave is still being loaded, and
+wait there until a slot is free. A beat leaves the buffer once both of its
+64-bit words are in the write queues of their banks, and the bank write ports
 serve FMA write-back first. ``attr_ready`` can therefore stay low while waves
 keep issuing FMAs to the same banks. Those waves finish or stop at a phase
 boundary, so the wait ends.
