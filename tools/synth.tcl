@@ -65,7 +65,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
 # Build the netlist
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results
 
 # Write the netlist and the reports

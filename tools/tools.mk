@@ -65,3 +65,116 @@ check-place: $(FLOW_DIR)/3_place.odb
 	  if grep -E '\[WARNING STA-[0-9]+\].*not found' $(LOG_DIR)/check_place_$$mode.log; then echo "check-place: FAIL $$mode constraints name objects that do not exist"; exit 1; fi; \
 	  grep '^check-place:' $(LOG_DIR)/check_place_$$mode.log; \
 	done
+
+# Placed netlist
+# The scan-stitched netlist of the place stage, for equivalence and the scan
+# shift simulation.
+$(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb flow/write_netlist.tcl
+	$(PNR) -log $(LOG_DIR)/3_place_netlist.log flow/write_netlist.tcl
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through a link and inputs in its working folder,
+# so it runs in the real flow folder, with the reference and the netlist in
+# equiv/ and the synthesis stages in stages/. The scan outputs are taken off
+# both sides, and scan_en is held low.
+EQUIV_NETLIST ?= $(FLOW_DIR)/3_place.v
+EQUIV_DIR      = $(FLOW_DIR)/equiv
+EQUIV_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS     = $(foreach vt,L R SL,$(foreach name,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+                   $(EQUIV_LIB_DIR)/asap7sc7p5t_$(name))) \
+                 $(foreach memory,fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64,$(EQUIV_LIB_DIR)/$(memory).lib)
+
+.PHONY: equiv equiv-selftest xcheck xcheck-selftest scan-sim scan-sim-selftest
+
+$(EQUIV_DIR)/reference.v: $(RTL_LIST)
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(EQUIV_DIR)/reference.findings -o $@ $(RTL_FILES)
+
+$(EQUIV_DIR)/netlist.v: $(EQUIV_NETLIST)
+	@mkdir -p $(@D)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $< > $@
+	@grep -q '^ wire \[7:0\] scan_out;$$' $@ || { echo "equiv: scan_out not found in $<"; rm $@; exit 1; }
+
+$(EQUIV_DIR)/job.yaml: tools/equiv.yaml FORCE
+	@mkdir -p $(@D)
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" $< > $@
+
+equiv: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(FLOW_DIR)) && time $(EQUIV) --config equiv/job.yaml 2>&1 | grep -v 'search is at work' | tee equiv/run.log
+
+# Show that equivalence fails on a netlist with one port buffer made an inverter
+equiv-selftest: $(EQUIV_DIR)/reference.v $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/job.yaml
+	@mkdir -p $(EQUIV_DIR)/bad
+	sed '0,/^ BUFx[0-9a-z]*_ASAP7_75t_[LR] \(output[0-9]*\) /s//  INVx2_ASAP7_75t_R \1 /' $(EQUIV_DIR)/netlist.v \
+	  > $(EQUIV_DIR)/bad/netlist.v
+	@! cmp -s $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/bad/netlist.v || { echo "equiv-selftest: no port buffer to change"; exit 1; }
+	sed -e 's|equiv/netlist.v|equiv/bad/netlist.v|' -e 's|equiv/report.json|equiv/bad/report.json|' \
+	  -e 's|equiv/eqcheck.log|equiv/bad/eqcheck.log|' $(EQUIV_DIR)/job.yaml > $(EQUIV_DIR)/bad/job.yaml
+	cd $$(realpath $(FLOW_DIR)) && { $(EQUIV) --config equiv/bad/job.yaml > equiv/bad/run.log 2>&1 && echo 0 || echo $$?; } > equiv/bad/exit
+	@grep 'Verdict' $(EQUIV_DIR)/bad/run.log | sed 's/.*Verdict/equiv-selftest: verdict/'
+	@if [ "$$(cat $(EQUIV_DIR)/bad/exit)" = 1 ]; then echo "1 passed, 0 failed"; \
+	  else echo "equiv-selftest: exit $$(cat $(EQUIV_DIR)/bad/exit), expected 1"; echo "0 passed, 1 failed"; exit 1; fi
+
+# Cell models for netlist simulation
+# The kit has models of its RVT cells only. The LVT and SLVT cells have the
+# same functions, so their models are the RVT ones renamed.
+KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v)
+VT_MODELS     = $(foreach vt,L SL,$(patsubst $(KIT_MODEL_DIR)/%.v,$(CHECK_DIR)/cells/%_$(vt).v,$(KIT_MODELS)))
+CELL_MODELS   = $(addprefix -v ,$(KIT_MODELS) $(KIT_MODEL_DIR)/empty.v $(VT_MODELS)) -nospecify
+
+$(CHECK_DIR)/cells/%_L.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECK_DIR)/cells/%_SL.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Four-state check of the control outputs
+# The sign-off bench drives the resets and a workload, and the monitor is
+# bound into the slice, so that one bench serves the RTL and a netlist. The
+# clock gate model of the bench takes the place of the kit's.
+SIM_THREADS    ?= 4
+MACRO_MODELS    = $(wildcard rtl/macros/*.v)
+BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv tb/shader_slice_tb.sv
+XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
+XCHECK_RUN      = $(SIM) --top shader_slice_tb --threads $(SIM_THREADS) +test=workload +period_ns=1.25 \
+                  $(MACRO_MODELS) $(BENCH_FILES) tests/xcheck/xcheck_monitor.sv tests/xcheck/xcheck_bind.sv
+
+xcheck: $(XCHECK_NETLIST) $(VT_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	@echo "xcheck: RTL"
+	$(XCHECK_RUN) $(RTL_FILES) 2>&1 | tee $(CHECK_DIR)/xcheck_rtl.log
+	@echo "xcheck: $(XCHECK_NETLIST)"
+	$(XCHECK_RUN) $(XCHECK_NETLIST) $(CELL_MODELS) 2>&1 | tee $(CHECK_DIR)/xcheck_netlist.log
+
+# Show that the monitor fails on an unknown input
+xcheck-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@echo "xcheck-selftest: RTL with ring_in_valid left unknown"
+	@if $(XCHECK_RUN) -DXCHECK_UNKNOWN_INPUT $(RTL_FILES) > $(CHECK_DIR)/xcheck_selftest.log 2>&1; then \
+	  echo "xcheck-selftest: the monitor passed, see $(CHECK_DIR)/xcheck_selftest.log"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep '^FAIL  ring_out_valid: unknown' $(CHECK_DIR)/xcheck_selftest.log
+	@echo "1 passed, 0 failed"
+
+# Scan shift simulation of the placed netlist
+SCAN_RUN = $(SIM) --top scan_shift_tb --threads $(SIM_THREADS) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
+           tests/scan/scan_shift_tb.sv $(FLOW_DIR)/3_place.v $(CELL_MODELS)
+
+scan-sim: $(FLOW_DIR)/3_place.v $(VT_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	$(SCAN_RUN) +chains=$(FLOW_DIR)/scan_chains.txt 2>&1 | tee $(CHECK_DIR)/scan_sim.log
+
+# Show that the shift fails where the chain report is one flop short
+scan-sim-selftest: $(FLOW_DIR)/3_place.v $(VT_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	{ grep -v '^3 ' $(FLOW_DIR)/scan_chains.txt; grep '^3 ' $(FLOW_DIR)/scan_chains.txt | sed '$$d'; } \
+	  > $(CHECK_DIR)/scan_chains_short.txt
+	@if $(SCAN_RUN) +chains=$(CHECK_DIR)/scan_chains_short.txt > $(CHECK_DIR)/scan_sim_selftest.log 2>&1; then \
+	  echo "scan-sim-selftest: the shift passed, see $(CHECK_DIR)/scan_sim_selftest.log"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep '^FAIL  chain 3 on clk' $(CHECK_DIR)/scan_sim_selftest.log
+	@echo "1 passed, 0 failed"
