@@ -114,5 +114,22 @@ ir_sources: $(FLOW_DIR)/6_final.def
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Floorplan, scan and cell checks
+# CHECK_DEF can name a later layout, such as the final DEF.
+CHECK_DIR ?= $(FLOW_DIR)/checks
+CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+
+.PHONY: check-floorplan check-floorplan-selftest check-slvt
+
+check-floorplan: $(FLOW_DIR)/3_place.odb $(CHECK_DEF)
+	python3 flow/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOW_DIR)/2_floorplan.def \
+	  --chains $(FLOW_DIR)/scan_chains.txt
+
+check-floorplan-selftest:
+	bash tests/floorplan_selftest.sh $(CHECK_DIR)
+
+check-slvt: $(CHECK_DEF)
+	python3 flow/check_floorplan.py --cells --def $(CHECK_DEF)
+
 # Tool commands and the rules that run them
 include tools/tools.mk

@@ -23,7 +23,7 @@ if {[llength $banks] != 8 || [llength $staging] != 1 || [llength $program] != 1}
 # pin lies on an M4 track and an M5 track, and then stepped back inside the
 # core if that moved it out. Macros are placed from west to east.
 proc place_on_track {name x y orient} {
-  global dbu core_x0 core_y0 core_x1 core_y1 pin_tracks
+  global dbu core_x0 core_y0 core_x1 core_y1 pin_tracks macro_spacing
   set block  [ord::get_db_block]
   set inst   [$block findInst $name]
   set master [$inst getMaster]
@@ -63,11 +63,15 @@ proc place_on_track {name x y orient} {
     lappend coords [expr {double($value) / $dbu}]
   }
   # Step east off a neighbor that the rounding made it overlap
+  # Back-to-back memories keep a gap of at least macro_spacing, because the
+  # rounding can leave their M1 to M3 obstructions a few nm apart, which
+  # breaks the spacing rule.
+  set gap [expr {round($macro_spacing * $dbu)}]
   set x [expr {round([lindex $coords 0] * $dbu)}]
   foreach other [$block getInsts] {
     if {$other ne $inst && [[$other getMaster] isBlock] && [$other isPlaced]} {
       set box [$other getBBox]
-      while {$x < [$box xMax] && $x + $width > [$box xMin] &&
+      while {$x < [$box xMax] + $gap && $x + $width > [$box xMin] &&
              [lindex $coords 1] * $dbu < [$box yMax] && [lindex $coords 1] * $dbu + $height > [$box yMin]} {
         incr x $pitch
       }

@@ -32,6 +32,22 @@ foreach memory $memories {
   lappend slow_libs $platform_dir/lib/NLDM/$memory.lib
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *_ASAP7_75t_SL}
+set slvt_cells     {*_ASAP7_75t_SL}
+
+# Fast corner libraries
+# The memories have one view, which serves both corners.
+set fast_libs {}
+foreach vt {L R SL} {
+  foreach name [list AO_${vt}VT_FF_nldm_211120.lib.gz INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+                     OA_${vt}VT_FF_nldm_211120.lib.gz SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+                     SEQ_${vt}VT_FF_nldm_220123.lib] {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+foreach memory $memories {
+  lappend fast_libs $platform_dir/lib/NLDM/$memory.lib
+}
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # Scan twins
 # SDFH and SDFL have only QN, like the flip-flops that synthesis maps to, so a
@@ -59,6 +75,7 @@ set size_step_y      0.27
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set macro_halo       1.08
+set macro_spacing    0.05
 set bank_channel     17.28
 set bank_master      fakeregfile_128x64
 set staging_master   fakeregfile_64x64
@@ -83,3 +100,37 @@ set sync_first_stage {*.first_stage*}
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# The insertion delay target is 350 ps and the skew target 80 ps at SS. The
+# tree builder's bound holds back part of the skew for routing.
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_max_skew      50
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_max_latency   350
+set clock_skew_limit    80
+
+# Timing repair
+set setup_margin 0
+set hold_margin  15
+set slvt_limit   0.25
+
+# Routed ECO
+set eco_hold_floor 8
+
+# Routing
+set route_adjustment    0.25
+set pin_keepout_inward  0.05
+set pin_keepout_outward 0.02
+set route_iterations    100
+
+# Fill
+# The filler follows the threshold voltage of its neighbors, so every flavor
+# in use needs its own set.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -14,9 +14,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Read the constraints
+# The layout times scan_en as a port in the functional mode, so that its
+# buffer tree and the shift paths are repaired.
+set ::env(LAYOUT_SCAN_TIMED) 1
 read_sdc $sdc_file
-
-# Free the scan enable
-# The functional mode holds scan_en at 0, which would leave its net unbuffered
-# and shift paths without repair, so the layout times it as a free input.
-unset_case_analysis [get_ports scan_en]

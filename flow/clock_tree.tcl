@@ -1,0 +1,202 @@
+# Clock tree measurement
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Take the limits, which the command line may tighten
+set latency_limit $clock_max_latency
+set skew_limit    $clock_skew_limit
+if {[info exists ::env(CLOCK_LATENCY_LIMIT)] && $::env(CLOCK_LATENCY_LIMIT) ne ""} {
+  set latency_limit $::env(CLOCK_LATENCY_LIMIT)
+}
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
+set stage 6_final
+if {[info exists ::env(CLOCK_STAGE)] && $::env(CLOCK_STAGE) ne ""} {
+  set stage $::env(CLOCK_STAGE)
+}
+
+# Read the layout at SS
+# Only the slow libraries are read, so every arrival below is the SS one.
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $flow_dir/$stage.odb
+source flow/timing.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set spef $flow_dir/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted ($stage.spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+}
+puts "clock tree: $stage at SS, parasitics $parasitics"
+
+# Collect the sinks of clk
+# The clock gates are left out, because they are no registers. The memories'
+# clock pins are added by hand, because latency reports leave them out.
+set sinks {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {![string match ICG* $cell]} {
+    lappend sinks $pin
+  }
+}
+set register_count [llength $sinks]
+set memory_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+      lappend sinks $pin
+      incr memory_count
+    }
+  }
+}
+puts "clock tree: $register_count register and $memory_count memory clock pins on clk"
+
+# Measure insertion delay and skew
+# The insertion delay is the late arrival of the rising edge, OCV derate
+# included; the skew is the spread of those arrivals.
+set earliest ""
+set latest ""
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+    set earliest [list $arrival [get_full_name $pin]]
+  }
+  if {$latest eq "" || $arrival > [lindex $latest 0]} {
+    set latest [list $arrival [get_full_name $pin]]
+  }
+}
+set latency [lindex $latest 0]
+set skew    [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+set latency_pass [expr {$latency <= $latency_limit}]
+set skew_pass    [expr {$skew <= $skew_limit}]
+
+# Write the tree report
+set report [open $report_dir/clock_tree.rpt w]
+puts $report "Clock tree of clk at SS, $stage, parasitics $parasitics"
+puts $report "Sinks: $register_count registers, $memory_count memory clock pins"
+puts $report ""
+puts $report [format "%-18s %10s %10s %6s  %s" Figure Measured Limit Result Pin]
+puts $report [format "%-18s %10.1f %10.1f %6s  %s" "Insertion delay" $latency $latency_limit \
+  [expr {$latency_pass ? "pass" : "FAIL"}] [lindex $latest 1]]
+puts $report [format "%-18s %10.1f %10.1f %6s  %s" "Skew" $skew $skew_limit \
+  [expr {$skew_pass ? "pass" : "FAIL"}] "[lindex $earliest 1] (earliest)"]
+puts $report ""
+puts $report "Times in ps, late rising-edge arrival with the OCV derate."
+close $report
+puts "clock tree: insertion delay [format %.1f $latency] ps (limit $latency_limit), [lindex $latest 1]"
+puts "clock tree: skew [format %.1f $skew] ps (limit $skew_limit), earliest [lindex $earliest 1]"
+
+# Measure the clock gates' distance to their registers
+# Buffers below a gate are passed through, and the distance is taken from
+# the gate to the middle of the registers that it clocks.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend registers {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+set dbu [[ord::get_db_block] getDefUnits]
+set report [open $report_dir/clock_tree.rpt a]
+puts $report ""
+puts $report [format "%-44s %9s %12s" "Clock gate" Registers "Distance um"]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    set box [$register getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+  }
+  set box [$inst getBBox]
+  set count [llength $registers]
+  set distance [expr {(abs($sum_x / $count - [$box xCenter]) + abs($sum_y / $count - [$box yCenter])) / $dbu}]
+  puts $report [format "%-44s %9d %12.1f" [string map {\\ {}} [$inst getName]] $count $distance]
+}
+close $report
+
+# Find the registers behind each port group
+# An input's registers are the ends that it reaches, an output's the
+# registers that start its paths.
+proc port_registers {patterns} {
+  set clock_pins {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $ends {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects [get_property $pin instance]] {
+        if {[get_property $clock_pin is_register_clock]} {
+          dict set clock_pins [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+# Measure the insertion delay per port group
+set groups {
+  "North texture"   clk      {tex_req_* tex_rsp_*}
+  "West attributes" clk      {attr_*}
+  "East export"     clk      {exp_*}
+  "Ring"            ring_clk {ring_in_* ring_out_*}
+}
+set report [open $report_dir/port_insertion.rpt w]
+puts $report "Insertion delay of the registers behind each port group at SS, $stage"
+puts $report ""
+puts $report [format "%-16s %-9s %9s %9s %9s %9s" Group Clock Registers Earliest Mean Latest]
+foreach {group clock patterns} $groups {
+  set pins [port_registers $patterns]
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  if {[llength $values] == 0} {
+    close $report
+    error "clock tree: no registers found behind the $group ports"
+  }
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set line [format "%-16s %-9s %9d %9.1f %9.1f %9.1f" $group $clock [llength $values] [lindex $values 0] $mean [lindex $values end]]
+  puts $report $line
+  puts "clock tree: $line"
+}
+puts $report ""
+puts $report "Times in ps, late rising-edge arrival with the OCV derate."
+close $report
+
+# Fail on a miss
+if {!$latency_pass || !$skew_pass} {
+  puts "clock tree: FAIL, see $report_dir/clock_tree.rpt"
+  exit 1
+}
+puts "clock tree: pass"

@@ -1,0 +1,192 @@
+# Shader slice clock tree
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Read the placement
+source flow/corners.tcl
+read_db $flow_dir/3_place.odb
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Take the memories off the clock
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the registers, so their clock pins are hung on the register tree
+# once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend memory_pins $iterm
+  }
+}
+foreach iterm $memory_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off clk"
+
+# Build the tree
+# Clock gates are not copied, so that every wave slot and lane keeps its own
+# gate beside its registers.
+set_dont_use $slvt_cells
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -no_gate_clones
+
+# Hang the memories on the register tree
+# Each memory gets a buffer of its own beside its clock pins, fed from the net
+# above the nearest leaf that clocks flip-flops. A memory clock pin loads
+# 25 fF, so joining a leaf net directly would make that leaf and the memory
+# late. Leaves that drive only clock gates are passed over, because the tree
+# reaches them early.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set drives_registers 1
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$drives_registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set leaves {}
+foreach net [leaf_nets $clock_net] {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+      incr count
+    }
+  }
+  lappend leaves [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set memories {}
+foreach iterm $memory_pins {
+  dict lappend memories [$iterm getInst] $iterm
+}
+set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+dict for {memory pins} $memories {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+
+  regsub -all {[^A-Za-z0-9]+} [$memory getName] _ name
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$name]
+  set net [odb::dbNet_create $block clknet_memory_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # Put the buffer just outside the pin edge, for the legalizer to settle
+  set box [$memory getBBox]
+  if {$pin_x < [$box xCenter]} {
+    set x [expr {[$box xMin] - round(($macro_halo + 1.0) * $dbu) - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + round(($macro_halo + 1.0) * $dbu)}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$memory getName] on [$buffer getName], fed from [$parent getName] above [$best getName]"
+}
+
+# Legalize the memory buffers
+detailed_placement
+
+# Time the tree
+# Port budgets count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+report_clock_latency -clock clk -scenes ss
+report_clock_skew -clock clk -scenes ss
+
+# Repair slew and load
+repair_design
+
+# Repair setup at SS
+# SLVT is freed for this step alone.
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $slvt_cells
+
+# Repair hold at SS and FF
+# Hold buffers can land on nets into the memories, whose inputs load 5 fF
+# each, so slew and load are repaired once more behind them.
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+
+# Legalize
+detailed_placement
+check_placement
+
+# Count SLVT cells
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cell_count
+  if {[string match $slvt_cells [$master getName]]} {
+    incr slvt_count
+  }
+}
+set slvt_share [expr {double($slvt_count) / $cell_count}]
+puts "cts: $slvt_count SLVT cells of $cell_count, [format %.1f [expr {100 * $slvt_share}]]% (limit [expr {round(100 * $slvt_limit)}]%)"
+
+# Report timing at both corners
+estimate_parasitics -placement
+report_clock_latency -clock clk -scenes ss
+report_clock_skew -clock clk -scenes ss
+foreach corner {ss ff} {
+  puts "cts: $corner setup WNS [format %.1f [worst_slack -max -scene $corner]] TNS [format %.1f [total_negative_slack -max -scene $corner]], hold WNS [format %.1f [worst_slack -min -scene $corner]] TNS [format %.1f [total_negative_slack -min -scene $corner]] ps"
+}
+report_design_area
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -corner ss > $report_dir/4_cts_setup_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -corner ss -fields {slew capacitance fanout} > $report_dir/4_cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -corner ff -fields {slew capacitance fanout} > $report_dir/4_cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.rpt
+report_cts -out_file $report_dir/4_cts_tree.rpt
+
+# Save the stage
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def

@@ -1,0 +1,127 @@
+# Power feed points for the IR-drop analysis
+
+import argparse
+import re
+import sys
+
+BUMP_PITCH_TARGET = 50.0
+STRAP_END_MARGIN = 1.0
+LAYER = "M9"
+MARKER = "# Feed points of the shader array's grid"
+
+
+def read_straps(def_path):
+    """Return the die box and the M9 stripes of VDD and VSS, in um."""
+    units = None
+    die = None
+    straps = {"VDD": [], "VSS": []}
+    net = None
+    in_special = False
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = [value / units for value in numbers]
+            elif words[0] == "SPECIALNETS":
+                in_special = True
+            elif words[0] == "END" and len(words) > 1 and words[1] == "SPECIALNETS":
+                in_special = False
+            elif in_special and words[0] == "-":
+                net = words[1] if words[1] in straps else None
+            elif in_special and net:
+                match = re.search(r"(?:ROUTED|NEW) (\S+) \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
+                if match and match.group(1) == LAYER:
+                    x0, y0 = int(match.group(2)), int(match.group(3))
+                    x1 = x0 if match.group(4) == "*" else int(match.group(4))
+                    y1 = y0 if match.group(5) == "*" else int(match.group(5))
+                    if x0 == x1:
+                        straps[net].append((x0 / units, min(y0, y1) / units, max(y0, y1) / units))
+    if die is None or not straps["VDD"] or not straps["VSS"]:
+        sys.exit(f"ir sources: no die or no {LAYER} straps of VDD and VSS in {def_path}")
+    for name in straps:
+        straps[name].sort()
+    return die, straps
+
+
+def pick_columns(straps, step, target):
+    """Every step-th strap, in the phase whose middle lies nearest the target."""
+    best = None
+    for phase in range(step):
+        columns = straps[phase::step]
+        middle = sum(strap[0] for strap in columns) / len(columns)
+        if best is None or abs(middle - target) < best[0]:
+            best = (abs(middle - target), columns)
+    return best[1]
+
+
+def rows(pitch, low, high):
+    """Rows half a pitch apart, centered between low and high, for VDD and VSS in turn."""
+    step = pitch / 2
+    count = int((high - low) / step) + 1
+    first = (low + high) / 2 - step * (count - 1) / 2
+    every = [round(first + index * step, 3) for index in range(count)]
+    return every[0::2], every[1::2]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the M9 feed points into the sign-off configuration.")
+    parser.add_argument("def_file")
+    parser.add_argument("config")
+    args = parser.parse_args()
+
+    die, straps = read_straps(args.def_file)
+    strap_pitch = round(straps["VDD"][1][0] - straps["VDD"][0][0], 3)
+    step = max(1, round(BUMP_PITCH_TARGET / strap_pitch))
+    pitch = round(step * strap_pitch, 3)
+    center_x = (die[0] + die[2]) / 2
+    print(f"ir sources: {LAYER} straps every {strap_pitch} um for each rail, bumps every {pitch} um")
+
+    # Place the rails on one bump grid, staggered by half a pitch both ways
+    vdd_columns = pick_columns(straps["VDD"], step, center_x)
+    vss_target = sum(strap[0] for strap in vdd_columns) / len(vdd_columns) + pitch / 2
+    vss_columns = pick_columns(straps["VSS"], step, vss_target)
+    low = max(strap[1] for strap in straps["VDD"] + straps["VSS"]) + STRAP_END_MARGIN
+    high = min(strap[2] for strap in straps["VDD"] + straps["VSS"]) - STRAP_END_MARGIN
+    vdd_rows, vss_rows = rows(pitch, low, high)
+    points = {}
+    for name, columns, net_rows in (("VDD", vdd_columns, vdd_rows), ("VSS", vss_columns, vss_rows)):
+        points[name] = [(round(x, 3), y) for x, _, _ in columns for y in net_rows]
+        print(f"ir sources: {name}, {len(points[name])} points on {len(columns)} straps")
+
+    # Replace the block in the [power] table
+    block = [
+        f"{MARKER} on the {LAYER} straps,",
+        f"# one bump of each rail every {pitch} um, the rails staggered by half a pitch.",
+        f"# Written by flow/ir_sources.py from {args.def_file}.",
+    ]
+    for name in ("VDD", "VSS"):
+        block.append(f"sources.{name} = [")
+        block.extend(f'  ["{LAYER}", {x}, {y}],' for x, y in points[name])
+        block.append("]")
+    with open(args.config) as stream:
+        kept = stream.read().split("\n")
+    if any(line.startswith(MARKER) for line in kept):
+        first = next(index for index, line in enumerate(kept) if line.startswith(MARKER))
+        vss = next(index for index in range(first, len(kept)) if kept[index].startswith("sources.VSS"))
+        last = next(index for index in range(vss, len(kept)) if kept[index] == "]")
+        del kept[first:last + 1]
+    try:
+        power = kept.index("[power]")
+    except ValueError:
+        sys.exit(f"ir sources: no [power] table in {args.config}")
+    end = power + 1
+    while end < len(kept) and kept[end].strip() and not kept[end].startswith("["):
+        end += 1
+    kept[end:end] = block
+    with open(args.config, "w") as stream:
+        stream.write("\n".join(kept))
+    print(f"ir sources: wrote {args.config}")
+
+
+if __name__ == "__main__":
+    main()
