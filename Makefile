@@ -131,5 +131,44 @@ check-floorplan-selftest:
 check-slvt: $(CHECK_DEF)
 	python3 flow/check_floorplan.py --cells --def $(CHECK_DEF)
 
+# Tests
+.PHONY: test-unit bench
+
+test-unit:
+	python3 model/test_model.py
+	tests/unit/run_fma.sh
+	tests/unit/run_config.sh
+
+bench:
+	tests/run_bench.sh
+
+# Sign-off runs
+# Each partial run gets a folder of its own, because a run empties its folder.
+SIGNOFF       = signoff run signoff/$(TOP).toml
+SIGNOFF_CORES ?= 8
+SIGNOFF_DIR   ?= build/signoff
+
+.PHONY: signoff-function signoff-early signoff own-checks ci
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
+
+signoff-early: $(FLOW_DIR)/3_place.def
+	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
+
+# Run the project's own checks, which the sign-off command does not make
+own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim
+
+# Rebuild everything to GDS, then run the sign-off command and the own checks
+# Both run even when the first fails, and make fails if either did.
+signoff: flow
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def || status=1; \
+	exit $$status
+
+# Continuous integration, the README's test command
+ci: test-unit signoff-function place check-place check-floorplan check-floorplan-selftest equiv signoff-early
+
 # Tool commands and the rules that run them
 include tools/tools.mk
