@@ -5,12 +5,11 @@ The plan of the shader slice was reviewed before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan,
 recomputed its budgets and reported the faults that they could show, and the
 plan was then fixed. Rows R1 to R14 are the findings of that review. Rows S1 to
-S3 come from a second review, made after the port rule and the core reset
-sequence changed.
+S3 are cases found in a second reading of the plan and the requirements.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
-and the test or run planned to cover it. Bench runs are named by their
-``+test=`` argument. The status changes from planned once the run has passed.
+and the test or run that covers it. Bench runs are named by their ``+test=``
+argument. The status says whether that test or run has passed, and where.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +19,7 @@ and the test or run planned to cover it. Bench runs are named by their
      - Failing case
      - Severity
      - Fix or reason for none
-     - Planned test or run
+     - Test or run
      - Status
    * - R1
      - FMA A issues at edge 0 and FMA B at edge 4, reloading the lane's
@@ -31,7 +30,7 @@ and the test or run planned to cover it. Bench runs are named by their
        for the whole slot, and the control fields travel with each pixel. The
        dependent issue distance stays 7.
      - ``+test=broadcast``, ``+test=dependent``
-     - planned
+     - passed
    * - R2
      - ``t0*t4 + t8`` needs three words of one bank, and a doubled slot reads
        only two, so one operand is stale. A FETCH of (t0, t4) needs two words
@@ -43,7 +42,7 @@ and the test or run planned to cover it. Bench runs are named by their
        full rate, and the throughput workload keeps to it.
      - ``+test=conflict``, with m = 2 and 3 for FMA and FETCH and the slot
        length measured
-     - planned
+     - passed
    * - R3
      - FMAs writing t0, t4, t1 and t5 keep one bank's write port busy for 16
        cycles while attribute beats arrive with ``attr_ready`` high. No half
@@ -53,7 +52,7 @@ and the test or run planned to cover it. Bench runs are named by their
        and the registered ``attr_ready`` is low while the buffer is full.
      - ``+test=attrload``, with waves loaded while others keep a write port
        busy and random ``attr_valid``
-     - planned
+     - passed
    * - R4
      - The hold closes the lane clock gate, so the collector skid loses the
        read sampled before the hold and the write-port registers stop the
@@ -65,7 +64,7 @@ and the test or run planned to cover it. Bench runs are named by their
        in cycles without a hold.
      - ``+test=backpressure``, with the hold on each phase of a slot while
        texels and attributes arrive
-     - planned
+     - passed
    * - R5
      - With two FETCHes a wave and four staging regions of 16 texels, a region
        lives about L + 28 cycles for a texture latency of L cycles. At L = 200
@@ -76,7 +75,7 @@ and the test or run planned to cover it. Bench runs are named by their
        workload's texture model stays within it.
      - ``+test=workload`` (cycles_per_quad), ``+test=latency`` for a longer
        latency with the rate falling and no deadlock
-     - planned
+     - passed
    * - R6
      - A hold freezes a wave's last FMA write-backs after its end EXPORT has
        read. The slot is freed, a new wave loads t12, and the frozen
@@ -88,7 +87,7 @@ and the test or run planned to cover it. Bench runs are named by their
        is outstanding.
      - ``+test=slotfree``, with a hold right after an end EXPORT while the
        next wave's attributes wait
-     - planned
+     - passed
    * - R7
      - A wave has two quads outstanding when ``rst_n`` pulses. A new wave
        reserves the same quad slot, and the old texels arrive and are drained
@@ -99,7 +98,7 @@ and the test or run planned to cover it. Bench runs are named by their
        request made before a core reset may arrive after it.
      - ``+test=core_reset``, in mid-traffic with the bench models reset with
        the core and an access in the first cycle after reset
-     - planned
+     - passed
    * - R8
      - The core commits an odd half and raises its acknowledge, and a core
        reset clears the acknowledge before the ring side sees it. The request
@@ -112,7 +111,7 @@ and the test or run planned to cover it. Bench runs are named by their
        runs.
      - ``+test=core_reset``, with the reset at each step of a transfer,
        ``+test=ring_reset``
-     - planned
+     - passed
    * - R9
      - Constant c5 gets write A, refused while the transfer is busy, and then
        write B, accepted. The retried A overwrites B. A refused odd half that
@@ -121,7 +120,7 @@ and the test or run planned to cover it. Bench runs are named by their
      - The ring master keeps at most one unacknowledged write for each slice,
        a condition stated in the Shader slice interface.
      - ``+test=ring_busy``
-     - planned
+     - passed
    * - R10
      - About 8,600 scan flip-flops alone take about 3,130 um2, so the cells
        come to about 6,400 um2 and a core of 150 um by 100 um starts at 62%
@@ -131,7 +130,7 @@ and the test or run planned to cover it. Bench runs are named by their
        lengths are rechecked on it.
      - First placement run in the run table, utilization from the floorplan
        check
-     - planned
+     - passed, runs/first_placement.rst and the floorplan check
    * - R11
      - Lockstep lanes deliver four quads on one edge. The exporter needs queue
        entries, quad assembly registers and sixteen rounders, about 4,000
@@ -139,7 +138,7 @@ and the test or run planned to cover it. Bench runs are named by their
      - medium
      - The size estimate is corrected.
      - First synthesis run, cell count by unit in the run table
-     - planned
+     - passed, runs/first_synthesis.rst
    * - R12
      - If the slice takes the whole 3% from the array's landing points, the
        array's grid has none left, and a feed over the whole M9 area hides the
@@ -149,7 +148,7 @@ and the test or run planned to cover it. Bench runs are named by their
        on its M9 straps. The drop above them is in the array's budget, and the
        power plan gives the feed points and their pitch.
      - IR-drop check of the sign-off, with those feed points as the sources
-     - planned
+     - open, the IR check of the first sign-off run
    * - R13
      - The sign-off cell limit of 100,000 lets a netlist far above 50,000
        cells pass, and the limits carry no insertion delay or skew goal.
@@ -160,7 +159,7 @@ and the test or run planned to cover it. Bench runs are named by their
        script measures insertion delay (at most 350 ps at SS) and skew (at
        most 80 ps), and a miss is listed as pending.
      - First synthesis run, clock-tree script on every routed run
-     - planned
+     - passed, 260 ps and 48 ps in runs/first_layout_run.rst
    * - R14
      - At 57,500 cells or more with four lanes, the LANES rule selects two
        lanes and halves the rate.
@@ -170,7 +169,7 @@ and the test or run planned to cover it. Bench runs are named by their
        lanes. The estimate is corrected first, and the choice is recorded with
        both counts.
      - First synthesis runs at LANES = 4 and 2, in the run table
-     - planned
+     - passed, runs/first_synthesis.rst
    * - S1
      - With ``exp_ready`` or ``tex_req_ready`` seen only through its port
        flip-flop, the output register learns of a transfer one cycle late. A
@@ -182,7 +181,7 @@ and the test or run planned to cover it. Bench runs are named by their
        for the hold. The Shader slice interface states this as the exception
        to the port rule.
      - ``+test=backpressure``, with each quad checked to transfer once
-     - planned
+     - passed
    * - S2
      - After ``rst_n`` falls, the ring side's synchronized copy of the core
        state stays high for a few ring cycles. A write accepted then is
@@ -193,7 +192,7 @@ and the test or run planned to cover it. Bench runs are named by their
        the ring side, which first stops accepting and drains its transfer.
        Short core resets are latched until the handshake completes.
      - ``+test=core_reset``
-     - planned
+     - passed
    * - S3
      - The core's request synchronizer leaves a core reset at 0 while the
        detector leaves it as "request already taken". A request still high
@@ -204,4 +203,4 @@ and the test or run planned to cover it. Bench runs are named by their
        already taken".
      - ``+test=core_reset``, with the reset at each ``clk`` offset of a
        transfer
-     - planned
+     - passed

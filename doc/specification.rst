@@ -429,3 +429,70 @@ The collectors, the texture unit and the attribute loader are larger than
 planned. They hold the slot registers, the per-bank write queues of the drain
 and the loader, and the quad-slot records, which the plan did not count. The
 registers come to about 14,900 against the planned 8,600.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle with its long edges north and south, sized for 54%
+utilization (cells, taps and macros over the core). The floorplan stage
+computes it from the synthesized netlist:
+
+=============================== =============
+Item                            Area (um2)
+=============================== =============
+Standard cells                  8,048
+Scan flip-flop swap (12,795)    933
+Taps (estimate)                 110
+Macros                          2,842
+Core at 54%                     22,100
+=============================== =============
+
+This gives a core of 182.25 um by 121.5 um and a die of 186.57 um by
+125.82 um, with a 2.16 um margin. The outline is derived again at RTL freeze.
+
+The eight temporary banks stand flush with the south edge in four pairs,
+lane 0's two pairs to the west and lane 1's to the east. Their pins are on
+one side, so the left bank of each pair is mirrored and both face a channel of
+about 17.3 um (at least 15 um) that holds the collector logic. The pairs stand
+back to back, 56 nm apart. The staging memory is placed at the north edge,
+west of the middle, beside the texture pins. The program store sits east of
+the middle, beside the scheduler. The rows stop 1.08 um short of every macro,
+and every cell lies within 25 um of a tap.
+
+================== ======================================================
+Edge               Pins
+================== ======================================================
+North              ``tex_req_*`` west of ``clk``, ``tex_rsp_*`` east of it
+West               ``attr_*`` on the southern part, ``ring_*`` above
+East               ``exp_*``
+South              ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+================== ======================================================
+
+Signals route on M1 to M7, and the clock tree on M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 straps (pairs of 0.12 um at a 5.4 um pitch
+over the core and 2.16 um over the memories, whose supply pins are on M4) and a
+mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch. The block's supply pins
+are the M9 straps. The shader array's grid lands on those straps at one bump
+of each rail every 43.2 um, the two rails staggered by half that pitch, so
+there are 15 VDD and 12 VSS feed points. The static drop must stay within 3%
+of each rail, with 2 mW for each two-port memory and 1.5 mW for the program
+store added. The 3% is the slice's own share, measured from those feed points.
+
+Clocking
+--------
+
+The clock tree of ``clk`` starts at the north pin, is built in LVT buffers and
+routed on M5 and above. The memories' clock pins are hung on the register tree
+rather than on a tree of their own, so that they arrive with the registers. The
+insertion delay must stay within 350 ps at SS, to balance with the neighbouring
+slices and the texture unit, and the skew within 80 ps. The farthest sink is
+about 210 um of wire from the pin, which a tree of five or six LVT buffer
+levels covers in about 250 ps at SS. The own clock-tree script measures both
+figures over every register and memory clock pin.
+
+Timing repair may use SLVT cells, which must stay within 25% of all cells.
+Hold is repaired at FF with a 15 ps margin.

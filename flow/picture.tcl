@@ -17,3 +17,7 @@ foreach layer {M8 M9 V7 V8} {
 }
 save_image -width 1600 {*}$hidden $flow_dir/layout.png
 puts "picture: $flow_dir/layout.png"
+
+# Draw the small copy for the README
+save_image -width 640 {*}$hidden $flow_dir/layout_small.png
+puts "picture: $flow_dir/layout_small.png"
