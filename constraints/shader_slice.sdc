@@ -95,10 +95,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -min 0 $ring_out
 
   # Scan ports in functional mode
-  # Each chain's first scan input and, in the layout, scan_en get half a cycle of their clock.
+  # Each chain's first scan input and, in the layout, scan_en get 625 ps, half a core cycle.
   set_input_delay {*}$core_outside -max 625 $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
-  set_input_delay {*}$ring_outside -max 2500 $ring_scan_in
+  set_input_delay {*}$ring_outside -max 625 $ring_scan_in
   set_input_delay {*}$ring_outside -min 0 $ring_scan_in
   if {$scan_timed} {
     set_input_delay {*}$core_outside -max 625 [get_ports scan_en]
@@ -106,10 +106,10 @@ if {$mode eq "func"} {
   }
 
   # Scan outputs in functional mode
-  # The last flip-flop of each chain also serves the function, so its path to scan_out is timed at half a cycle.
+  # The last flip-flop of each chain also serves the function, so its path to scan_out is timed at 625 ps.
   set_output_delay {*}$core_outside -max 625 $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
-  set_output_delay {*}$ring_outside -max 2500 $ring_scan_out
+  set_output_delay {*}$ring_outside -max 625 $ring_scan_out
   set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 } else {
   # Every port in shift mode, at half the 10 ns period

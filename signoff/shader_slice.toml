@@ -15,6 +15,15 @@ sdc = ["constraints/shader_slice.sdc"]
 name = "shift"
 sdc = ["constraints/shader_slice.sdc"]
 
+# Scan ports in functional mode
+# The limits give them a budget only in shift mode. In functional mode the
+# first and last flip-flop of each chain are timed to the ports at 625 ps.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
@@ -69,3 +78,35 @@ sources.VSS = [
   ["M9", 157.36, 73.71],
   ["M9", 157.36, 116.91],
 ]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.first_stage", "u_ring_reset.first_stage"]
+modes = ["func"]
+reason = "each reset pin feeds only the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.first_stage", "u_ring_reset.first_stage"]
+modes = ["shift"]
+reason = "in shift mode the scan multiplexer sits ahead of each reset synchronizer; the chains are checked by the scan shift simulation"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_word_sync.request", "u_word_sync.acknowledge", "u_word_sync.quiesce_request", "u_word_sync.quiet_acknowledge"]
+reason = "the four levels of the word transfer and of the quiesce handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.reset"]
+to = ["u_word_sync.u_ring_reset_sync.first_stage"]
+reason = "the synchronized ring reset, carried into clk as a level to clear the held even half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_word_sync.hold_data", "u_word_sync.hold_address"]
+reason = "address and data are held stable for the whole handshake and taken when the synchronized request rises"
