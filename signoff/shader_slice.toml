@@ -97,8 +97,14 @@ reason = "in shift mode the scan multiplexer sits ahead of each reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_word_sync.request", "u_word_sync.acknowledge", "u_word_sync.quiesce_request", "u_word_sync.quiet_acknowledge"]
-reason = "the four levels of the word transfer and of the quiesce handshake, each through a two-flop synchronizer"
+from = ["u_word_sync.request"]
+gated_by = ["u_word_sync.config_reset"]
+reason = "the transfer's request level; its synchronizer is set by the configuration reset so that a request still high after a core reset is never taken again"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_word_sync.acknowledge", "u_word_sync.quiesce_request", "u_word_sync.quiet_acknowledge"]
+reason = "the acknowledge level and the two levels of the quiesce handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
