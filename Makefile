@@ -147,6 +147,7 @@ bench:
 SIGNOFF       = signoff run signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_DIR   ?= build/signoff
+SIGNOFF_ARGS  ?=
 
 .PHONY: signoff-function signoff-early signoff own-checks ci
 
@@ -163,7 +164,7 @@ own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim
 # Both run even when the first fails, and make fails if either did.
 signoff: flow
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def || status=1; \
 	exit $$status
 

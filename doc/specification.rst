@@ -448,7 +448,8 @@ Core at 54%                     22,100
 =============================== =============
 
 This gives a core of 182.25 um by 121.5 um and a die of 186.57 um by
-125.82 um, with a 2.16 um margin. The outline is derived again at RTL freeze.
+125.82 um, with a 2.16 um margin. These are the figures at RTL freeze, and the
+outline is fixed from them.
 
 The eight temporary banks stand flush with the south edge in four pairs,
 lane 0's two pairs to the west and lane 1's to the east. Their pins are on
