@@ -1,25 +1,33 @@
 Runs
 ====
 
-Each row is one run of the layout flow that decided something. Setup is the
-worst slack at SS and hold the worst at FF, in ps, from the flow's own timing
-on the stage reached (extracted parasitics from the ECO stage on). Overflow
-counts global-route tracks over the real capacity, DRC the router's markers
-after detailed routing, and area the standard cells without fill, taps or
-memories. Figures that involve the memories rest on their typical-only
-Liberty and are estimates.
+Each row is one run that decided something. Setup is the worst slack at SS
+and hold the worst at FF, in ps, from the flow's own timing on the stage
+reached (extracted parasitics from the ECO stage on) unless the row says
+sign-off. Overflow counts global-route tracks over the real capacity, DRC the
+router's markers after detailed routing (the sign-off deck's in the sign-off
+rows), and area the standard cells without fill, taps or memories. Figures
+that involve the memories rest on their typical-only Liberty and are
+estimates. The commit is the one whose files the run used; a run on work that
+was not yet committed names the commit that later held it.
 
-======================== ============ ===== ===== ====== ======== ===== ========= ==============================
-Run                      Stage        Setup TNS   Hold   Overflow DRC   Area um2  Record
-======================== ============ ===== ===== ====== ======== ===== ========= ==============================
-Four lanes, first route  route        +20   0     +15    0        3102  (note 1)  `memory_pin_access.rst`_
-Four lanes, M5 blockage  route        +20   0     +15    0        9     (note 1)  `memory_pin_access.rst`_
-Two lanes, whole flow    final        +27   0     +9     0        0     9744      `first_layout_run.rst`_
-Two lanes, bounds fixed  final        +29   0     +9     0        0     9539      `first_layout_run.rst`_
-======================== ============ ===== ===== ====== ======== ===== ========= ==============================
+=========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
+Run                         Lanes     Stage   Setup TNS   Hold   Overflow DRC   Area um2 Commit    Record
+=========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
+First synthesis             4 and 2   synth                                                8c4e8ca   `first_synthesis.rst`_
+First placement             4         place   +52   0                                      8c4e8ca   `first_placement.rst`_
+Four lanes, first route     4         route   +20   0      +15    0        3102            4b64e3b   `memory_pin_access.rst`_
+Four lanes, M5 blockage     4         route   +20   0      +15    0        9               4b64e3b   `memory_pin_access.rst`_
+Two lanes, whole flow       2         final   +27   0      +9     0        0     9744      4b64e3b   `first_layout_run.rst`_
+Two lanes, bounds fixed     2         final   +29   0      +9     0        0     9539      6d347c4   `first_layout_run.rst`_
+First sign-off run          2         signoff +44   0      +12    0        106   9541      b36a6e5   `first_signoff.rst`_
+=========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
 
-Note 1: the four-lane runs were made on an earlier RTL and stopped at
-detailed routing, so their cell area is not comparable.
+The four-lane route rows were made on RTL that was still changing and stopped
+at detailed routing, so their cell area is not comparable.
 
+.. _first_synthesis.rst: first_synthesis.rst
+.. _first_placement.rst: first_placement.rst
 .. _memory_pin_access.rst: memory_pin_access.rst
 .. _first_layout_run.rst: first_layout_run.rst
+.. _first_signoff.rst: first_signoff.rst
