@@ -105,7 +105,9 @@ Port registers and the ready exception
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each input goes first into a flip-flop, with at most a buffer between, and
-each output comes straight from a flip-flop. ``exp_ready`` and
+each output comes from a flip-flop. The kit's scan flip-flops have only an
+inverted output, so in the layout each output port is driven by an inverter
+and then the port buffer. ``exp_ready`` and
 ``tex_req_ready`` are the stated exception. Each feeds a port flip-flop, which
 drives the pipeline hold, and also directly enables the load of its output
 register and the pop of its queue. A ready seen only through a flip-flop would
@@ -421,6 +423,21 @@ Clocks and hand-off
 ``ring_clk`` on the west edge. The two clocks are asynchronous. The core clock
 tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
 skew, to balance with the neighbouring slices and the texture unit.
+
+The insertion delay of the registers behind each port group, as the layout of
+the RTL freeze gives it at SS (late arrival with the 5% derate), is:
+
+================= ========= ========== ========== ==========
+Group             Clock     Earliest   Mean       Latest
+================= ========= ========== ========== ==========
+North texture     clk       217.7 ps   223.2 ps   227.7 ps
+West attributes   clk       222.1 ps   225.7 ps   229.6 ps
+East export       clk       215.9 ps   220.4 ps   222.8 ps
+Ring              ring_clk  79.6 ps    82.6 ps    84.2 ps
+================= ========= ========== ========== ==========
+
+``make views`` writes these figures for the current layout into
+``build/flow/reports/port_insertion.rpt``.
 
 The static IR drop of the slice is held within 3% of each rail, measured from the
 points at which the shader array's grid lands on the slice's M9 straps. The
