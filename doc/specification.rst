@@ -475,11 +475,14 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 straps (pairs of 0.12 um at a 5.4 um pitch
-over the core and 2.16 um over the memories, whose supply pins are on M4) and a
-mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch. The block's supply pins
-are the M9 straps. The shader array's grid lands on those straps at one bump
-of each rail every 43.2 um, the two rails staggered by half that pitch, so
-there are 15 VDD and 12 VSS feed points. The static drop must stay within 3%
+over the core and 1.2 um over the memories, whose supply pins are on M4) and a
+mesh of 1.92 um straps on M8 and M9 at a 10.8 um pitch. M8 and M9 are thin
+(0.4 ohm a square), and the stacked vias from M5 to M8 are held to eight rows
+so that their M6 landings stay within the 640 nm width rule, which is why the
+mesh is dense. The block's supply pins are the M9 straps. The shader array's
+grid lands on those straps at one bump of each rail every 43.2 um, each bump
+on a crossing of its own net's M8 and M9 straps, the two rails staggered by
+half that pitch, so there are 15 VDD and 12 VSS feed points. The static drop must stay within 3%
 of each rail, with 2 mW for each two-port memory and 1.5 mW for the program
 store added. The 3% is the slice's own share, measured from those feed points.
 

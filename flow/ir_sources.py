@@ -4,17 +4,18 @@ import argparse
 import re
 import sys
 
-BUMP_PITCH_TARGET = 50.0
-STRAP_END_MARGIN = 1.0
+BUMP_PITCH_TARGET = 43.2
 LAYER = "M9"
+ROW_LAYER = "M8"
 MARKER = "# Feed points of the shader array's grid"
 
 
 def read_straps(def_path):
-    """Return the die box and the M9 stripes of VDD and VSS, in um."""
+    """Return the die box, the M9 stripes and the M8 stripes of VDD and VSS, in um."""
     units = None
     die = None
     straps = {"VDD": [], "VSS": []}
+    rails = {"VDD": [], "VSS": []}
     net = None
     in_special = False
     with open(def_path) as stream:
@@ -35,17 +36,20 @@ def read_straps(def_path):
                 net = words[1] if words[1] in straps else None
             elif in_special and net:
                 match = re.search(r"(?:ROUTED|NEW) (\S+) \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
-                if match and match.group(1) == LAYER:
+                if match and match.group(1) in (LAYER, ROW_LAYER):
                     x0, y0 = int(match.group(2)), int(match.group(3))
                     x1 = x0 if match.group(4) == "*" else int(match.group(4))
                     y1 = y0 if match.group(5) == "*" else int(match.group(5))
-                    if x0 == x1:
+                    if match.group(1) == LAYER and x0 == x1:
                         straps[net].append((x0 / units, min(y0, y1) / units, max(y0, y1) / units))
-    if die is None or not straps["VDD"] or not straps["VSS"]:
-        sys.exit(f"ir sources: no die or no {LAYER} straps of VDD and VSS in {def_path}")
+                    elif match.group(1) == ROW_LAYER and y0 == y1:
+                        rails[net].append((y0 / units, min(x0, x1) / units, max(x0, x1) / units))
+    if die is None or not all(straps.values()) or not all(rails.values()):
+        sys.exit(f"ir sources: no die or no {LAYER} and {ROW_LAYER} straps of VDD and VSS in {def_path}")
     for name in straps:
         straps[name].sort()
-    return die, straps
+        rails[name].sort()
+    return die, straps, rails
 
 
 def pick_columns(straps, step, target):
@@ -59,38 +63,36 @@ def pick_columns(straps, step, target):
     return best[1]
 
 
-def rows(pitch, low, high):
-    """Rows half a pitch apart, centered between low and high, for VDD and VSS in turn."""
-    step = pitch / 2
-    count = int((high - low) / step) + 1
-    first = (low + high) / 2 - step * (count - 1) / 2
-    every = [round(first + index * step, 3) for index in range(count)]
-    return every[0::2], every[1::2]
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the M9 feed points into the sign-off configuration.")
     parser.add_argument("def_file")
     parser.add_argument("config")
     args = parser.parse_args()
 
-    die, straps = read_straps(args.def_file)
+    die, straps, rails = read_straps(args.def_file)
     strap_pitch = round(straps["VDD"][1][0] - straps["VDD"][0][0], 3)
+    rail_pitch = round(rails["VDD"][1][0] - rails["VDD"][0][0], 3)
+    if rail_pitch != strap_pitch:
+        sys.exit(f"ir sources: {LAYER} pitch {strap_pitch} um and {ROW_LAYER} pitch {rail_pitch} um differ")
     step = max(1, round(BUMP_PITCH_TARGET / strap_pitch))
     pitch = round(step * strap_pitch, 3)
     center_x = (die[0] + die[2]) / 2
+    center_y = (die[1] + die[3]) / 2
     print(f"ir sources: {LAYER} straps every {strap_pitch} um for each rail, bumps every {pitch} um")
 
     # Place the rails on one bump grid, staggered by half a pitch both ways
+    # Each bump lands where an M9 strap crosses an M8 strap of the same net,
+    # over the via array between them. A point between arrays was joined to
+    # only one side of its strap by the solver, which read 134 mV on VSS.
     vdd_columns = pick_columns(straps["VDD"], step, center_x)
     vss_target = sum(strap[0] for strap in vdd_columns) / len(vdd_columns) + pitch / 2
     vss_columns = pick_columns(straps["VSS"], step, vss_target)
-    low = max(strap[1] for strap in straps["VDD"] + straps["VSS"]) + STRAP_END_MARGIN
-    high = min(strap[2] for strap in straps["VDD"] + straps["VSS"]) - STRAP_END_MARGIN
-    vdd_rows, vss_rows = rows(pitch, low, high)
+    vdd_rows = pick_columns(rails["VDD"], step, center_y)
+    vss_target = sum(rail[0] for rail in vdd_rows) / len(vdd_rows) + pitch / 2
+    vss_rows = pick_columns(rails["VSS"], step, vss_target)
     points = {}
     for name, columns, net_rows in (("VDD", vdd_columns, vdd_rows), ("VSS", vss_columns, vss_rows)):
-        points[name] = [(round(x, 3), y) for x, _, _ in columns for y in net_rows]
+        points[name] = [(round(x, 3), round(y, 3)) for x, _, _ in columns for y, _, _ in net_rows]
         print(f"ir sources: {name}, {len(points[name])} points on {len(columns)} straps")
 
     # Replace the block in the [power] table

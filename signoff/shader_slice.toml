@@ -48,35 +48,35 @@ workload = "test=workload"
 # one bump of each rail every 43.2 um, the rails staggered by half a pitch.
 # Written by flow/ir_sources.py from build/flow/6_final.def.
 sources.VDD = [
-  ["M9", 9.76, 8.91],
-  ["M9", 9.76, 52.11],
-  ["M9", 9.76, 95.31],
-  ["M9", 52.96, 8.91],
-  ["M9", 52.96, 52.11],
-  ["M9", 52.96, 95.31],
-  ["M9", 96.16, 8.91],
-  ["M9", 96.16, 52.11],
-  ["M9", 96.16, 95.31],
-  ["M9", 139.36, 8.91],
-  ["M9", 139.36, 52.11],
-  ["M9", 139.36, 95.31],
-  ["M9", 182.56, 8.91],
-  ["M9", 182.56, 52.11],
-  ["M9", 182.56, 95.31],
+  ["M9", 9.6, 20.4],
+  ["M9", 9.6, 63.6],
+  ["M9", 9.6, 106.8],
+  ["M9", 52.8, 20.4],
+  ["M9", 52.8, 63.6],
+  ["M9", 52.8, 106.8],
+  ["M9", 96.0, 20.4],
+  ["M9", 96.0, 63.6],
+  ["M9", 96.0, 106.8],
+  ["M9", 139.2, 20.4],
+  ["M9", 139.2, 63.6],
+  ["M9", 139.2, 106.8],
+  ["M9", 182.4, 20.4],
+  ["M9", 182.4, 63.6],
+  ["M9", 182.4, 106.8],
 ]
 sources.VSS = [
-  ["M9", 27.76, 30.51],
-  ["M9", 27.76, 73.71],
-  ["M9", 27.76, 116.91],
-  ["M9", 70.96, 30.51],
-  ["M9", 70.96, 73.71],
-  ["M9", 70.96, 116.91],
-  ["M9", 114.16, 30.51],
-  ["M9", 114.16, 73.71],
-  ["M9", 114.16, 116.91],
-  ["M9", 157.36, 30.51],
-  ["M9", 157.36, 73.71],
-  ["M9", 157.36, 116.91],
+  ["M9", 38.4, 27.6],
+  ["M9", 38.4, 70.8],
+  ["M9", 38.4, 114.0],
+  ["M9", 81.6, 27.6],
+  ["M9", 81.6, 70.8],
+  ["M9", 81.6, 114.0],
+  ["M9", 124.8, 27.6],
+  ["M9", 124.8, 70.8],
+  ["M9", 124.8, 114.0],
+  ["M9", 168.0, 27.6],
+  ["M9", 168.0, 70.8],
+  ["M9", 168.0, 114.0],
 ]
 
 # Clock-domain crossings
