@@ -148,7 +148,7 @@ argument. The status says whether that test or run has passed, and where.
        on its M9 straps. The drop above them is in the array's budget, and the
        power plan gives the feed points and their pitch.
      - IR-drop check of the sign-off, with those feed points as the sources
-     - open, the IR check of the first sign-off run
+     - passed, 2.17% and 2.71% in runs/second_signoff.rst
    * - R13
      - The sign-off cell limit of 100,000 lets a netlist far above 50,000
        cells pass, and the limits carry no insertion delay or skew goal.
@@ -159,7 +159,7 @@ argument. The status says whether that test or run has passed, and where.
        script measures insertion delay (at most 350 ps at SS) and skew (at
        most 80 ps), and a miss is listed as pending.
      - First synthesis run, clock-tree script on every routed run
-     - passed, 260 ps and 48 ps in runs/first_layout_run.rst
+     - passed, 261.5 ps and 39.3 ps in runs/second_signoff.rst
    * - R14
      - At 57,500 cells or more with four lanes, the LANES rule selects two
        lanes and halves the rate.

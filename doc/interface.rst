@@ -424,16 +424,16 @@ Clocks and hand-off
 tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
 skew, to balance with the neighbouring slices and the texture unit.
 
-The insertion delay of the registers behind each port group, as the layout of
-the RTL freeze gives it at SS (late arrival with the 5% derate), is:
+The insertion delay of the registers behind each port group, as the signed-off
+layout of commit c8ff7d4 gives it at SS (late arrival with the 5% derate), is:
 
 ================= ========= ========== ========== ==========
 Group             Clock     Earliest   Mean       Latest
 ================= ========= ========== ========== ==========
-North texture     clk       217.7 ps   223.2 ps   227.7 ps
-West attributes   clk       222.1 ps   225.7 ps   229.6 ps
-East export       clk       215.9 ps   220.4 ps   222.8 ps
-Ring              ring_clk  79.6 ps    82.6 ps    84.2 ps
+North texture     clk       225.2 ps   230.0 ps   234.4 ps
+West attributes   clk       228.5 ps   231.0 ps   236.6 ps
+East export       clk       224.4 ps   229.7 ps   235.6 ps
+Ring              ring_clk  86.6 ps    87.7 ps    88.9 ps
 ================= ========= ========== ========== ==========
 
 ``make views`` writes these figures for the current layout into

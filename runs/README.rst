@@ -21,6 +21,7 @@ Four lanes, M5 blockage     4         route   +20   0      +15    0        9    
 Two lanes, whole flow       2         final   +27   0      +9     0        0     9744      4b64e3b   `first_layout_run.rst`_
 Two lanes, bounds fixed     2         final   +29   0      +9     0        0     9539      6d347c4   `first_layout_run.rst`_
 First sign-off run          2         signoff +44   0      +12    0        106   9541      b36a6e5   `first_signoff.rst`_
+Grid fixed, sign-off        2         signoff +61   0      +16    0        0     9904      c8ff7d4   `second_signoff.rst`_
 =========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -31,3 +32,4 @@ at detailed routing, so their cell area is not comparable.
 .. _memory_pin_access.rst: memory_pin_access.rst
 .. _first_layout_run.rst: first_layout_run.rst
 .. _first_signoff.rst: first_signoff.rst
+.. _second_signoff.rst: second_signoff.rst
