@@ -11,18 +11,18 @@ that involve the memories rest on their typical-only Liberty and are
 estimates. The commit is the one whose files the run used; a run on work that
 was not yet committed names the commit that later held it.
 
-=========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
-Run                         Lanes     Stage   Setup TNS   Hold   Overflow DRC   Area um2 Commit    Record
-=========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
-First synthesis             4 and 2   synth                                                8c4e8ca   `first_synthesis.rst`_
-First placement             4         place   +52   0                                      8c4e8ca   `first_placement.rst`_
-Four lanes, first route     4         route   +20   0      +15    0        3102            4b64e3b   `memory_pin_access.rst`_
-Four lanes, M5 blockage     4         route   +20   0      +15    0        9               4b64e3b   `memory_pin_access.rst`_
-Two lanes, whole flow       2         final   +27   0      +9     0        0     9744      4b64e3b   `first_layout_run.rst`_
-Two lanes, bounds fixed     2         final   +29   0      +9     0        0     9539      6d347c4   `first_layout_run.rst`_
-First sign-off run          2         signoff +44   0      +12    0        106   9541      b36a6e5   `first_signoff.rst`_
-Grid fixed, sign-off        2         signoff +61   0      +16    0        0     9904      c8ff7d4   `second_signoff.rst`_
-=========================== ========= ======= ===== ====== ======== ===== ======== ========= ==============================
+======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
+Run                     Lanes   Stage   Setup TNS Hold Overflow DRC  Area um2 Commit  Record
+======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
+First synthesis         4 and 2 synth                                         8c4e8ca `first_synthesis.rst`_
+First placement         4       place   +52   0                               8c4e8ca `first_placement.rst`_
+Four lanes, first route 4       route   +20   0   +15  0        3102          4b64e3b `memory_pin_access.rst`_
+Four lanes, M5 blockage 4       route   +20   0   +15  0        9             4b64e3b `memory_pin_access.rst`_
+Two lanes, whole flow   2       final   +27   0   +9   0        0    9744     4b64e3b `first_layout_run.rst`_
+Two lanes, bounds fixed 2       final   +29   0   +9   0        0    9539     6d347c4 `first_layout_run.rst`_
+First sign-off run      2       signoff +44   0   +12  0        106  9541     b36a6e5 `first_signoff.rst`_
+Grid fixed, sign-off    2       signoff +61   0   +16  0        0    9904     c8ff7d4 `second_signoff.rst`_
+======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
 at detailed routing, so their cell area is not comparable.
