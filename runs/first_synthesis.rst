@@ -32,6 +32,13 @@ takes 8 cycles, so the rate per lane is unchanged: the workload run reads
 The dependent issue distance seen at the ports becomes the slot length, 8
 cycles, within the limit of 9.
 
+The RTL still builds at four lanes. With the parameter set to 4 in a scratch
+copy of commit bf62236, all twelve bench runs passed, with a dependent issue
+distance of 7 cycles, but the workload read 16.72 cycles per quad, over the
+goal of 16. At four lanes an EXPORT or FETCH one slot behind another of its
+kind finds the queue's single row still occupied and holds the pipe for a few
+cycles, which two lanes, with their 8-cycle slots, never do.
+
 Inferred clock gating was tried outside the flow on the four-lane RTL and
 brought the count to 53,905, because it replaces about 17,000 enable
 multiplexers. It was not adopted: the slice keeps its instantiated gates on
