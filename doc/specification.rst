@@ -377,7 +377,10 @@ RELEASE   Quiesce request dropped. When quiet is seen low, back to RUN. A
           core reset seen here runs the sequence again after RUN
 ========= ===================================================================
 
-A core reset of a single cycle still runs the whole sequence. The configuration
+A core reset of a single cycle still runs the whole sequence. While both
+resets are asserted together, the ring side accepts nothing, so the sequencer
+enters RESET directly, which also gives it a known state at power-up. A write
+whose transfer is in flight when both resets are asserted can then be lost. The configuration
 side is reset about three ring cycles and five core cycles after the core
 reset, so ``ring_clk`` must run for a core reset to complete. The core's
 request synchronizer resets to 1 and its request detector to "request already
