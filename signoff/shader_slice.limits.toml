@@ -81,3 +81,10 @@ max = 16.0
 [[goal]]
 figure = "bench_dependent_issue_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 186.57 um by 125.82 um, the 3:2 core at 54%
+# utilization of the frozen netlist plus a 2.16 um margin.
+[[goal]]
+figure = "die_area_um2"
+min = 23450
+max = 23500
