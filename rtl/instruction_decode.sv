@@ -87,8 +87,14 @@ module instruction_decode (
                         found = 1'b1;
                     end
                 end
+                // A new word goes to the list's next free entry. Each operand
+                // adds at most one word, so the count is at most x here: the
+                // loop writes only entries 0 to x, each by a constant index.
                 if (!found) begin
-                    list[bank][count[bank]] = word[x];
+                    for (int i = 0; i < 3; i++) begin
+                        if ((i <= x) && (count[bank] == 2'(i)))
+                            list[bank][i] = word[x];
+                    end
                     operand_cycle[2*x +: 2] = count[bank];
                     count[bank] = count[bank] + 2'd1;
                 end
