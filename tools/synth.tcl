@@ -59,7 +59,12 @@ set_keep_hierarchy -all -across
 link_design $top
 
 # Read the constraints
-read_sdc -read_dir /opt/signoff $sdc_file
+if {[info exists ::env(SIGNOFF_HOME)]} {
+  set signoff_home $::env(SIGNOFF_HOME)
+} else {
+  set signoff_home /opt/signoff
+}
+read_sdc -read_dir $signoff_home $sdc_file
 
 # Keep the clock gates
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]

@@ -11,6 +11,7 @@ EQUIV ?= eqcheck
 $(FLOW_DIR)/1_synth.v:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log
+	@! grep -E "SDC-002.*(couldn't|can't|cannot|invalid|unknown)" $(LOG_DIR)/1_synth.log || { echo "synth: the constraints did not read"; rm -f $@; exit 1; }
 
 # Floorplan, power grid and scan flip-flops
 $(FLOW_DIR)/2_floorplan.odb:
