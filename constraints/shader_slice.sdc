@@ -65,7 +65,12 @@ set ring_scan_in [get_ports {scan_in[7]}]
 set ring_scan_out [get_ports {scan_out[7]}]
 
 # Port budgets against the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+if {[info exists ::env(SIGNOFF_HOME)]} {
+  set signoff_home $::env(SIGNOFF_HOME)
+} else {
+  set signoff_home /opt/signoff
+}
+source $signoff_home/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
