@@ -52,6 +52,14 @@ clock_tree: $(FLOW_DIR)/6_final.odb
 $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
 	VIEW=$* $(PNR) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
+# Hold buffers by class
+$(REPORT_DIR)/hold_buffers.rpt: $(FLOW_DIR)/6_final.odb flow/hold_buffers.tcl
+	$(PNR) -log $(LOG_DIR)/hold_buffers.log flow/hold_buffers.tcl
+
+# Insertion delay of the port groups, one corner a session
+$(VIEW_DIR)/$(TOP)_insertion_%.rpt: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
+	VIEW=$* $(PNR) -log $(LOG_DIR)/port_insertion_$*.log flow/port_insertion.tcl
+
 # Abstract, netlist and constraints
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc &: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
 	$(PNR) -log $(LOG_DIR)/views_abstract.log flow/abstract.tcl
