@@ -15,6 +15,17 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $flow_dir/6_final.spef
 
+# Block M1 to M7 over the die
+# The array routes its signals in the channels between the copies, and only
+# its M8 and M9 supply mesh crosses a copy, so the abstract gives these
+# layers as one obstruction each. The obstructions stay in this session.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
 # Write the abstract
 write_abstract_lef $view_dir/$top.lef
 

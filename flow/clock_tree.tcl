@@ -138,62 +138,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $report
 
-# Find the registers behind each port group
-# An input's registers are the ends that it reaches, an output's the
-# registers that start its paths.
-proc port_registers {patterns} {
-  set clock_pins {}
-  foreach port [get_ports $patterns] {
-    if {[get_property $port direction] eq "input"} {
-      set ends [get_fanout -from $port -endpoints_only]
-    } else {
-      set ends [get_fanin -to $port -startpoints_only]
-    }
-    foreach pin $ends {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      foreach clock_pin [get_pins -of_objects [get_property $pin instance]] {
-        if {[get_property $clock_pin is_register_clock]} {
-          dict set clock_pins [get_full_name $clock_pin] $clock_pin
-        }
-      }
-    }
-  }
-  return [dict values $clock_pins]
-}
-
-# Measure the insertion delay per port group
-set groups {
-  "North texture"   clk      {tex_req_* tex_rsp_*}
-  "West attributes" clk      {attr_*}
-  "East export"     clk      {exp_*}
-  "Ring"            ring_clk {ring_in_* ring_out_*}
-}
-set report [open $report_dir/port_insertion.rpt w]
-puts $report "Insertion delay of the registers behind each port group at SS, $stage"
-puts $report ""
-puts $report [format "%-16s %-9s %9s %9s %9s %9s" Group Clock Registers Earliest Mean Latest]
-foreach {group clock patterns} $groups {
-  set pins [port_registers $patterns]
-  set values {}
-  foreach pin $pins {
-    lappend values [get_property $pin arrival_max_rise]
-  }
-  if {[llength $values] == 0} {
-    close $report
-    error "clock tree: no registers found behind the $group ports"
-  }
-  set values [lsort -real $values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set line [format "%-16s %-9s %9d %9.1f %9.1f %9.1f" $group $clock [llength $values] [lindex $values 0] $mean [lindex $values end]]
-  puts $report $line
-  puts "clock tree: $line"
-}
-puts $report ""
-puts $report "Times in ps, late rising-edge arrival with the OCV derate."
-close $report
-
 # Fail on a miss
 if {!$latency_pass || !$skew_pass} {
   puts "clock tree: FAIL, see $report_dir/clock_tree.rpt"
