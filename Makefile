@@ -19,6 +19,8 @@ STAMP_DIR    := $(FLOW_DIR)/stamps
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_LIST     := $(FLOW_DIR)/rtl_files.txt
 VIEW_DIR     ?= build/views
+PICTURE_DIR  ?= $(FLOW_DIR)
+PICTURES     := $(addprefix $(PICTURE_DIR)/,floorplan.png layout_routed.png clock_tree.png)
 PYTHON_EXE   ?= python3
 
 # Clock tree limits in ps, empty for those of flow/settings.tcl
@@ -29,7 +31,7 @@ export TOP LANES SDC_FILE THREADS FLOW_DIR PLATFORM_DIR RTL_LIST VIEW_DIR
 export CLOCK_LATENCY_LIMIT CLOCK_SKEW_LIMIT
 export SYNTH_DIR := $(FLOW_DIR)
 
-.PHONY: synth floorplan place cts grt route eco final views clock_tree ir_sources picture flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final views clock_tree hold_buffers ir_sources picture flow clean-flow FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -38,11 +40,13 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
-final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
-picture: $(FLOW_DIR)/layout.png
-flow: final clock_tree views
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(PICTURES)
+picture: $(PICTURES)
+hold_buffers: $(REPORT_DIR)/hold_buffers.rpt
+flow: final clock_tree views hold_buffers
 
-VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef) $(VIEW_DIR)/scan_chains.txt
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef _insertion_ss.rpt _insertion_ff.rpt) \
+         $(VIEW_DIR)/scan_chains.txt
 views: $(VIEWS)
 
 # Stage inputs
@@ -58,8 +62,8 @@ INPUTS_route     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/detai
 INPUTS_eco       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/eco.tcl $(SDC_FILE)
 INPUTS_final     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/final.tcl $(SDC_FILE)
 INPUTS_gds       = flow/gds_merge.py
-INPUTS_views     = flow/settings.tcl flow/views.tcl flow/abstract.tcl $(SDC_FILE)
-INPUTS_picture   = flow/picture.tcl
+INPUTS_views     = flow/settings.tcl flow/views.tcl flow/abstract.tcl flow/port_insertion.tcl $(SDC_FILE)
+INPUTS_picture   = flow/picture.py
 
 # Hash the inputs of a stage
 # The sum file is rewritten only when the hash changes, so its date moves
@@ -93,10 +97,21 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/gds.sum
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds \
 	  --allow-empty 'fake.*' --report $(REPORT_DIR)/6_final_gds.rpt --out $@ 2>&1 | tee $(LOG_DIR)/6_final_gds.log
 
-# Picture of the routed layout
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/picture.sum
+# Pictures of the final layout
+# PICTURE_DIR can point elsewhere, to try a change of the script without
+# overwriting the run's own pictures.
+$(PICTURES) &: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/picture.sum
 	@mkdir -p $(LOG_DIR)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	$(PYTHON_EXE) flow/picture.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/{fakeregfile_128x64,fakeregfile_64x64,fakeram7_128x64}.lef \
+	  --out-dir $(PICTURE_DIR) 2>&1 | tee $(LOG_DIR)/picture.log
+
+# Copy the pictures into doc/
+# They are generated files, so the README names the run that drew them.
+.PHONY: doc-pictures
+doc-pictures: $(PICTURES)
+	cp $(PICTURES) doc/
 
 # Hand-off parasitics and scan chains
 # ASAP7 has one set of RC rules, so the two corners' files are the same.
@@ -158,7 +173,19 @@ signoff-early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # Run the project's own checks, which the sign-off command does not make
-own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim
+own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim check-views check-views-selftest
+
+# Hand-off views in the shader array
+# The check reads the views as they stand and rebuilds none of them.
+VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
+
+.PHONY: check-views check-views-selftest
+
+check-views:
+	python3 tests/views/check_views.py --views $(VIEW_DIR) --flow $(FLOW_DIR) --platform $(PLATFORM_DIR) --work $(VIEWS_CHECK_DIR)
+
+check-views-selftest:
+	bash tests/views/selftest.sh $(VIEWS_CHECK_DIR)/selftest
 
 # Rebuild everything to GDS, then run the sign-off command and the own checks
 # Both run even when the first fails, and make fails if either did.

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Views check self-test
+
+set -u
+cd "$(dirname "$0")/../.."
+
+scratch=${1:-build/flow/checks/views/selftest}
+views=${VIEW_DIR:-build/views}
+flow=${FLOW_DIR:-build/flow}
+rm -rf "$scratch"
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+# Run the check on the views, then on a bad input, and expect exactly the listed failures
+expect_failure() {
+    local name=$1 part=$2 wanted=$3 message=$4
+    shift 4
+    local log=$scratch/$name.log
+    echo "selftest: $name"
+    if ! python3 tests/views/check_views.py --views "$views" --flow "$flow" --work "$scratch/$name.good" \
+            --parts "$part" > "$log.good" 2>&1; then
+        echo "FAIL  $name: the views themselves fail the $part part, see $log.good"
+        failed=$((failed + 1))
+        return
+    fi
+    if python3 tests/views/check_views.py --views "$views" --flow "$flow" --work "$scratch/$name" \
+            --parts "$part" "$@" > "$log" 2>&1; then
+        echo "FAIL  $name: the check passed, see $log"
+        failed=$((failed + 1))
+    elif [ "$(grep '^FAIL' "$log" | cut -d: -f1 | sed 's/^FAIL  //' | paste -sd,)" != "$wanted" ]; then
+        echo "FAIL  $name: other checks failed than $wanted, see $log"
+        failed=$((failed + 1))
+    elif ! grep -q -F -- "$message" "$log"; then
+        echo "FAIL  $name: no '$message' in $log"
+        failed=$((failed + 1))
+    else
+        echo "pass  $name: failed as expected"
+        grep '^FAIL' "$log" | cut -c1-200 | sed 's/^/  /'
+        passed=$((passed + 1))
+    fi
+}
+
+# Copy the views by link, for one file to be replaced
+copy_views() {
+    local folder=$1
+    mkdir -p "$folder"
+    for file in "$views"/*; do
+        ln -s "$(realpath "$file")" "$folder/$(basename "$file")"
+    done
+}
+
+# Shift one copy off the grid by 1.08 um in x and y
+python3 tests/views/check_views.py --views "$views" --flow "$flow" --work "$scratch/rule" --parts placement > "$scratch/rule.log" 2>&1
+awk '$1 == "u_slice_3_2" { $4 = sprintf("%.3f", $4 + 1.08); $5 = sprintf("%.3f", $5 + 1.08) } { print }' \
+    "$scratch/rule/placement.txt" > "$scratch/placement_shifted.txt"
+expect_failure shifted_copy placement "copy origins,M9 supply tracks,M8 supply tracks,feed points" \
+    "u_slice_3_2 at 649.080, 346.680 off the 43.2 um grid" --placement "$scratch/placement_shifted.txt"
+
+# Remove the setup arc of one ring input from the SS model
+copy_views "$scratch/views_arc"
+rm "$scratch/views_arc/shader_slice_ss.lib"
+python3 - "$views/shader_slice_ss.lib" "$scratch/views_arc/shader_slice_ss.lib" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("ring_in_data[5]")')
+start = text.rindex("timing()", pin, text.index("timing_type : setup_rising", pin))
+depth, end = 0, text.index("{", start)
+while True:
+    depth += {"{": 1, "}": -1}.get(text[end], 0)
+    end += 1
+    if depth == 0:
+        break
+open(sys.argv[2], "w").write(text[:start] + text[end:])
+PYTHON
+expect_failure missing_arc timing "SS model and setup" "ring_in_data[5] has no setup arc from ring_clk" \
+    --views "$scratch/views_arc"
+
+# Swap two flops of chain 3 in the chain order
+awk '$1 == 3 && $3 == 100 { first = $4 } $1 == 3 && $3 == 101 { second = $4 } { line[NR] = $0 }
+     END { for (i = 1; i <= NR; i++) { $0 = line[i]; if ($1 == 3 && $3 == 100) $4 = second; else if ($1 == 3 && $3 == 101) $4 = first; print } }' \
+    "$views/scan_chains.txt" > "$scratch/scan_chains_swapped.txt"
+expect_failure swapped_flops netlist "scan chain 3" "position 100 is" --chains "$scratch/scan_chains_swapped.txt"
+
+# Leave out the FF model
+copy_views "$scratch/views_no_ff"
+rm "$scratch/views_no_ff/shader_slice_ff.lib"
+expect_failure missing_model timing "FF model and hold" "cannot read" --views "$scratch/views_no_ff"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
