@@ -1,0 +1,236 @@
+Shader slice integration notes
+==============================
+
+The shader array places 32 copies of the shader slice from its abstract. This
+guide gives you the rules for placing the copies, feeding their supplies,
+clocking them, closing the configuration ring and joining their scan chains
+and resets. The figures come from the views of the release run, whose record is in
+``runs/``, and ``make check-views`` checks the rules against those views (see
+`Checking a placement`_).
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views``.
+
+=================================== ==================================================
+File                                Content
+=================================== ==================================================
+``shader_slice.gds``                Layout (from ``build/flow/6_final.gds``)
+``shader_slice.lef``                Abstract: outline, signal pins on M4 and M5, supply
+                                    pins on the M9 straps, M1 to M7 blocked
+``shader_slice_ss.lib``,            Timing models at SS and FF, each written in a
+``shader_slice_ff.lib``             session of its own, functional mode
+``shader_slice.v``                  Scan-inserted netlist, without taps, fill and decap
+``scan_chains.txt``                 Order of the eight scan chains
+``shader_slice.sdc``                Constraints of the functional mode
+``shader_slice_ss.spef``,           Parasitics (ASAP7 has one set of RC rules, so
+``shader_slice_ff.spef``            both files are the same)
+``shader_slice_insertion_ss.rpt``,  Insertion delay of each port group, one corner a
+``shader_slice_insertion_ff.rpt``   session
+=================================== ==================================================
+
+The timing models carry the functional mode only. Shift mode, in which
+``scan_en`` is high, is timed by the slice's own sign-off with 5 ns budgets at
+every port and a 10 ns shift clock, so your shift-mode timing can use those
+budgets for the scan ports and ``scan_en``.
+
+Placement
+---------
+
+The die is 186.57 um wide and 125.82 um high, with its origin at the lower
+left corner. Place every copy in orientation R0, with its origin on a grid
+whose pitch in x and in y is a multiple of 43.2 um, and whose origin is the
+array's origin (see `Power`_). The smallest pitch that leaves the slice's own
+pin groups their channels is 216.0 um in x and 172.8 um in y (5 and 4 times
+43.2 um), which gives 29.43 um between columns and 46.98 um between rows. A
+larger multiple serves as well, for example to make room for a texture unit
+that abuts the north edge.
+
+Other orientations break the supply mesh. The slice's M9 straps run north to
+south and its M8 straps east to west, every 10.8 um for each net, VDD at
+9.6 um plus a multiple of 10.8 um from the origin and VSS at 6.0 um plus a
+multiple of 10.8 um. Because neither the width nor the height is a multiple of
+10.8 um, a mirrored copy puts the straps of one net on the tracks of the other:
+
+=========== ================= =================
+Orientation M8 straps         M9 straps
+=========== ================= =================
+R0          on their tracks   on their tracks
+MX          off               on their tracks
+MY          on their tracks   off
+R180        off               off
+=========== ================= =================
+
+M1 to M7 are blocked over the whole die, so every array signal runs in the
+channels between the copies: the export buses to the render back end, the
+texture buses, the ring, scan, the resets and the clocks. Over a copy, only
+the array's M8 and M9 supply mesh may run, on the same tracks as the slice's
+straps.
+
+Each edge holds one group of pins. The table gives the width of channel that a
+group takes beside its edge, with half of the tracks of the three layers that
+run along the channel (M3, M5 and M7 along a column, M2, M4 and M6 along a
+row), which is 32 wires per um.
+
+====== ======== ===== ======================================================= ===========
+Edge   Layer    Pins  Group                                                   Channel
+====== ======== ===== ======================================================= ===========
+North  M5       339   ``tex_req_*``, ``clk``, ``tex_rsp_*``                   10.6 um
+West   M4       251   ``attr_*``, ``ring_clk``, ``ring_rst_n``, ring ports    7.8 um
+East   M4       276   ``exp_*``                                               8.6 um
+South  M5       18    ``rst_n``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]`` 0.6 um
+====== ======== ===== ======================================================= ===========
+
+A column channel at the smallest pitch holds the east group of the copy on its
+left and the west group of the copy on its right (16.4 um) and leaves about
+13 um, or 420 wires, for wires that pass. A row channel holds the north group
+of the copy below and the south group of the copy above (11.2 um) and leaves
+about 35 um. If the export buses of all four copies in a column run to the
+array's edge in one column channel, that channel needs 34.5 um, so use a
+column pitch of 259.2 um (six times 43.2 um) in that case.
+
+Power
+-----
+
+The supply pins of the abstract are the slice's M9 straps, 1.92 um wide, 17 of
+VDD and 17 of VSS, each running from 2.15 um to 123.67 um. Continue the
+array's M8 and M9 mesh on the same tracks, VDD at 9.6 um and VSS at 6.0 um
+plus multiples of 10.8 um from the array's origin, and join each copy at its
+M9 pins.
+
+The static IR drop of the slice (2.17% of VDD and 2.71% of VSS at c8ff7d4,
+within the 3% of each rail that is the slice's share) was analysed with one
+feed point of each rail every 43.2 um, on the M9 straps:
+
+===== ===================== ===================== ====================
+Rail  x of the feed points  y of the feed points  Points on one copy
+===== ===================== ===================== ====================
+VDD   9.6 + 43.2 a um       20.4 + 43.2 b um      15
+VSS   38.4 + 43.2 a um      27.6 + 43.2 b um      12
+===== ===================== ===================== ====================
+
+The coordinates count from the array's origin. The array must put its bumps,
+or the points where its upper grid lands on M9, on exactly this pattern.
+Because every copy's origin lies on the 43.2 um grid, every copy sees the
+feed points at the phase that was analysed, and the figure holds for every
+copy as placed. A copy at another phase sees other feed points and is not
+covered by the analysis.
+
+At the sign-off workload the slice draws the current of the release record's
+power figure divided by 0.7 V on each rail (see `Figures of the release run`_).
+The drop of the array's own grid above the feed points is the array's budget.
+
+Clocks
+------
+
+``clk`` enters on M5 at the middle of the north edge (x = 93.28 um), and
+``ring_clk`` on M4 on the west edge (y = 71.44 um). The two clocks are
+asynchronous to each other.
+
+The timing models count every arc from the clock pin, with the slice's own
+tree inside. Balance your tree to the clock pins of the copies, so that every
+copy's ``clk`` pin sees the same arrival, and clock each neighbour's port
+registers at that arrival plus the slice's mean insertion delay of the port
+group it faces. The slice's port budgets count from that mean arrival.
+
+The insertion delay of the registers behind each port group is written per
+corner into ``shader_slice_insertion_ss.rpt`` and ``_ff.rpt``. Earliest is
+the early arrival; Mean and Latest are late arrivals, with the 5% OCV derate.
+
+================= ========= ======= ========= ======= ======= ========= ======= =======
+Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
+================= ========= ======= ========= ======= ======= ========= ======= =======
+North texture     clk       344     193.9     230.9   239.5   111.5     132.4   138.8
+West attributes   clk       153     192.7     227.0   228.3   110.2     131.4   133.6
+East export       clk       282     195.4     229.9   239.4   112.8     133.1   139.7
+Ring              ring_clk  96      65.3      80.1    81.6    36.6      44.8    46.3
+================= ========= ======= ========= ======= ======= ========= ======= =======
+
+Times are in ps.
+
+Ring
+----
+
+Both ring port groups are on the west edge: ``ring_in_*`` from 72.4 um to
+95.8 um and ``ring_out_*`` from 96.8 um to 120.1 um. Connect each copy's
+``ring_out_*`` to the next copy's ``ring_in_*`` bit for bit, with no logic
+between. ``ring_out_ack`` follows the flit like the other ring outputs.
+
+Close the ring through neighbouring copies only, so that no hop is long. With
+8 columns by 4 rows, run east along row 0, walk the rows above it up and down
+column by column from the east edge back to column 1, and return south along
+column 0. A hop to the copy above runs up the west channel, about 200 um. A hop
+along a row leaves the west edge, passes the copy in the row channel above or
+below it and comes down the next west channel, about 300 um. A return from the
+far end of the array, about 1.5 mm, would load each ring output with about
+290 fF against the model's 92 fF limit and needs repeaters.
+
+The ring runs at 200 MHz with 150 ps of uncertainty. At SS the models give
+326 ps from ``ring_clk`` to the ring outputs and 138 ps of setup at the ring
+inputs, so a hop's wire and any repeaters may take up to 4.38 ns. At FF the
+shortest hop keeps at least 128 ps of hold slack with no wire at all, so no
+hop needs delay.
+
+Scan and resets
+---------------
+
+The slice has eight scan chains. Each scan flip-flop of the kit has only an
+inverting output, so each flop inverts the data once: a pattern shifted into
+a chain of odd length comes out inverted.
+
+====== ============ ====== ==========================
+Chain  Clock        Flops  Output after shifting
+====== ============ ====== ==========================
+0 to 5 ``clk``      1807   inverted
+6      ``clk``      1808   as shifted in
+7      ``ring_clk`` 145    inverted
+====== ============ ====== ==========================
+
+``scan_in[k]`` and ``scan_out[k]`` stand side by side on the south edge.
+Join chain k of each copy to chain k of the next copy in the array's own
+order, or bring each copy's chains to the array's scan controller. Keep chain
+7 on ``ring_clk`` apart from the others, because it shifts on the other clock.
+``scan_en`` (south edge) switches every scan flop and holds the clock gates
+open. Distribute it as a tree that reaches every copy within 5 ns of the
+shift clock edge.
+
+``rst_n`` (south edge) and ``ring_rst_n`` (west edge) are asynchronous at the
+pins. Each feeds only the two-flop synchronizer of its own domain, so you can
+distribute them as plain nets or trees without balancing. The slice times them
+to their synchronizers within 1.25 ns of the pin. The core reset must stay low
+for the time that the specification's Resets section gives, and ``ring_clk``
+must run for a core reset to complete. The attribute source, the texture unit
+and the render back end share the core reset with the slice.
+
+Checking a placement
+--------------------
+
+``make check-views`` reads the views and checks them as the array uses them:
+
+* It places the 32 copies in R0 on the smallest grid and fails on an overlap,
+  a copy off the 43.2 um grid, another orientation, an M8 or M9 strap off the
+  array's tracks of its own net, or a copy that sees other feed points than
+  the analysed ones. It prints, for each orientation, whether the straps stay
+  on their tracks.
+* It reads each timing model in OpenSTA, one session a corner, with 32
+  instances whose ring is closed as described above. It times every ring hop
+  (setup at SS, hold at FF), loading each hop with its wire, and one export
+  and one texture path against their port budgets. It fails on a negative
+  slack, on a model arc that is not read, on a pin with no timing, on an
+  unconstrained pin, on a ring output above its capacitance limit, and on a
+  hop whose lumped wire delay exceeds its setup slack.
+* It traces each scan chain of the netlist and compares its length, clock and
+  flops with ``scan_chains.txt``, and compares the abstract's pins and the
+  models' pins with the netlist's ports.
+
+``make check-views-selftest`` shows the check failing on a copy moved off the
+grid, a model with one arc removed, a chain order with two flops swapped and
+a missing model. Both run among the own checks of ``make signoff``.
+
+Figures of the release run
+--------------------------
+
+The release record in ``runs/`` lists the figures that ``make check-views``
+printed on the release run's views and the power figure from which the rail
+current follows.
