@@ -99,9 +99,9 @@ array's M8 and M9 mesh on the same tracks, VDD at 9.6 um and VSS at 6.0 um
 plus multiples of 10.8 um from the array's origin, and join each copy at its
 M9 pins.
 
-The static IR drop of the slice (2.17% of VDD and 2.71% of VSS at c8ff7d4,
-within the 3% of each rail that is the slice's share) was analysed with one
-feed point of each rail every 43.2 um, on the M9 straps:
+The static IR drop of the slice (2.16% of VDD and 2.71% of VSS at commit
+bcb803f, within the 3% of each rail that is the slice's share) was analysed
+with one feed point of each rail every 43.2 um, on the M9 straps:
 
 ===== ===================== ===================== ====================
 Rail  x of the feed points  y of the feed points  Points on one copy
@@ -117,9 +117,11 @@ feed points at the phase that was analysed, and the figure holds for every
 copy as placed. A copy at another phase sees other feed points and is not
 covered by the analysis.
 
-At the sign-off workload the slice draws the current of the release record's
-power figure divided by 0.7 V on each rail (see `Figures of the release run`_).
-The drop of the array's own grid above the feed points is the array's budget.
+At the sign-off workload the slice draws 77.5 mW at TT, 62 mW of it in the
+memories, which is 111 mA on each rail at 0.7 V and 3.55 A for the 32 copies.
+Each VDD feed point then carries 7.4 mA on average and each VSS point
+9.2 mA. The drop of the array's own grid above the feed points is the array's
+budget.
 
 Clocks
 ------
@@ -232,5 +234,4 @@ Figures of the release run
 --------------------------
 
 The release record in ``runs/`` lists the figures that ``make check-views``
-printed on the release run's views and the power figure from which the rail
-current follows.
+printed on the release run's views.

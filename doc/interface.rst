@@ -424,20 +424,23 @@ Clocks and hand-off
 tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
 skew, to balance with the neighbouring slices and the texture unit.
 
-The insertion delay of the registers behind each port group, as the signed-off
-layout of commit c8ff7d4 gives it at SS (late arrival with the 5% derate), is:
+The insertion delay of the registers behind each port group, as the views of
+the release layout give it, is listed below. Each corner is measured in a
+session of its own. Early is the earliest early arrival, Mean and Late are the
+mean and the latest late arrival, all with the 5% OCV derate, in ps.
 
-================= ========= ========== ========== ==========
-Group             Clock     Earliest   Mean       Latest
-================= ========= ========== ========== ==========
-North texture     clk       225.2 ps   230.0 ps   234.4 ps
-West attributes   clk       228.5 ps   231.0 ps   236.6 ps
-East export       clk       224.4 ps   229.7 ps   235.6 ps
-Ring              ring_clk  86.6 ps    87.7 ps    88.9 ps
-================= ========= ========== ========== ==========
+================= ========= ======== ======= ======= ======== ======= =======
+Group             Clock     SS early SS mean SS late FF early FF mean FF late
+================= ========= ======== ======= ======= ======== ======= =======
+North texture     clk       193.9    230.9   239.5   111.5    132.4   138.8
+West attributes   clk       192.7    227.0   228.3   110.2    131.4   133.6
+East export       clk       195.4    229.9   239.4   112.8    133.1   139.7
+Ring              ring_clk  65.3     80.1    81.6    36.6     44.8    46.3
+================= ========= ======== ======= ======= ======== ======= =======
 
 ``make views`` writes these figures for the current layout into
-``build/flow/reports/port_insertion.rpt``.
+``build/views/shader_slice_insertion_ss.rpt`` and ``_ff.rpt``. The
+integration notes say how the array's tree balances to them.
 
 The static IR drop of the slice is held within 3% of each rail, measured from the
 points at which the shader array's grid lands on the slice's M9 straps. The

@@ -22,6 +22,7 @@ Two lanes, whole flow   2       final   +27   0   +9   0        0    9744     4b
 Two lanes, bounds fixed 2       final   +29   0   +9   0        0    9539     6d347c4 `first_layout_run.rst`_
 First sign-off run      2       signoff +44   0   +12  0        106  9541     b36a6e5 `first_signoff.rst`_
 Grid fixed, sign-off    2       signoff +61   0   +16  0        0    9904     c8ff7d4 `second_signoff.rst`_
+Closure review, signoff 2       signoff +54   0   +7   0        0    9607     bcb803f `closure_review.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -33,3 +34,4 @@ at detailed routing, so their cell area is not comparable.
 .. _first_layout_run.rst: first_layout_run.rst
 .. _first_signoff.rst: first_signoff.rst
 .. _second_signoff.rst: second_signoff.rst
+.. _closure_review.rst: closure_review.rst
