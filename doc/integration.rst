@@ -171,8 +171,8 @@ far end of the array, about 1.5 mm, would load each ring output with about
 The ring runs at 200 MHz with 150 ps of uncertainty. At SS the models give
 326 ps from ``ring_clk`` to the ring outputs and 138 ps of setup at the ring
 inputs, so a hop's wire and any repeaters may take up to 4.38 ns. At FF the
-shortest hop keeps at least 128 ps of hold slack with no wire at all, so no
-hop needs delay.
+worst hop keeps 128.9 ps of hold slack with its wire's load, and the wire's
+own delay only adds to that, so no hop needs delay.
 
 Scan and resets
 ---------------

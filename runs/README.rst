@@ -23,6 +23,7 @@ Two lanes, bounds fixed 2       final   +29   0   +9   0        0    9539     6d
 First sign-off run      2       signoff +44   0   +12  0        106  9541     b36a6e5 `first_signoff.rst`_
 Grid fixed, sign-off    2       signoff +61   0   +16  0        0    9904     c8ff7d4 `second_signoff.rst`_
 Closure review, signoff 2       signoff +54   0   +7   0        0    9607     bcb803f `closure_review.rst`_
+Release 1.0, signoff    2       signoff +54   0   +7   0        0    9607     a1d61c4 `release_1_0.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -35,3 +36,4 @@ at detailed routing, so their cell area is not comparable.
 .. _first_signoff.rst: first_signoff.rst
 .. _second_signoff.rst: second_signoff.rst
 .. _closure_review.rst: closure_review.rst
+.. _release_1_0.rst: release_1_0.rst
