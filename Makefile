@@ -140,8 +140,8 @@ check-floorplan: $(FLOW_DIR)/3_place.odb $(CHECK_DEF)
 	python3 flow/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOW_DIR)/2_floorplan.def \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 
-check-floorplan-selftest:
-	bash tests/floorplan_selftest.sh $(CHECK_DIR)
+check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
+	bash tests/floorplan_selftest.sh $(CHECK_DIR) $(FLOW_DIR)
 
 check-slvt: $(CHECK_DEF)
 	python3 flow/check_floorplan.py --cells --def $(CHECK_DEF)

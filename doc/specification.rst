@@ -436,9 +436,9 @@ registers come to about 14,900 against the planned 8,600.
 Floorplan
 ---------
 
-The core is a 3:2 rectangle with its long edges north and south, sized for 54%
-utilization (cells, taps and macros over the core). The floorplan stage
-computes it from the synthesized netlist:
+The core is a 3:2 rectangle with its long edges north and south. Its size
+was taken at the RTL freeze from the synthesized netlist at 54% utilization
+(cells, taps and macros over the core):
 
 =============================== =============
 Item                            Area (um2)
@@ -450,9 +450,13 @@ Macros                          2,842
 Core at 54%                     22,100
 =============================== =============
 
-This gives a core of 182.25 um by 121.5 um and a die of 186.57 um by
-125.82 um, with a 2.16 um margin. These are the figures at RTL freeze, and the
-outline is fixed from them.
+The height was rounded to 0.27 um and the width to 0.054 um, which gives a
+core of 182.25 um by 121.5 um and a die of 186.57 um by 125.82 um, with a
+2.16 um margin. This outline is frozen. The layout settings give the die
+directly, and it no longer follows the netlist, so a later change of the cell
+area moves the utilization and never the die, the pins, the strap phases or
+the feed points. The floorplan check holds the die and core to these figures
+and reports the starting utilization (54.0% at the freeze).
 
 The eight temporary banks stand flush with the south edge in four pairs,
 lane 0's two pairs to the west and lane 1's to the east. Their pins are on

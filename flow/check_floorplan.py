@@ -8,9 +8,8 @@ import os
 import re
 import sys
 
-ASPECT_RATIO = 1.5
-TARGET_UTIL = 54.0
-UTIL_TOLERANCE = 2.0
+DIE_SIZE = (186.57, 125.82)
+CORE_SIZE = (182.25, 121.5)
 MIN_CHANNEL = 15.0
 TOP_SIGNAL_LAYER = 7
 CHAIN_COUNT = 8
@@ -282,34 +281,32 @@ def instances_of(layout, master):
 # Outline
 def check_outline(design):
     layout = design.layout
-    ratio = setting(design.settings, "aspect_ratio", float)
-    if abs(ratio - ASPECT_RATIO) > 1e-6:
-        raise CheckError(f"settings give aspect_ratio {ratio}, the specification 3:2")
+    pinned = (setting(design.settings, "die_width", float), setting(design.settings, "die_height", float))
+    if pinned != DIE_SIZE:
+        raise CheckError(f"settings give a die of {pinned[0]} x {pinned[1]} um, the specification "
+                         f"{DIE_SIZE[0]} x {DIE_SIZE[1]} um")
+    die = tuple(um(value, layout) for value in layout["die"])
     x0, y0, x1, y1 = core_box(design, layout)
     width, height = um(x1 - x0, layout), um(y1 - y0, layout)
+    detail = (f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um")
+    if die[0] != 0 or die[1] != 0 or abs(die[2] - DIE_SIZE[0]) > 5e-4 or abs(die[3] - DIE_SIZE[1]) > 5e-4:
+        raise CheckError(detail + f", not the frozen die of {DIE_SIZE[0]} x {DIE_SIZE[1]} um")
+    if abs(width - CORE_SIZE[0]) > 5e-4 or abs(height - CORE_SIZE[1]) > 5e-4:
+        raise CheckError(detail + f", not the frozen core of {CORE_SIZE[0]} x {CORE_SIZE[1]} um")
     for row_x0, row_y0, row_x1, _ in layout["rows"]:
         if row_x0 < x0 or row_x1 > x1 or row_y0 < y0 or row_y0 >= y1:
             raise CheckError(f"a row at ({um(row_x0, layout)}, {um(row_y0, layout)}) lies outside the core")
-    measured = width / height
-    detail = f"core {width:.3f} x {height:.3f} um, {measured:.3f} wide to high"
-    if abs(measured - ASPECT_RATIO) / ASPECT_RATIO > 0.01:
-        raise CheckError(detail + ", not 3:2 with the long edges north and south")
     return detail
 
 
 # Utilization at the floorplan
+# The outline is fixed, so the utilization is reported, not bounded.
 def check_utilization(design):
-    target = 100.0 * setting(design.settings, "target_util", float)
-    if abs(target - TARGET_UTIL) > 1e-6:
-        raise CheckError(f"settings give target_util {target:.1f}%, the specification {TARGET_UTIL:.0f}%")
     at_floorplan = utilization(design, design.floorplan)
     taps = sum(1 for component in design.floorplan["components"] if component[1].startswith("TAPCELL"))
     stage = os.path.basename(design.layout["path"])
-    detail = (f"{at_floorplan:.1f}% at the floorplan with {taps} taps, target {TARGET_UTIL:.0f} +/- "
-              f"{UTIL_TOLERANCE:.0f} points; {utilization(design, design.layout):.1f}% in {stage}")
-    if abs(at_floorplan - TARGET_UTIL) > UTIL_TOLERANCE:
-        raise CheckError(detail)
-    return detail
+    return (f"{at_floorplan:.1f}% at the floorplan with {taps} taps; "
+            f"{utilization(design, design.layout):.1f}% in {stage}")
 
 
 def bank_pairs(design):

@@ -66,12 +66,12 @@ proc scan_twin {master_name} {
 }
 
 # Floorplan
+# The outline was fixed at the RTL freeze, from the synthesized cells at 54%
+# utilization of a 3:2 core, and no longer follows the netlist.
 set site             asap7sc7p5t
-set target_util      0.54
-set aspect_ratio     1.5
+set die_width        186.57
+set die_height       125.82
 set core_margin      2.16
-set size_step_x      0.054
-set size_step_y      0.27
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set macro_halo       1.08

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 case_dir=tests/cases/floorplan_bad
 log_dir=${1:-build/checks}
+flow_dir=${2:-build/flow}
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -31,16 +32,37 @@ expect_failure() {
     fi
 }
 
+# List the failures of the bad layout
+# The case's list dates from a core sized for 54% utilization. Now that the
+# outline is frozen, the bad layout fails on its outline and its utilization
+# is only reported.
+expected=$log_dir/floorplan_selftest_expected.txt
+{ echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; } > "$expected"
+
 # Check the bad layout
-expect_failure layout "$case_dir/expected_failures.txt" "R180 with its pins east, expected MY" \
+expect_failure layout "$expected" "R180 with its pins east, expected MY" \
     --def "$case_dir/layout.def" --floorplan-def "$case_dir/layout.def" --chains "$case_dir/scan_chains.txt"
 
 # Check its SLVT share
 expect_failure cells <(echo "slvt share") "6 of 18 cells SLVT" --cells --def "$case_dir/layout.def"
 
 # Check with a chain report missing
-expect_failure missing_file "$case_dir/expected_failures.txt" "scan chain ends: cannot read" \
+expect_failure missing_file "$expected" "scan chain ends: cannot read" \
     --def "$case_dir/layout.def" --floorplan-def "$case_dir/layout.def" --chains "$case_dir/no_such_file.txt"
+
+# Widen the flow's floorplan by one size step of 0.054 um
+# The die's east edge moves out by one placement site, and every other check
+# still holds.
+floorplan=$flow_dir/2_floorplan.def
+wide=$log_dir/floorplan_one_step.def
+if [ -f "$floorplan" ] && [ -f "$flow_dir/scan_chains.txt" ]; then
+    sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( $((\1 + 54)) \2 ) ;"/e' "$floorplan" > "$wide"
+    expect_failure one_step <(echo outline) "die 186.624 x 125.820 um" \
+        --def "$wide" --floorplan-def "$floorplan" --chains "$flow_dir/scan_chains.txt"
+else
+    echo "FAIL  one_step: no floorplan in $flow_dir to widen"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
