@@ -66,13 +66,44 @@ if {[info exists ::env(SIGNOFF_HOME)]} {
 }
 read_sdc -read_dir $signoff_home $sdc_file
 
-# Keep the clock gates
+# Time the ring to core transfer by the clocks
+# The constraints bound it with exceptions from all registers of each clock,
+# and an enable on a path that an exception names keeps its multiplexer, so
+# with them no register gets a clock gate (SEQ-011: no enable can be taken).
+# Synthesis alone drops them: the clocks then give the same 1250 ps less the
+# uncertainty, and the layout and sign-off read the constraints as written.
+set ring_registers [all_registers -clock ring_clk]
+set core_registers [all_registers -clock clk]
+unset_path_exceptions -from $ring_registers -to [get_clocks clk]
+unset_path_exceptions -from $core_registers -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from $ring_registers -to [get_clocks clk]
+unset_path_exceptions -hold -from $core_registers -to [get_clocks ring_clk]
+
+# Keep the clock gates of the RTL, and infer more
+# The instantiated gates of every wave slot and lane stay as they are. An
+# enable shared by enough register bits becomes a gate of the same cell, named
+# <module path>.clockgate$_N, whose test enable synthesis ties low; the
+# floorplan stage connects it to scan_en (flow/clock_gate_test.tcl).
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+# -min_bits 8: enable sets are 3 to 7 bits (71 sets, 366 bits) or 16 and up at two lanes, so no gate drives ten registers or fewer; -max_bits 64 keeps a 64-bit word under one gate.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64
 
 # Build the netlist
-# The inner stages guide the equivalence check and leave the netlist as it is.
+# The inner stages and the hints on the gated registers guide the equivalence
+# check (tools/equiv.yaml reads the hints folder, which holds the stages too).
 synthesize -stages $out_dir/stages
 report_results
+write_hints $out_dir/hints
+set inferred_gates 0
+foreach cell [get_cells *] {
+  if {[string match {*clockgate$*} [get_full_name $cell]]} {
+    incr inferred_gates
+  }
+}
+if {!$inferred_gates} {
+  error "synthesis: no clock gate was inferred, see SEQ-011 in the log"
+}
+puts "synthesis: $inferred_gates inferred clock gates"
 
 # Write the netlist and the reports
 file mkdir $report_dir

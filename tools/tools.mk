@@ -48,6 +48,17 @@ $(FLOW_DIR)/6_final.odb:
 clock_tree: $(FLOW_DIR)/6_final.odb
 	$(PNR) -log $(LOG_DIR)/clock_tree.log flow/clock_tree.tcl
 
+# Show that the clock tree check fails on a gated branch with no buffers
+clock-tree-selftest: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(CHECK_DIR)/clock_tree_selftest
+	@if CLOCK_TREE_BREAK=1 CLOCK_TREE_REPORT_DIR=$(CHECK_DIR)/clock_tree_selftest \
+	    $(PNR) -log $(CHECK_DIR)/clock_tree_selftest/clock_tree.log flow/clock_tree.tcl > /dev/null 2>&1; then \
+	  echo "clock-tree-selftest: the check passed, see $(CHECK_DIR)/clock_tree_selftest"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep -E 'lost its buffers|reach registers with no buffer' $(CHECK_DIR)/clock_tree_selftest/clock_tree.log
+	@grep -q '^clock tree: [1-9][0-9]* clock nets reach registers with no buffer' $(CHECK_DIR)/clock_tree_selftest/clock_tree.log || \
+	  { echo "clock-tree-selftest: failed for another reason"; echo "0 passed, 1 failed"; exit 1; }
+	@echo "1 passed, 0 failed"
+
 # Timing models, one corner a session
 $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
 	VIEW=$* $(PNR) -log $(LOG_DIR)/views_$*.log flow/views.tcl
@@ -55,6 +66,15 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
 # Hold buffers by class
 $(REPORT_DIR)/hold_buffers.rpt: $(FLOW_DIR)/6_final.odb flow/hold_buffers.tcl
 	$(PNR) -log $(LOG_DIR)/hold_buffers.log flow/hold_buffers.tcl
+
+# Stall paths from the ready ports to the clock gates
+stall-paths: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	REPORT_DIR=$(REPORT_DIR) $(PNR) -log $(LOG_DIR)/stall_paths.log flow/stall_paths.tcl
+
+stall-paths-selftest: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(CHECK_DIR)
+	PNR="$(PNR)" bash tests/stall/selftest.sh $(CHECK_DIR)/stall_selftest
 
 # Insertion delay of the port groups, one corner a session
 $(VIEW_DIR)/$(TOP)_insertion_%.rpt: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
@@ -84,8 +104,9 @@ $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb flow/write_netlist.tcl
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through a link and inputs in its working folder,
 # so it runs in the real flow folder, with the reference and the netlist in
-# equiv/ and the synthesis stages in stages/. The scan outputs are taken off
-# both sides, and scan_en is held low.
+# equiv/ and the hints of synthesis (its stages and the gated registers) in
+# hints/. The scan outputs are taken off both sides, and scan_en is held low.
+# The clock gates, inferred and instantiated, are proved as enables.
 EQUIV_NETLIST ?= $(FLOW_DIR)/3_place.v
 EQUIV_DIR      = $(FLOW_DIR)/equiv
 EQUIV_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
@@ -108,6 +129,7 @@ $(EQUIV_DIR)/netlist.v: $(EQUIV_NETLIST)
 
 $(EQUIV_DIR)/job.yaml: tools/equiv.yaml FORCE
 	@mkdir -p $(@D)
+	@test -f $(FLOW_DIR)/hints/hints.lec || { echo "equiv: no hints of synthesis in $(FLOW_DIR)/hints, synthesize again"; exit 1; }
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" $< > $@
 
@@ -170,18 +192,59 @@ xcheck-selftest:
 	@grep '^FAIL  ring_out_valid: unknown' $(CHECK_DIR)/xcheck_selftest.log
 	@echo "1 passed, 0 failed"
 
-# Scan shift simulation of the placed netlist
-SCAN_RUN = $(SIM) --top scan_shift_tb --threads $(SIM_THREADS) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
-           tests/scan/scan_shift_tb.sv $(FLOW_DIR)/3_place.v $(CELL_MODELS)
+# Power split by group, idle and on the workload
+# The idle bench runs the hand-off netlist after reset with both clocks
+# running and no attributes, and dumps a VCD of the slice. The layout tool
+# reports the power of the final layout at TT on that VCD, and the reader
+# checks the report and prints the split. power-split-workload prints the
+# sign-off command's own split from its report.json, for the workload.
+POWER_DIR      ?= $(CHECK_DIR)/power
+POWER_NETLIST  ?= $(VIEW_DIR)/$(TOP).v
+POWER_SIGNOFF  ?= $(SIGNOFF_DIR)/$(TOP)/report.json
+POWER_SETTINGS  = POWER_ODB=$(FLOW_DIR)/6_final.odb POWER_SPEF=$(FLOW_DIR)/6_final.spef POWER_SCOPE=idle_tb/dut
+IDLE_RUN        = $(SIM) --top idle_tb --threads $(SIM_THREADS) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
+                  tests/power/idle_tb.sv $(POWER_NETLIST) $(CELL_MODELS)
 
-scan-sim: $(FLOW_DIR)/3_place.v $(VT_MODELS)
+.PHONY: power-idle power-idle-selftest power-split-workload
+
+$(POWER_DIR)/idle.vcd: $(POWER_NETLIST) tests/power/idle_tb.sv $(VT_MODELS)
+	@mkdir -p $(@D)
+	$(IDLE_RUN) +vcd=$@ 2>&1 | tee $(POWER_DIR)/idle_sim.log
+	@grep -q '^IDLE PASS' $(POWER_DIR)/idle_sim.log || { echo "power-idle: the idle bench failed"; rm -f $@; exit 1; }
+
+$(POWER_DIR)/idle_power.rpt: $(POWER_DIR)/idle.vcd $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/power_split.tcl
+	$(POWER_SETTINGS) POWER_VCD=$< POWER_OUT=$@ $(PNR) -log $(POWER_DIR)/idle_power.log flow/power_split.tcl > /dev/null
+
+power-idle: $(POWER_DIR)/idle_power.rpt
+	python3 tests/power/power_split.py report $< --limits signoff/$(TOP).limits.toml \
+	  --title "Idle after reset, layout $(FLOW_DIR)/6_final.odb" | tee $(POWER_DIR)/idle_split.txt
+
+# Show the check failing on an unparsed line, a missing group and a VCD that
+# annotates too few pins
+power-idle-selftest: $(POWER_DIR)/idle_power.rpt
+	$(POWER_SETTINGS) PNR="$(PNR)" bash tests/power/selftest.sh $(POWER_DIR)/selftest $< $(POWER_DIR)/idle.vcd
+
+power-split-workload:
+	@mkdir -p $(POWER_DIR)
+	python3 tests/power/power_split.py signoff $(POWER_SIGNOFF) --title "Workload, $(POWER_SIGNOFF)" \
+	  | tee $(POWER_DIR)/workload_split.txt
+
+# Scan shift simulation of the hand-off netlist
+# The chains are reordered after the clock tree, so the netlist and chain file
+# handed off are the ones simulated.
+SCAN_NETLIST ?= $(VIEW_DIR)/$(TOP).v
+SCAN_CHAINS  ?= $(VIEW_DIR)/scan_chains.txt
+SCAN_RUN = $(SIM) --top scan_shift_tb --threads $(SIM_THREADS) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
+           tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS)
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VT_MODELS)
 	@mkdir -p $(CHECK_DIR)
-	$(SCAN_RUN) +chains=$(FLOW_DIR)/scan_chains.txt 2>&1 | tee $(CHECK_DIR)/scan_sim.log
+	$(SCAN_RUN) +chains=$(SCAN_CHAINS) 2>&1 | tee $(CHECK_DIR)/scan_sim.log
 
 # Show that the shift fails where the chain report is one flop short
-scan-sim-selftest: $(FLOW_DIR)/3_place.v $(VT_MODELS)
+scan-sim-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VT_MODELS)
 	@mkdir -p $(CHECK_DIR)
-	{ grep -v '^3 ' $(FLOW_DIR)/scan_chains.txt; grep '^3 ' $(FLOW_DIR)/scan_chains.txt | sed '$$d'; } \
+	{ grep -v '^3 ' $(SCAN_CHAINS); grep '^3 ' $(SCAN_CHAINS) | sed '$$d'; } \
 	  > $(CHECK_DIR)/scan_chains_short.txt
 	@if $(SCAN_RUN) +chains=$(CHECK_DIR)/scan_chains_short.txt > $(CHECK_DIR)/scan_sim_selftest.log 2>&1; then \
 	  echo "scan-sim-selftest: the shift passed, see $(CHECK_DIR)/scan_sim_selftest.log"; echo "0 passed, 1 failed"; exit 1; fi
