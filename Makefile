@@ -32,6 +32,7 @@ export CLOCK_LATENCY_LIMIT CLOCK_SKEW_LIMIT
 export SYNTH_DIR := $(FLOW_DIR)
 
 .PHONY: synth floorplan place cts grt route eco final views clock_tree hold_buffers ir_sources picture flow clean-flow FORCE
+.PHONY: stall-paths stall-paths-selftest clock-tree-selftest
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -54,9 +55,11 @@ views: $(VIEWS)
 # are not used, because a fresh checkout gives every source a new one.
 INPUTS_synth     = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 SETTINGS_synth   = $(TOP) $(LANES) $(RTL_FILES)
-INPUTS_floorplan = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+INPUTS_floorplan = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+                   flow/clock_gate_test.tcl
 INPUTS_place     = flow/settings.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE)
-INPUTS_cts       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/cts.tcl $(SDC_FILE)
+INPUTS_cts       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/cts.tcl flow/port_clocking.tcl \
+                   flow/scan_reorder.tcl $(SDC_FILE)
 INPUTS_grt       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FILE)
 INPUTS_route     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/detail_route.tcl
 INPUTS_eco       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/eco.tcl $(SDC_FILE)
@@ -131,14 +134,15 @@ clean-flow:
 
 # Floorplan, scan and cell checks
 # CHECK_DEF can name a later layout, such as the final DEF.
-CHECK_DIR ?= $(FLOW_DIR)/checks
-CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_DIR    ?= $(FLOW_DIR)/checks
+CHECK_DEF    ?= $(FLOW_DIR)/3_place.def
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 .PHONY: check-floorplan check-floorplan-selftest check-slvt
 
 check-floorplan: $(FLOW_DIR)/3_place.odb $(CHECK_DEF)
 	python3 flow/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOW_DIR)/2_floorplan.def \
-	  --chains $(FLOW_DIR)/scan_chains.txt
+	  --chains $(CHECK_CHAINS)
 
 check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
 	bash tests/floorplan_selftest.sh $(CHECK_DIR) $(FLOW_DIR)
@@ -173,7 +177,8 @@ signoff-early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # Run the project's own checks, which the sign-off command does not make
-own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim check-views check-views-selftest
+own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim check-views check-views-selftest \
+            stall-paths stall-paths-selftest clock-tree-selftest
 
 # Hand-off views in the shader array
 # The check reads the views as they stand and rebuilds none of them.
@@ -192,7 +197,7 @@ check-views-selftest:
 signoff: flow
 	status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def || status=1; \
+	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
 	exit $$status
 
 # Continuous integration, the README's test command

@@ -26,13 +26,7 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # Test mode
 # Hold scan_en low in functional mode only, so that shift mode times it as a port.
-# The layout leaves it free instead (LAYOUT_SCAN_TIMED), so that its buffer tree and the shift paths are repaired.
-if {[info exists ::env(LAYOUT_SCAN_TIMED)] && $::env(LAYOUT_SCAN_TIMED)} {
-  set scan_timed 1
-} else {
-  set scan_timed 0
-}
-if {$mode eq "func" && !$scan_timed} {
+if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en] ;# functional mode
 }
 
@@ -100,15 +94,11 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -min 0 $ring_out
 
   # Scan ports in functional mode
-  # Each chain's first scan input and, in the layout, scan_en get 625 ps, half a core cycle.
+  # Each chain's first scan input gets 625 ps, half a core cycle.
   set_input_delay {*}$core_outside -max 625 $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
   set_input_delay {*}$ring_outside -max 625 $ring_scan_in
   set_input_delay {*}$ring_outside -min 0 $ring_scan_in
-  if {$scan_timed} {
-    set_input_delay {*}$core_outside -max 625 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  }
 
   # Scan outputs in functional mode
   # The last flip-flop of each chain also serves the function, so its path to scan_out is timed at 625 ps.

@@ -5,7 +5,8 @@ The plan of the shader slice was reviewed before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan,
 recomputed its budgets and reported the faults that they could show, and the
 plan was then fixed. Rows R1 to R14 are the findings of that review. Rows S1 to
-S3 are cases found in a second reading of the plan and the requirements.
+S3 are cases found in a second reading of the plan and the requirements. Rows
+P1 to P5 are faults found in the plan of the power recovery of release 1.1.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
@@ -204,3 +205,59 @@ argument. The status says whether that test or run has passed, and where.
      - ``+test=core_reset``, with the reset at each ``clk`` offset of a
        transfer
      - passed
+   * - P1
+     - The floorplan sizes the core from the synthesized cell area at 54%
+       and rounds it to the site grid on every run. Clock gating removes
+       hundreds of square microns of cells, which moves the die, the pins,
+       the strap phases and the feed points of the integration notes.
+     - high
+     - The die is a setting, pinned at 186.57 um by 125.82 um (core 182.25
+       um by 121.5 um). The floorplan check holds the outline to those
+       figures and reports the starting utilization.
+     - ``make check-floorplan``; ``make check-floorplan-selftest``, whose
+       outline widened by one 0.054 um step fails
+     - passed
+   * - P2
+     - The tree builder can leave a net behind a clock gate with no buffer,
+       and sign-off fails a register clocked straight from a gate. A gated
+       branch also balances differently from a free one.
+     - high
+     - The layout buffers every bare gated net after the tree, and the
+       clock tree check fails on a register clock pin driven by anything
+       but a tree buffer.
+     - ``make clock_tree``, with the bare nets counted;
+       ``make clock-tree-selftest``, which takes the buffers off one gated
+       branch
+     - open
+   * - P3
+     - A timing report from ``exp_ready`` or ``tex_req_ready`` stops at its
+       port flip-flop, so it never shows whether the hold reaches the
+       ``pipe_hold`` copies and from them every clock gate's enable in the
+       next cycle, one cycle less the clock latency ahead of the gate.
+     - medium
+     - The stall report times the port flops to every copy, every copy to
+       the enable of every gate it reaches against that gate's own clock,
+       and the ready ports to the gate enables and output registers that
+       they load directly, with no exception on the stall nets.
+     - ``make stall-paths``; ``make stall-paths-selftest``
+     - open
+   * - P4
+     - Clocking every port register early to win hold on the input paths
+       takes output hold away ps for ps from the registers that drive
+       outputs.
+     - medium
+     - Only registers that capture an input and drive no output get an
+       earlier clock. Output drivers stay on the tree's own leaves.
+     - ``port clocking`` lines of the clock tree stage log; sign-off
+       ``hold`` and ``output_hold`` at FF
+     - open
+   * - P5
+     - A scan chain reordered after the clock tree is handed off in an
+       order that the scan shift simulation, run on the placed netlist,
+       never saw.
+     - medium
+     - The chain file and the netlist are written at the reorder, and the
+       scan shift simulation and the chain check read the final netlist
+       and chain file.
+     - ``make scan-sim`` and ``make check-floorplan`` on the final layout
+     - open

@@ -22,7 +22,6 @@ source $platform_dir/setRC.tcl
 # Read the constraints as sign-off reads them
 # A name that matches nothing is reported while reading, and the make rule
 # fails on that message in the log.
-unset -nocomplain ::env(LAYOUT_SCAN_TIMED)
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 foreach pass 1 {
   if {[catch {read_sdc $sdc_file} message]} {

@@ -2,7 +2,8 @@
 
 # Read both corners
 # Setup is repaired and judged at SS, hold at SS and FF.
-define_corners ss ff
+set layout_corners {ss ff}
+define_corners {*}$layout_corners
 foreach lib $slow_libs {
   read_liberty -corner ss $lib
 }

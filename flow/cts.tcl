@@ -36,10 +36,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Hang the memories on the register tree
 # Each memory gets a buffer of its own beside its clock pins, fed from the net
-# above the nearest leaf that clocks flip-flops. A memory clock pin loads
-# 25 fF, so joining a leaf net directly would make that leaf and the memory
-# late. Leaves that drive only clock gates are passed over, because the tree
-# reaches them early.
+# two levels above the nearest leaf that clocks flip-flops. A memory clock pin
+# loads 25 fF, so joining a leaf net directly would make that leaf and the
+# memory late, and a buffer one level above the leaf clocked the memories up
+# to 64 ps after the registers' median. Leaves that drive only clock gates are
+# passed over, because the tree reaches them early.
 proc leaf_nets {net} {
   set leaves {}
   set drives_registers 0
@@ -103,6 +104,11 @@ dict for {memory pins} $memories {
     }
   }
   set parent [[$leaf_driver findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
 
   regsub -all {[^A-Za-z0-9]+} [$memory getName] _ name
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$name]
@@ -126,7 +132,43 @@ dict for {memory pins} $memories {
   puts "cts: [$memory getName] on [$buffer getName], fed from [$parent getName] above [$best getName]"
 }
 
-# Legalize the memory buffers
+# Buffer the gated nets that the tree left bare
+# The tree builder leaves some nets behind clock gates with no buffer, and
+# sign-off counts a register hung straight on a gate as a clock with no tree.
+# The registers of each such net get one buffer in their middle.
+set bare 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$gated getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend loads [sta::db_to_sta_pin $iterm]
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell $gate_leaf_buffer -load_pins $loads \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+    -buffer_name clkbuf_gate_$bare -net_name clknet_gate_$bare
+  incr bare
+}
+puts "cts: $bare bare gated nets buffered"
+
+# Legalize the memory and gate buffers
 detailed_placement
 
 # Time the tree
@@ -134,17 +176,29 @@ detailed_placement
 # only now, so the constraints are read again.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 report_clock_latency -clock clk -scenes ss
 report_clock_skew -clock clk -scenes ss
+
+# Clock the port registers against the mean
+source flow/port_clocking.tcl
+read_constraints
+
+# Reorder the scan chains by leaf
+# A hop between two leaves needs a hold buffer about a third of the time, a
+# hop within one leaf almost never.
+source flow/scan_reorder.tcl
 
 # Repair slew and load
 repair_design
 
 # Repair setup at SS
-# SLVT is freed for this step alone.
+# SLVT is freed for this step alone. Without -few_cells the repair sizes
+# every cell for slack and area before detailed routing, on paths that met
+# too, which swapped thousands of cells to another threshold voltage for a few
+# failing ends.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 set_dont_use $slvt_cells
 
 # Repair hold at SS and FF
@@ -178,7 +232,7 @@ estimate_parasitics -placement
 report_clock_latency -clock clk -scenes ss
 report_clock_skew -clock clk -scenes ss
 foreach corner {ss ff} {
-  puts "cts: $corner setup WNS [format %.1f [worst_slack -max -scene $corner]] TNS [format %.1f [total_negative_slack -max -scene $corner]], hold WNS [format %.1f [worst_slack -min -scene $corner]] TNS [format %.1f [total_negative_slack -min -scene $corner]] ps"
+  puts "cts: $corner setup WNS [format %.1f [mode_slack max $corner]] TNS [format %.1f [mode_tns max $corner]], hold WNS [format %.1f [mode_slack min $corner]] TNS [format %.1f [mode_tns min $corner]] ps"
 }
 report_design_area
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -corner ss > $report_dir/4_cts_setup_endpoints.rpt

@@ -11,17 +11,19 @@ source flow/timing.tcl
 set block [ord::get_db_block]
 
 # Time the routed wires
-# Both corners read the one SPEF, since ASAP7 has one set of RC rules.
+# Every scene reads the one SPEF, since ASAP7 has one set of RC rules. The
+# constraints are read again on it, so that the port budgets count from the
+# registers' extracted clock arrival, as sign-off's do.
 proc time_extracted {name} {
   global rc_rules flow_dir
   extract_parasitics -ext_model_file $rc_rules
   write_spef $flow_dir/$name.spef
-  read_spef -corner ss $flow_dir/$name.spef
-  read_spef -corner ff $flow_dir/$name.spef
+  read_spef $flow_dir/$name.spef
+  read_constraints
   set figures [dict create \
-    setup_ss [worst_slack -max -scene ss] \
-    hold_ss  [worst_slack -min -scene ss] \
-    hold_ff  [worst_slack -min -scene ff] \
+    setup_ss [mode_slack max ss] \
+    hold_ss  [mode_slack min ss] \
+    hold_ff  [mode_slack min ff] \
     slew     [sta::max_slew_violation_count] \
     load     [sta::max_capacitance_violation_count] \
     fanout   [sta::max_fanout_violation_count]]
@@ -74,7 +76,7 @@ if {[llength $misses] == 0} {
   global_route -start_incremental
   repair_design
   unset_dont_use $slvt_cells
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin -few_cells
   set_dont_use $slvt_cells
   repair_timing -hold -hold_margin $hold_margin
   repair_design

@@ -29,16 +29,16 @@ write_def $flow_dir/6_final.def
 # ASAP7 has one set of RC rules, so both corners read the same file.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $flow_dir/6_final.spef
-read_spef -corner ss $flow_dir/6_final.spef
-read_spef -corner ff $flow_dir/6_final.spef
+read_spef $flow_dir/6_final.spef
+read_constraints
 
 # Report timing at both corners
 set summary [open $report_dir/6_final_summary.rpt w]
 puts $summary [format "%-8s %12s %12s %12s %12s" Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
 foreach corner {ss ff} {
   set line [format "%-8s %12.1f %12.1f %12.1f %12.1f" $corner \
-    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    [mode_slack max $corner] [mode_tns max $corner] \
+    [mode_slack min $corner] [mode_tns min $corner]]
   puts $summary $line
   puts "final: $line"
 }

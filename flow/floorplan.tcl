@@ -79,6 +79,9 @@ source flow/pdn.tcl
 # Swap in the scan flip-flops
 source flow/scan_swap.tcl
 
+# Put the clock gates' test enables on scan_en
+source flow/clock_gate_test.tcl
+
 # Report the floorplan
 set placed_area 0.0
 set tap_count 0

@@ -51,7 +51,7 @@ global_route -congestion_iterations $route_iterations \
 # Report timing on the routes
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
-  puts "global route: before repair, $corner setup WNS [format %.1f [worst_slack -max -scene $corner]] TNS [format %.1f [total_negative_slack -max -scene $corner]], hold WNS [format %.1f [worst_slack -min -scene $corner]] ps"
+  puts "global route: before repair, $corner setup WNS [format %.1f [mode_slack max $corner]] TNS [format %.1f [mode_tns max $corner]], hold WNS [format %.1f [mode_slack min $corner]] ps"
 }
 
 # Repair on the routes
@@ -59,7 +59,7 @@ foreach corner {ss ff} {
 global_route -start_incremental
 repair_design
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_design
@@ -70,7 +70,7 @@ check_placement
 # Report timing at both corners
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
-  puts "global route: $corner setup WNS [format %.1f [worst_slack -max -scene $corner]] TNS [format %.1f [total_negative_slack -max -scene $corner]], hold WNS [format %.1f [worst_slack -min -scene $corner]] TNS [format %.1f [total_negative_slack -min -scene $corner]] ps"
+  puts "global route: $corner setup WNS [format %.1f [mode_slack max $corner]] TNS [format %.1f [mode_tns max $corner]], hold WNS [format %.1f [mode_slack min $corner]] TNS [format %.1f [mode_tns min $corner]] ps"
 }
 report_design_area
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -corner ss -fields {slew capacitance fanout} > $report_dir/5_1_setup_paths.rpt

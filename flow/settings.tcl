@@ -103,13 +103,24 @@ set place_density 0.62
 
 # Clock tree
 # The insertion delay target is 350 ps and the skew target 80 ps at SS. The
-# tree builder's bound holds back part of the skew for routing.
+# tree builder's bound holds back part of the skew for routing and the OCV
+# derate: with the clock gates, a bound of 50 ps gave 81 ps at sign-off.
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_max_skew      50
+set clock_max_skew      25
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set gate_leaf_buffer    BUFx6f_ASAP7_75t_L
 set clock_max_latency   350
 set clock_skew_limit    80
+
+# Port registers
+# Input captures later than 4 ps before the mean arrival that the port budgets
+# count from get a leaf buffer of their own, which clocks them about one
+# buffer earlier (30 to 37 ps at SS, about 20 ps at FF), within sign-off's
+# port skew bound of 62.5 ps and far inside the input budgets. Its size
+# follows the count of registers.
+set port_capture_margin 4
+set port_clock_buffers  {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 32 BUFx8_ASAP7_75t_L 64 BUFx12_ASAP7_75t_L}
 
 # Timing repair
 set setup_margin 0

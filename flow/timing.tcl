@@ -13,8 +13,49 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Read the constraints
-# The layout times scan_en as a port in the functional mode, so that its
-# buffer tree and the shift paths are repaired.
-set ::env(LAYOUT_SCAN_TIMED) 1
-read_sdc $sdc_file
+# Read the constraints of both modes
+# Sign-off holds scan_en at 0 in the functional mode and times it, with the
+# shift paths, in the shift mode at half the 10 ns shift clock. The layout
+# times both modes, so that repair sees the same paths as sign-off. Corners
+# that flow/corners.tcl defined get a shift scene each, and a session
+# without corners gets one scene of each mode at SS. The routed stages read their parasitics for
+# all scenes, so read_spef is given no corner.
+proc read_constraints {} {
+  if {![info exists ::shift_scenes]} {
+    set_mode func
+    set_mode shift
+    set ::shift_scenes {}
+    if {[info exists ::layout_corners]} {
+      foreach corner $::layout_corners {
+        define_scene shift_$corner -mode shift -liberty [expr {$corner eq "ss" ? $::slow_libs : $::fast_libs}]
+        lappend ::shift_scenes shift_$corner
+      }
+    } else {
+      define_scene ss -mode func -liberty $::slow_libs
+      define_scene shift_ss -mode shift -liberty $::slow_libs
+      lappend ::shift_scenes shift_ss
+    }
+    set_mode func
+  }
+  set ::SIGNOFF_MODE shift
+  read_sdc -mode shift $::sdc_file
+  set ::SIGNOFF_MODE func
+  read_sdc -mode func $::sdc_file
+}
+read_constraints
+
+# Take the worst of both modes at a corner
+proc mode_slack {path_delay corner} {
+  set slack [worst_slack -$path_delay -scene $corner]
+  if {"shift_$corner" in $::shift_scenes} {
+    set slack [expr {min($slack, [worst_slack -$path_delay -scene shift_$corner])}]
+  }
+  return $slack
+}
+proc mode_tns {path_delay corner} {
+  set total [total_negative_slack -$path_delay -scene $corner]
+  if {"shift_$corner" in $::shift_scenes} {
+    set total [expr {$total + [total_negative_slack -$path_delay -scene shift_$corner]}]
+  }
+  return $total
+}
