@@ -27,6 +27,73 @@ foreach iterm $memory_pins {
 }
 puts "cts: [llength $memory_pins] memory clock pins taken off clk"
 
+# Place each clock gate by its sinks
+# A gate stands at the middle of the registers and gates that it clocks. An
+# inferred gate whose sinks spread over more than gate_clone_spread is split
+# in two along the longer side, each copy with the same enable and test
+# enable, so that neither drives a branch across the die.
+proc gate_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc sink_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end] \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set clones 0
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  lassign [sink_box $sinks] x0 y0 x1 y1 x y
+  set spread [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+  if {[string match {*clockgate$*} [$gate getName]] && $spread > $gate_clone_spread && [llength $sinks] >= 2 * $gate_clone_least} {
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? "xCenter" : "yCenter"}]
+    set order [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [[[$iterm getInst] getBBox] $axis]}]]
+    set half [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 0}]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+    set clone [odb::dbInst_create $block [$gate getMaster] ${name}_clone]
+    set net [odb::dbNet_create $block ${name}_clone_gclk]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $half {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [sink_box $half] - - - - clone_x clone_y
+    $clone setLocation $clone_x $clone_y
+    $clone setPlacementStatus PLACED
+    lassign [sink_box [gate_sinks $gate]] - - - - x y
+    incr clones
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr moved
+}
+puts "cts: $moved clock gates placed by their sinks, $clones split in two"
+detailed_placement
+
 # Build the tree
 # Clock gates are not copied, so that every wave slot and lane keeps its own
 # gate beside its registers.
@@ -35,7 +102,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_gate_clones
 
 # Hang the memories on the register tree
-# Each memory gets a buffer of its own beside its clock pins, fed from the net
+# Each memory clock pin gets a buffer of its own beside it, fed from the net
 # two levels above the nearest leaf that clocks flip-flops. A memory clock pin
 # loads 25 fF, so joining a leaf net directly would make that leaf and the
 # memory late, and a buffer one level above the leaf clocked the memories up
@@ -110,26 +177,28 @@ dict for {memory pins} $memories {
     }
   }
 
-  regsub -all {[^A-Za-z0-9]+} [$memory getName] _ name
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$name]
-  set net [odb::dbNet_create $block clknet_memory_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-
-  # Put the buffer just outside the pin edge, for the legalizer to settle
+  # Give each clock pin its own buffer, just outside the pin edge
+  # One buffer for both pins of a register file drove a long wire between
+  # them and took 80 ps at SS.
   set box [$memory getBBox]
-  if {$pin_x < [$box xCenter]} {
-    set x [expr {[$box xMin] - round(($macro_halo + 1.0) * $dbu) - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + round(($macro_halo + 1.0) * $dbu)}]
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    regsub -all {[^A-Za-z0-9]+} "[$memory getName]_[[$iterm getMTerm] getName]" _ name
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$name]
+    set net [odb::dbNet_create $block clknet_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    if {$pin_x < [$box xCenter]} {
+      set x [expr {[$box xMin] - round(($macro_halo + 1.0) * $dbu) - [$buffer_master getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + round(($macro_halo + 1.0) * $dbu)}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "cts: [$memory getName] on [$buffer getName], fed from [$parent getName] above [$best getName]"
+  puts "cts: [$memory getName] on [llength $pins] clock buffers, fed from [$parent getName] above [$best getName]"
 }
 
 # Buffer the gated nets that the tree left bare
@@ -168,6 +237,30 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $bare bare gated nets buffered"
 
+# Build the leaves in RVT
+# The buffers that drive registers are most of the tree's leakage in LVT,
+# and RVT costs them a few ps each, which the insertion delay target has
+# room for. The trunk stays LVT.
+set leaf_swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF*_ASAP7_75t_L $master] || ![string match clk* [$inst getName]]} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$load isSequential] && ![string match ICG* [$load getName]]} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
+    incr leaf_swaps
+  }
+}
+puts "cts: $leaf_swaps leaf buffers in RVT"
+
 # Legalize the memory and gate buffers
 detailed_placement
 
@@ -193,13 +286,16 @@ source flow/scan_reorder.tcl
 repair_design
 
 # Repair setup at SS
-# SLVT is freed for this step alone. Without -few_cells the repair sizes
-# every cell for slack and area before detailed routing, on paths that met
-# too, which swapped thousands of cells to another threshold voltage for a few
-# failing ends.
-unset_dont_use $slvt_cells
+# SLVT stays barred, since the few failing paths close without it. Without
+# -few_cells the repair sizes every cell for slack and area before detailed
+# routing, on paths that met too, which swapped thousands of cells to another
+# threshold voltage for a few failing ends.
 repair_timing -setup -setup_margin $setup_margin -few_cells
-set_dont_use $slvt_cells
+
+# Give spare slack back as leakage
+# Cells off the critical paths move from LVT to RVT or shrink, down to the
+# setup margin.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 
 # Repair hold at SS and FF
 # Hold buffers can land on nets into the memories, whose inputs load 5 fF

@@ -76,7 +76,7 @@ if {[llength $misses] == 0} {
   global_route -start_incremental
   repair_design
   unset_dont_use $slvt_cells
-  repair_timing -setup -setup_margin $setup_margin -few_cells
+  repair_timing -setup -setup_margin $eco_setup_margin -few_cells
   set_dont_use $slvt_cells
   repair_timing -hold -hold_margin $hold_margin
   repair_design

@@ -55,12 +55,10 @@ foreach corner {ss ff} {
 }
 
 # Repair on the routes
-# SLVT is freed for setup repair alone, as after the tree.
+# SLVT stays barred, as after the tree.
 global_route -start_incremental
 repair_design
-unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $setup_margin -few_cells
-set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement

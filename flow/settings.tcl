@@ -19,7 +19,8 @@ foreach memory $memories {
 }
 
 # Slow corner libraries
-# SLVT is read so that later timing repair can free it, and stays barred here.
+# SLVT is read so that the routed ECO can free it for a setup miss, and stays
+# barred everywhere else.
 set slow_libs {}
 foreach vt {L R SL} {
   foreach name [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
@@ -108,8 +109,10 @@ set place_density 0.62
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew      25
-set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_buffer BUFx12_ASAP7_75t_L
 set gate_leaf_buffer    BUFx6f_ASAP7_75t_L
+set gate_clone_spread   60
+set gate_clone_least    16
 set clock_max_latency   350
 set clock_skew_limit    80
 
@@ -123,12 +126,20 @@ set port_capture_margin 4
 set port_clock_buffers  {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 32 BUFx8_ASAP7_75t_L 64 BUFx12_ASAP7_75t_L}
 
 # Timing repair
-set setup_margin 0
-set hold_margin  15
-set slvt_limit   0.25
+# Setup is repaired up to 55 ps at SS, on the few failing paths alone, to
+# leave sign-off 50 ps. Hold is repaired to 8 ps everywhere, and the routed
+# ECO repairs every check that routing left under it. Port paths are held to
+# 8 ps more, since an array's flat timing reads them worse than the slice
+# alone.
+set setup_margin    55
+set hold_margin     8
+set port_hold_extra 8
+set slvt_limit      0.25
 
 # Routed ECO
-set eco_hold_floor 8
+# The ECO mends only setup misses, since each change reroutes nets.
+set eco_hold_floor   8
+set eco_setup_margin 0
 
 # Routing
 set route_adjustment    0.25

@@ -41,6 +41,30 @@ proc read_constraints {} {
   read_sdc -mode shift $::sdc_file
   set ::SIGNOFF_MODE func
   read_sdc -mode func $::sdc_file
+  tighten_port_hold
+}
+
+# Ask more hold of the port paths
+# The layout aims every hold check at hold_margin, and the port paths at
+# port_hold_extra more, by lowering their least input and output delays in
+# the functional mode. A lower least delay only tightens the check, and
+# sign-off reads the constraints as written.
+proc tighten_port_hold {} {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk rst_n ring_rst_n scan_en}} {
+      continue
+    }
+    set outside [expr {[string match ring_* $name] || $name eq "scan_in\[7\]" ? $ring : $core}]
+    set_input_delay {*}$outside -min [expr {-$::port_hold_extra}] $port
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set outside [expr {[string match ring_* $name] || $name eq "scan_out\[7\]" ? $ring : $core}]
+    set_output_delay {*}$outside -min [expr {-$::port_hold_extra}] $port
+  }
 }
 read_constraints
 
