@@ -216,7 +216,7 @@ argument. The status says whether that test or run has passed, and where.
        figures and reports the starting utilization.
      - ``make check-floorplan``; ``make check-floorplan-selftest``, whose
        outline widened by one 0.054 um step fails
-     - passed
+     - passed, closure run at 2d151a2
    * - P2
      - The tree builder can leave a net behind a clock gate with no buffer,
        and sign-off fails a register clocked straight from a gate. A gated
@@ -228,7 +228,7 @@ argument. The status says whether that test or run has passed, and where.
      - ``make clock_tree``, with the bare nets counted;
        ``make clock-tree-selftest``, which takes the buffers off one gated
        branch
-     - open
+     - passed, closure run at 2d151a2
    * - P3
      - A timing report from ``exp_ready`` or ``tex_req_ready`` stops at its
        port flip-flop, so it never shows whether the hold reaches the
@@ -240,7 +240,7 @@ argument. The status says whether that test or run has passed, and where.
        and the ready ports to the gate enables and output registers that
        they load directly, with no exception on the stall nets.
      - ``make stall-paths``; ``make stall-paths-selftest``
-     - open
+     - passed, closure run at 2d151a2
    * - P4
      - Clocking every port register early to win hold on the input paths
        takes output hold away ps for ps from the registers that drive
@@ -250,7 +250,7 @@ argument. The status says whether that test or run has passed, and where.
        earlier clock. Output drivers stay on the tree's own leaves.
      - ``port clocking`` lines of the clock tree stage log; sign-off
        ``hold`` and ``output_hold`` at FF
-     - open
+     - passed, closure run at 2d151a2
    * - P5
      - A scan chain reordered after the clock tree is handed off in an
        order that the scan shift simulation, run on the placed netlist,
@@ -260,4 +260,4 @@ argument. The status says whether that test or run has passed, and where.
        scan shift simulation and the chain check read the final netlist
        and chain file.
      - ``make scan-sim`` and ``make check-floorplan`` on the final layout
-     - open
+     - passed, closure run at 2d151a2

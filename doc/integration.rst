@@ -117,10 +117,10 @@ feed points at the phase that was analysed, and the figure holds for every
 copy as placed. A copy at another phase sees other feed points and is not
 covered by the analysis.
 
-At the sign-off workload the slice draws 77.5 mW at TT, 62 mW of it in the
-memories, which is 111 mA on each rail at 0.7 V and 3.55 A for the 32 copies.
-Each VDD feed point then carries 7.4 mA on average and each VSS point
-9.2 mA. The drop of the array's own grid above the feed points is the array's
+At the sign-off workload the slice draws 69.9 mW at TT, 61.8 mW of it in the
+memories, which is 99.9 mA on each rail at 0.7 V and 3.20 A for the 32 copies.
+Each VDD feed point then carries 6.7 mA on average and each VSS point
+8.3 mA. The drop of the array's own grid above the feed points is the array's
 budget.
 
 Clocks
@@ -143,10 +143,10 @@ the early arrival; Mean and Latest are late arrivals, with the 5% OCV derate.
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       344     193.9     230.9   239.5   111.5     132.4   138.8
-West attributes   clk       153     192.7     227.0   228.3   110.2     131.4   133.6
-East export       clk       282     195.4     229.9   239.4   112.8     133.1   139.7
-Ring              ring_clk  96      65.3      80.1    81.6    36.6      44.8    46.3
+North texture     clk       344     212.1     286.5   309.7   122.3     160.2   173.1
+West attributes   clk       153     217.1     266.8   286.7   123.9     149.1   160.8
+East export       clk       282     239.7     286.6   307.3   135.9     162.6   174.3
+Ring              ring_clk  96      138.6     160.3   161.2   79.0      90.7    91.3
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps.
@@ -168,11 +168,10 @@ below it and comes down the next west channel, about 300 um. A return from the
 far end of the array, about 1.5 mm, would load each ring output with about
 290 fF against the model's 92 fF limit and needs repeaters.
 
-The ring runs at 200 MHz with 150 ps of uncertainty. At SS the models give
-326 ps from ``ring_clk`` to the ring outputs and 138 ps of setup at the ring
-inputs, so a hop's wire and any repeaters may take up to 4.38 ns. At FF the
-worst hop keeps 128.9 ps of hold slack with its wire's load, and the wire's
-own delay only adds to that, so no hop needs delay.
+The ring runs at 200 MHz with 150 ps of uncertainty. At SS the models leave
+a hop's wire and any repeaters up to 4.37 ns. At FF the worst hop keeps
+113.0 ps of hold slack with its wire's load, and the wire's own delay only
+adds to that, so no hop needs delay.
 
 Scan and resets
 ---------------
@@ -188,6 +187,10 @@ Chain  Clock        Flops  Output after shifting
 6      ``clk``      1808   as shifted in
 7      ``ring_clk`` 145    inverted
 ====== ============ ====== ==========================
+
+The clock tree stage orders each chain by clock leaf, after the tree is
+built, so ``scan_chains.txt`` lists the order that the hand-off netlist holds,
+and the scan shift simulation runs on that netlist.
 
 ``scan_in[k]`` and ``scan_out[k]`` stand side by side on the south edge.
 Join chain k of each copy to chain k of the next copy in the array's own

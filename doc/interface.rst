@@ -432,10 +432,10 @@ mean and the latest late arrival, all with the 5% OCV derate, in ps.
 ================= ========= ======== ======= ======= ======== ======= =======
 Group             Clock     SS early SS mean SS late FF early FF mean FF late
 ================= ========= ======== ======= ======= ======== ======= =======
-North texture     clk       193.9    230.9   239.5   111.5    132.4   138.8
-West attributes   clk       192.7    227.0   228.3   110.2    131.4   133.6
-East export       clk       195.4    229.9   239.4   112.8    133.1   139.7
-Ring              ring_clk  65.3     80.1    81.6    36.6     44.8    46.3
+North texture     clk       212.1    286.5   309.7   122.3    160.2   173.1
+West attributes   clk       217.1    266.8   286.7   123.9    149.1   160.8
+East export       clk       239.7    286.6   307.3   135.9    162.6   174.3
+Ring              ring_clk  138.6    160.3   161.2   79.0     90.7    91.3
 ================= ========= ======== ======= ======= ======== ======= =======
 
 ``make views`` writes these figures for the current layout into

@@ -403,6 +403,18 @@ and chain 7 on ``ring_clk``. No chain ends on a synchronizer's first stage.
 Every wave slot and every lane has a clock gate with its test enable tied to
 ``scan_en``.
 
+Synthesis also turns each register enable shared by 8 bits or more into a
+clock gate of the same cell, with at most 64 bits behind one gate. At two
+lanes the enable sets are 3 to 7 bits or 16 and more, so 249 gates take
+10,482 register bits and none drives ten registers or fewer. Their test
+enables are tied to ``scan_en`` in the layout, as those of the instantiated
+gates. The layout places each gate at the middle of its registers and splits
+an inferred gate whose registers spread over more than 60 um into two copies
+on the same enable. The backpressure risk holds for every gate: a ready port
+must reach each gate's enable, through its port flop, ``hold_next`` and the
+``pipe_hold`` copies, within one cycle less the clock latency ahead of the
+gate, and ``make stall-paths`` reports those paths at SS.
+
 Size
 ----
 
@@ -505,5 +517,13 @@ about 210 um of wire from the pin, which a tree of five or six LVT buffer
 levels covers in about 250 ps at SS. The own clock-tree script measures both
 figures over every register and memory clock pin.
 
+The buffers that drive registers are RVT, which costs a few ps of
+insertion delay and saves most of the tree's leakage, and the rest of the
+tree is LVT. Input port captures that drive no output are clocked one
+buffer earlier than their leaf, up to about 20 ps before the mean arrival
+at FF, to give the input paths hold without padding.
+
 Timing repair may use SLVT cells, which must stay within 25% of all cells.
-Hold is repaired at FF with a 15 ps margin.
+The layout bars them outside the routed ECO and repairs setup on the failing
+paths alone. Hold is repaired with an 8 ps margin at SS and FF, and 16 ps on
+the port paths.

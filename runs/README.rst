@@ -24,10 +24,17 @@ First sign-off run      2       signoff +44   0   +12  0        106  9541     b3
 Grid fixed, sign-off    2       signoff +61   0   +16  0        0    9904     c8ff7d4 `second_signoff.rst`_
 Closure review, signoff 2       signoff +54   0   +7   0        0    9607     bcb803f `closure_review.rst`_
 Release 1.0, signoff    2       signoff +54   0   +7   0        0    9607     a1d61c4 `release_1_0.rst`_
+Gated, first layout     2       final   +45   0   +10                8994     db0be02 `power_recovery.rst`_
+Chains by leaf          2       final   +37   0   +17           0    8593     db0be02 `power_recovery.rst`_
+RVT leaves, no SLVT     2       final   +52   0   +10  0        0    8648     2d151a2 `power_recovery.rst`_
+Closure 1.1, signoff    2       signoff +64   0   +10  0        0    8660     2d151a2 `power_recovery.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
-at detailed routing, so their cell area is not comparable.
+at detailed routing, so their cell area is not comparable. The overflow and
+router figures of the first two gated runs were not kept. The power baseline
+of release 1.0, split by group on the workload and idle, is
+`power_baseline.rst`_.
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
@@ -37,3 +44,5 @@ at detailed routing, so their cell area is not comparable.
 .. _second_signoff.rst: second_signoff.rst
 .. _closure_review.rst: closure_review.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _power_recovery.rst: power_recovery.rst
+.. _power_baseline.rst: power_baseline.rst

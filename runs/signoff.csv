@@ -2,17 +2,17 @@ name,figure,value
 shader_slice,bench_cycles_per_quad,31.75
 shader_slice,bench_dependent_issue_cycles,8
 shader_slice,bench_lanes,2
-shader_slice,cell_area_um2,9607.2
+shader_slice,cell_area_um2,8659.86
 shader_slice,core_area_um2,22143.4
 shader_slice,cycles_per_quad_at_4_lanes,15.875
 shader_slice,die_area_um2,23474.2
 shader_slice,excepted_endpoints,192
 shader_slice,exceptions,7
-shader_slice,hold_slack_ns,0.007029
+shader_slice,hold_slack_ns,0.010349
 shader_slice,max_delays_ns,1.25
 shader_slice,period_ns,1.25
-shader_slice,power_mw,77.5403
-shader_slice,setup_slack_ns,0.054207
-shader_slice,synth_cells,57470
-shader_slice,timed_endpoints,67827
-shader_slice,wire_length_um,450212
+shader_slice,power_mw,69.905
+shader_slice,setup_slack_ns,0.063594
+shader_slice,synth_cells,40721
+shader_slice,timed_endpoints,68626
+shader_slice,wire_length_um,406415
