@@ -28,6 +28,7 @@ Gated, first layout     2       final   +45   0   +10                8994     db
 Chains by leaf          2       final   +37   0   +17           0    8593     db0be02 `power_recovery.rst`_
 RVT leaves, no SLVT     2       final   +52   0   +10  0        0    8648     2d151a2 `power_recovery.rst`_
 Closure 1.1, signoff    2       signoff +64   0   +10  0        0    8660     2d151a2 `power_recovery.rst`_
+Release 1.1, signoff    2       signoff +64   0   +10  0        0    8660     3de7bba `release_1_1.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -45,4 +46,5 @@ of release 1.0, split by group on the workload and idle, is
 .. _closure_review.rst: closure_review.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _power_recovery.rst: power_recovery.rst
+.. _release_1_1.rst: release_1_1.rst
 .. _power_baseline.rst: power_baseline.rst
