@@ -157,6 +157,7 @@ test-unit:
 	python3 model/test_model.py
 	tests/unit/run_fma.sh
 	tests/unit/run_config.sh
+	tests/unit/run_queue.sh
 
 bench:
 	tests/run_bench.sh
