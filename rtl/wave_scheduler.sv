@@ -219,7 +219,35 @@ module wave_scheduler #(
     end
 
     assign any_vector = |eligible_vector;
-    assign issue_grant = any_vector ? oldest_vector : oldest_scalar;
+
+    // Take turns among the vector waves at four lanes
+    // Oldest first lets the older waves reach their phase boundaries together,
+    // and their FETCHes then hold every quad slot while the lanes wait. The
+    // turn starts after the wave that issued last.
+    if (LANES == 4) begin : g_turn
+        logic [2:0]       turn_pointer;
+        logic [WAVES-1:0] turn_vector;
+
+        always_comb begin
+            logic [WAVES-1:0] upper;
+            logic [WAVES-1:0] pool;
+            upper = eligible_vector & ~((WAVES'(1) << turn_pointer) - WAVES'(1));
+            pool = (upper != '0) ? upper : eligible_vector;
+            turn_vector = pool & (~pool + WAVES'(1));
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset)
+                turn_pointer <= '0;
+            else if (any_vector)
+                turn_pointer <= selected_wave + 3'd1;
+        end
+
+        assign issue_grant = any_vector ? turn_vector : oldest_scalar;
+    end else begin : g_oldest
+        assign issue_grant = any_vector ? oldest_vector : oldest_scalar;
+    end
+
     assign any_issue = |issue_grant;
 
     // Select the granted head
