@@ -20,6 +20,38 @@ runs=(
     "+test=slotfree"
 )
 
+# Pick the level: shader_slice (two lanes) or shader_slice_x4
+level=shader_slice
+if [ "${1:-}" = "--level" ]; then
+    level="${2:-}"
+    shift 2
+fi
+case "$level" in
+    shader_slice)
+        bench_top=shader_slice_tb
+        bench_files=(tb/ready_pattern.sv tb/texture_responder.sv tb/shader_slice_tb.sv)
+        include_dirs=()
+        build="${BENCH_DIR:-build/bench}"
+        ;;
+    shader_slice_x4)
+        bench_top=shader_slice_x4_tb
+        bench_files=(tb/ready_pattern.sv tb/texture_responder.sv tb/x4/shader_slice_x4_tb.sv)
+        include_dirs=(tb/x4)
+        build="${BENCH_DIR:-build/bench_x4}"
+
+        # The four-lane bench is derived from the two-lane one
+        echo "checking tb/x4/shader_slice_x4_tb.sv against a fresh derivation"
+        if ! python3 tests/x4/derive_bench.py --check; then
+            echo "0 passed, 1 failed"
+            exit 1
+        fi
+        ;;
+    *)
+        echo "unknown level '$level': use shader_slice or shader_slice_x4"
+        exit 2
+        ;;
+esac
+
 # Pick runs by name
 if [ $# -gt 0 ]; then
     runs=()
@@ -31,7 +63,6 @@ if [ $# -gt 0 ]; then
     done
 fi
 
-build=build/bench
 mkdir -p "$build/logs"
 
 # List the sources
@@ -40,18 +71,21 @@ filelist="$build/files.f"
     ls rtl/macros/*.v
     ls tb/cells/*.v
     ls rtl/*.sv
-    echo tb/ready_pattern.sv
-    echo tb/texture_responder.sv
-    echo tb/shader_slice_tb.sv
+    for file in "${bench_files[@]}"; do
+        echo "$file"
+    done
+    for folder in "${include_dirs[@]}"; do
+        echo "+incdir+$folder"
+    done
 } > "$filelist"
 
 # Build once with Verilator, unless SIMULATOR names another simulator.
 # That one is called as: $SIMULATOR -f FILELIST --top TOP PLUSARGS...
 simulator="${SIMULATOR:-}"
 if [ -z "$simulator" ]; then
-    echo "building the bench in $build"
+    echo "building $bench_top in $build"
     if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            --top-module shader_slice_tb -Mdir "$build/obj" -o shader_slice_tb \
+            --top-module "$bench_top" -Mdir "$build/obj" -o "$bench_top" \
             -f "$filelist" > "$build/logs/build.log" 2>&1; then
         tail -n 30 "$build/logs/build.log"
         echo "0 passed, ${#runs[@]} failed"
@@ -70,10 +104,10 @@ for plusargs in "${runs[@]}"; do
     run_start=$(date +%s.%N)
     if [ -z "$simulator" ]; then
         # shellcheck disable=SC2086
-        "$build/obj/shader_slice_tb" $plusargs +period_ns=1.25 > "$log" 2>&1
+        "$build/obj/$bench_top" $plusargs +period_ns=1.25 > "$log" 2>&1
     else
         # shellcheck disable=SC2086
-        $simulator -f "$filelist" --top shader_slice_tb $plusargs +period_ns=1.25 > "$log" 2>&1
+        $simulator -f "$filelist" --top "$bench_top" $plusargs +period_ns=1.25 > "$log" 2>&1
     fi
     seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
 
