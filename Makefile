@@ -6,9 +6,35 @@ SHELL := /bin/bash
 
 # Design
 TOP      ?= shader_slice
-LANES    ?= 2
 SDC_FILE ?= constraints/shader_slice.sdc
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# Four-lane derivative
+# TOP = shader_slice_x4 selects its lane count, folders and settings. The
+# values that a make of the two-lane slice exports are not taken over, so
+# that a make for one level called from the other gets the right ones; only
+# the command line can set them.
+LEVEL_SETTINGS =
+ifeq ($(TOP),shader_slice_x4)
+ifneq ($(origin LANES),command line)
+LANES := 4
+endif
+ifneq ($(origin FLOW_DIR),command line)
+FLOW_DIR := build/x4/flow
+endif
+ifneq ($(origin VIEW_DIR),command line)
+VIEW_DIR := build/x4/views
+endif
+SIGNOFF_DIR     ?= build/x4/signoff
+DOC_PICTURE_DIR ?= doc/x4
+LEVEL_SETTINGS   = flow/settings_x4.tcl
+RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+# Two-lane slice
+# The derivative's top is left out, so that the slice reads the RTL it was
+# released with.
+LANES     ?= 2
+RTL_FILES ?= $(sort $(filter-out rtl/shader_slice_x4.sv,$(wildcard rtl/*.sv)))
 
 # Flow
 THREADS      ?= 8
@@ -53,19 +79,20 @@ views: $(VIEWS)
 # Stage inputs
 # A stage reruns when the content of its inputs or settings changes. Dates
 # are not used, because a fresh checkout gives every source a new one.
+LAYOUT_SETTINGS  = $(strip flow/settings.tcl $(LEVEL_SETTINGS))
 INPUTS_synth     = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 SETTINGS_synth   = $(TOP) $(LANES) $(RTL_FILES)
-INPUTS_floorplan = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+INPUTS_floorplan = $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
                    flow/clock_gate_test.tcl
-INPUTS_place     = flow/settings.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE)
-INPUTS_cts       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/cts.tcl flow/port_clocking.tcl \
+INPUTS_place     = $(LAYOUT_SETTINGS) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE)
+INPUTS_cts       = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/cts.tcl flow/port_clocking.tcl \
                    flow/scan_reorder.tcl $(SDC_FILE)
-INPUTS_grt       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FILE)
-INPUTS_route     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/detail_route.tcl
-INPUTS_eco       = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/eco.tcl $(SDC_FILE)
-INPUTS_final     = flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/final.tcl $(SDC_FILE)
+INPUTS_grt       = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FILE)
+INPUTS_route     = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/detail_route.tcl
+INPUTS_eco       = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/eco.tcl $(SDC_FILE)
+INPUTS_final     = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/final.tcl $(SDC_FILE)
 INPUTS_gds       = flow/gds_merge.py
-INPUTS_views     = flow/settings.tcl flow/views.tcl flow/abstract.tcl flow/port_insertion.tcl $(SDC_FILE)
+INPUTS_views     = $(LAYOUT_SETTINGS) flow/views.tcl flow/abstract.tcl flow/port_insertion.tcl $(SDC_FILE)
 INPUTS_picture   = flow/picture.py
 
 # Hash the inputs of a stage
@@ -103,18 +130,33 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/gds.sum
 # Pictures of the final layout
 # PICTURE_DIR can point elsewhere, to try a change of the script without
 # overwriting the run's own pictures.
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/{fakeregfile_128x64,fakeregfile_64x64,fakeram7_128x64}.lef
+
 $(PICTURES) &: $(FLOW_DIR)/6_final.def $(STAMP_DIR)/picture.sum
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON_EXE) flow/picture.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
-	        $(PLATFORM_DIR)/lef/{fakeregfile_128x64,fakeregfile_64x64,fakeram7_128x64}.lef \
+	  --lef $(PICTURE_LEFS) \
 	  --out-dir $(PICTURE_DIR) 2>&1 | tee $(LOG_DIR)/picture.log
 
+# Picture of the placement by unit
+.PHONY: place-picture
+place-picture: $(PICTURE_DIR)/placement.png
+
+$(PICTURE_DIR)/placement.png: $(FLOW_DIR)/3_place.def $(STAMP_DIR)/picture.sum
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) flow/picture.py --placement --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PICTURE_LEFS) \
+	  --out-dir $(PICTURE_DIR) 2>&1 | tee $(LOG_DIR)/picture_placement.log
+
 # Copy the pictures into doc/
-# They are generated files, so the README names the run that drew them.
+# They are generated files, so the README names the run that drew them. The
+# derivative's go into a folder of their own.
+DOC_PICTURE_DIR ?= doc
+
 .PHONY: doc-pictures
 doc-pictures: $(PICTURES)
-	cp $(PICTURES) doc/
+	@mkdir -p $(DOC_PICTURE_DIR)
+	cp $(PICTURES) $(DOC_PICTURE_DIR)/
 
 # Hand-off parasitics and scan chains
 # ASAP7 has one set of RC rules, so the two corners' files are the same.
@@ -202,7 +244,15 @@ signoff: flow
 	exit $$status
 
 # Continuous integration, the README's test command
-ci: test-unit signoff-function place check-place check-floorplan check-floorplan-selftest equiv signoff-early
+# The function checks run for both levels, the layout checks for the
+# two-lane slice.
+.PHONY: signoff-function-x4
+
+signoff-function-x4:
+	$(MAKE) signoff-function TOP=shader_slice_x4
+
+ci: test-unit signoff-function signoff-function-x4 place check-place check-floorplan check-floorplan-selftest equiv \
+    signoff-early
 
 # Tool commands and the rules that run them
 include tools/tools.mk

@@ -10,6 +10,9 @@ import sys
 
 DIE_SIZE = (186.57, 125.82)
 CORE_SIZE = (182.25, 121.5)
+ASPECT_RATIO = 1.5
+TARGET_UTIL = 54.0
+UTIL_TOLERANCE = 2.0
 MIN_CHANNEL = 15.0
 TOP_SIGNAL_LAYER = 7
 CHAIN_COUNT = 8
@@ -30,6 +33,9 @@ PIN_SIDES = [
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
+# Settings that a level reads after the common ones
+LEVEL_SETTINGS = {"shader_slice_x4": "flow/settings_x4.tcl"}
+
 MIRRORED = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
 
@@ -45,11 +51,22 @@ def read_text(path):
 
 
 # Read the layout settings
-def read_settings(path):
+# A later file overrides an earlier one, and may unset a setting.
+def read_settings(paths):
     settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     lines = read_text(path).splitlines()
     index = 0
     while index < len(lines):
+        unset = re.match(r"unset\s+(.*)$", lines[index])
+        if unset:
+            for name in unset.group(1).split():
+                settings.pop(name, None)
         match = re.match(r"set\s+(\w+)\s+(.*)$", lines[index])
         index += 1
         if not match:
@@ -61,7 +78,6 @@ def read_settings(path):
         if value.startswith("{") and value.endswith("}"):
             value = value[1:-1].strip()
         settings[name] = value
-    return settings
 
 
 def setting(settings, name, kind=str):
@@ -209,7 +225,7 @@ class Design:
 
     @property
     def settings(self):
-        return self.get(self.arguments.settings, lambda: read_settings(self.arguments.settings))
+        return self.get(" and ".join(self.arguments.settings), lambda: read_settings(self.arguments.settings))
 
     @property
     def lefs(self):
@@ -281,6 +297,8 @@ def instances_of(layout, master):
 # Outline
 def check_outline(design):
     layout = design.layout
+    if "die_width" not in design.settings:
+        return check_sized_outline(design)
     pinned = (setting(design.settings, "die_width", float), setting(design.settings, "die_height", float))
     if pinned != DIE_SIZE:
         raise CheckError(f"settings give a die of {pinned[0]} x {pinned[1]} um, the specification "
@@ -299,14 +317,52 @@ def check_outline(design):
     return detail
 
 
+# Outline before the RTL freeze
+# The core is a 3:2 rectangle sized from the netlist: its height in whole rows
+# and its width the nearest site to 1.5 times that.
+def check_sized_outline(design):
+    layout = design.layout
+    ratio = setting(design.settings, "aspect_ratio", float)
+    if abs(ratio - ASPECT_RATIO) > 1e-6:
+        raise CheckError(f"settings give aspect_ratio {ratio}, the specification 3:2")
+    step_x = setting(design.settings, "size_step_x", float)
+    step_y = setting(design.settings, "size_step_y", float)
+    die = tuple(um(value, layout) for value in layout["die"])
+    x0, y0, x1, y1 = core_box(design, layout)
+    width, height = um(x1 - x0, layout), um(y1 - y0, layout)
+    detail = (f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um "
+              f"({width / height:.3f} wide to high), sized from the netlist")
+    if die[0] != 0 or die[1] != 0:
+        raise CheckError(detail + ", not at the origin")
+    if abs(height / step_y - round(height / step_y)) > 1e-3:
+        raise CheckError(detail + f", the height is not a multiple of {step_y} um")
+    wanted = round(height * ratio / step_x) * step_x
+    if abs(width - wanted) > 5e-4:
+        raise CheckError(detail + f", not the 3:2 width of {wanted:.3f} um")
+    for row_x0, row_y0, row_x1, _ in layout["rows"]:
+        if row_x0 < x0 or row_x1 > x1 or row_y0 < y0 or row_y0 >= y1:
+            raise CheckError(f"a row at ({um(row_x0, layout)}, {um(row_y0, layout)}) lies outside the core")
+    return detail
+
+
 # Utilization at the floorplan
-# The outline is fixed, so the utilization is reported, not bounded.
+# A frozen outline only reports the utilization. Before the freeze the core
+# is sized for the target, which bounds it.
 def check_utilization(design):
     at_floorplan = utilization(design, design.floorplan)
     taps = sum(1 for component in design.floorplan["components"] if component[1].startswith("TAPCELL"))
     stage = os.path.basename(design.layout["path"])
-    return (f"{at_floorplan:.1f}% at the floorplan with {taps} taps; "
-            f"{utilization(design, design.layout):.1f}% in {stage}")
+    if "die_width" in design.settings:
+        return (f"{at_floorplan:.1f}% at the floorplan with {taps} taps; "
+                f"{utilization(design, design.layout):.1f}% in {stage}")
+    target = 100.0 * setting(design.settings, "target_util", float)
+    if abs(target - TARGET_UTIL) > 1e-6:
+        raise CheckError(f"settings give target_util {target:.1f}%, the specification {TARGET_UTIL:.0f}%")
+    detail = (f"{at_floorplan:.1f}% at the floorplan with {taps} taps, target {TARGET_UTIL:.0f} +/- "
+              f"{UTIL_TOLERANCE:.0f} points; {utilization(design, design.layout):.1f}% in {stage}")
+    if abs(at_floorplan - TARGET_UTIL) > UTIL_TOLERANCE:
+        raise CheckError(detail)
+    return detail
 
 
 def bank_pairs(design):
@@ -661,11 +717,17 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/3_place.def")
     parser.add_argument("--floorplan-def", default="build/flow/2_floorplan.def")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--top", default=os.environ.get("TOP", "shader_slice"),
+                        help="level whose settings are read, by default $TOP")
+    parser.add_argument("--settings", nargs="+", help="settings files, by default those of the level")
     default_lefs = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef") if "FLOW_HOME" in os.environ else None
     parser.add_argument("--lef-dir", default=default_lefs)
     parser.add_argument("--cells", action="store_true", help="check only the SLVT share and utilization of --def")
     arguments = parser.parse_args()
+    if not arguments.settings:
+        arguments.settings = ["flow/settings.tcl"]
+        if arguments.top in LEVEL_SETTINGS:
+            arguments.settings.append(LEVEL_SETTINGS[arguments.top])
 
     design = Design(arguments)
     checks = CELL_CHECKS if arguments.cells else FLOORPLAN_CHECKS

@@ -4,14 +4,18 @@ source flow/settings.tcl
 set_thread_count $threads
 
 # Take the limits, which the command line may tighten
-set latency_limit $clock_max_latency
-set skew_limit    $clock_skew_limit
-if {[info exists ::env(CLOCK_LATENCY_LIMIT)] && $::env(CLOCK_LATENCY_LIMIT) ne ""} {
-  set latency_limit $::env(CLOCK_LATENCY_LIMIT)
+# An empty limit is reported and not held.
+proc clock_limit {variable setting} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return $setting
 }
-if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
-  set skew_limit $::env(CLOCK_SKEW_LIMIT)
-}
+set latency_limit  [clock_limit CLOCK_LATENCY_LIMIT $clock_max_latency]
+set skew_limit     [clock_limit CLOCK_SKEW_LIMIT $clock_skew_limit]
+set balanced_limit [clock_limit CLOCK_BALANCED_SKEW_LIMIT $clock_balanced_skew_limit]
+set advance_limit  [clock_limit CLOCK_CAPTURE_ADVANCE_LIMIT $clock_capture_advance_limit]
+
 set stage 6_final
 if {[info exists ::env(CLOCK_TREE_REPORT_DIR)] && $::env(CLOCK_TREE_REPORT_DIR) ne ""} {
   set report_dir $::env(CLOCK_TREE_REPORT_DIR)
@@ -65,6 +69,31 @@ if {[info exists ::env(CLOCK_TREE_BREAK)] && $::env(CLOCK_TREE_BREAK)} {
   }
 }
 
+# Clock the early captures one level earlier for the self-test
+# CLOCK_TREE_EARLY feeds each leaf buffer of the early input captures from the
+# net above its own, which the skew over all sinks must find.
+if {[info exists ::env(CLOCK_TREE_EARLY)] && $::env(CLOCK_TREE_EARLY)} {
+  set raised 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_port_* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set upper ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set upper [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper ne "" && $upper ne "NULL"} {
+      $input disconnect
+      $input connect $upper
+      incr raised
+    }
+  }
+  puts "clock tree: self-test, $raised leaf buffers of early captures fed one level further up"
+}
+
 # Collect the sinks of clk
 # The clock gates are left out, because they are no registers. The memories'
 # clock pins are added by hand, because latency reports leave them out.
@@ -92,30 +121,57 @@ puts "clock tree: $register_count register and $memory_count memory clock pins o
 
 # Measure insertion delay and skew
 # The insertion delay is the late arrival of the rising edge, OCV derate
-# included; the skew is the spread of those arrivals. The input captures that
-# the tree stage clocks early on purpose, on their own leaf buffers, count in
-# the insertion delay and are reported apart from the skew.
-set earliest ""
+# included. The input captures that the tree stage clocks early on purpose
+# hang on leaf buffers of their own (clknet_port_*). The skew is taken over
+# the other sinks, the balanced ones, and again over every sink, and the
+# captures' lead on the earliest balanced sink is their advance.
+proc keep_extreme {name compare arrival pin} {
+  upvar $name extreme
+  if {$extreme eq "" || [::tcl::mathop::$compare $arrival [lindex $extreme 0]]} {
+    set extreme [list $arrival [get_full_name $pin]]
+  }
+}
 set latest ""
+set balanced_earliest ""
+set balanced_latest ""
+set capture_earliest ""
 set captures {}
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
-  if {$latest eq "" || $arrival > [lindex $latest 0]} {
-    set latest [list $arrival [get_full_name $pin]]
-  }
+  keep_extreme latest > $arrival $pin
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ne "NULL" && [string match clknet_port_* [$net getName]]} {
     lappend captures $arrival
-    continue
-  }
-  if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-    set earliest [list $arrival [get_full_name $pin]]
+    keep_extreme capture_earliest < $arrival $pin
+  } else {
+    keep_extreme balanced_earliest < $arrival $pin
+    keep_extreme balanced_latest > $arrival $pin
   }
 }
-set latency [lindex $latest 0]
-set skew    [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-set latency_pass [expr {$latency <= $latency_limit}]
-set skew_pass    [expr {$skew <= $skew_limit}]
+set latency       [lindex $latest 0]
+set balanced_skew [expr {[lindex $balanced_latest 0] - [lindex $balanced_earliest 0]}]
+set earliest      $balanced_earliest
+set advance       0.0
+if {[llength $captures]} {
+  set advance [expr {[lindex $balanced_earliest 0] - [lindex $capture_earliest 0]}]
+  if {$advance > 0} {
+    set earliest $capture_earliest
+  }
+}
+set skew [expr {$latency - [lindex $earliest 0]}]
+
+# Judge each figure
+proc judge {measured limit} {
+  if {$limit eq ""} {
+    return "-"
+  }
+  expr {$measured <= $limit ? "pass" : "FAIL"}
+}
+set figures [list \
+  "Insertion delay"  $latency       $latency_limit  [lindex $latest 1] \
+  "Skew, all sinks"  $skew          $skew_limit     "[lindex $earliest 1] (earliest)" \
+  "Skew, balanced"   $balanced_skew $balanced_limit "[lindex $balanced_earliest 1] (earliest)" \
+  "Capture advance"  $advance       $advance_limit  [expr {[llength $captures] ? [lindex $capture_earliest 1] : "no early captures"}]]
 
 # Write the tree report
 set report [open $report_dir/clock_tree.rpt w]
@@ -123,21 +179,25 @@ puts $report "Clock tree of clk at SS, $stage, parasitics $parasitics"
 puts $report "Sinks: $register_count registers, $memory_count memory clock pins"
 puts $report ""
 puts $report [format "%-18s %10s %10s %6s  %s" Figure Measured Limit Result Pin]
-puts $report [format "%-18s %10.1f %10.1f %6s  %s" "Insertion delay" $latency $latency_limit \
-  [expr {$latency_pass ? "pass" : "FAIL"}] [lindex $latest 1]]
-puts $report [format "%-18s %10.1f %10.1f %6s  %s" "Skew" $skew $skew_limit \
-  [expr {$skew_pass ? "pass" : "FAIL"}] "[lindex $earliest 1] (earliest)"]
+set figure_pass 1
+foreach {figure measured limit pin} $figures {
+  set result [judge $measured $limit]
+  if {$result eq "FAIL"} {
+    set figure_pass 0
+  }
+  puts $report [format "%-18s %10.1f %10s %6s  %s" $figure $measured \
+    [expr {$limit eq "" ? "-" : [format %.1f $limit]}] $result $pin]
+  puts "clock tree: [string tolower $figure] [format %.1f $measured] ps, limit [expr {$limit eq "" ? "none" : $limit}], $result, $pin"
+}
 if {[llength $captures]} {
   set captures [lsort -real $captures]
   puts $report [format "%-18s %10s %10s %6s  %s" "Input captures" \
     [format %.1f-%.1f [lindex $captures 0] [lindex $captures end]] - - \
-    "[llength $captures] registers clocked early on purpose, not in the skew"]
+    "[llength $captures] registers clocked early on purpose"]
 }
 puts $report ""
 puts $report "Times in ps, late rising-edge arrival with the OCV derate."
 close $report
-puts "clock tree: insertion delay [format %.1f $latency] ps (limit $latency_limit), [lindex $latest 1]"
-puts "clock tree: skew [format %.1f $skew] ps (limit $skew_limit), earliest [lindex $earliest 1]"
 
 # Measure the clock gates' distance to their registers
 # Buffers below a gate are passed through, and the distance is taken from
@@ -219,7 +279,7 @@ set tree_pass [expr {[dict size $untreed] == 0}]
 puts "clock tree: [dict size $untreed] clock nets reach registers with no buffer"
 
 # Fail on a miss
-if {!$latency_pass || !$skew_pass || !$tree_pass} {
+if {!$figure_pass || !$tree_pass} {
   puts "clock tree: FAIL, see $report_dir/clock_tree.rpt"
   exit 1
 }

@@ -297,6 +297,61 @@ repair_timing -setup -setup_margin $setup_margin -few_cells
 # setup margin.
 repair_timing -recover_power 100 -setup_margin $setup_margin
 
+# Pad the port paths with delay cells
+# A level whose input captures are clocked less early (port_clock_levels)
+# makes up their port hold with delay cells in front of each capture's data
+# pin, one size larger at a time and a second cell after the largest, while
+# the worst port path into the pin misses the hold margin. The delay cells are
+# freed for this step alone, since on the internal paths hold repair's own
+# buffers cost less setup at SS.
+proc port_hold_slack {pin} {
+  set slack 1e30
+  foreach path_end [find_timing_paths -from $::port_inputs -to $pin -path_delay min] {
+    set slack [expr {min($slack, [get_property $path_end slack])}]
+  }
+  return $slack
+}
+if {[llength $port_hold_cells]} {
+  unset_dont_use [get_lib_cells $port_hold_cells]
+  set padded 0
+  set delay_cells 0
+  set short 0
+  foreach pin [get_fanout -from $port_inputs -endpoints_only] {
+    set data [sta::sta_to_db_pin $pin]
+    if {$data eq "NULL" || [[$data getMTerm] getName] ne "D" || ![[[$data getInst] getMaster] isSequential]} {
+      continue
+    }
+    set depth 0
+    set size 0
+    set cell ""
+    while {[port_hold_slack $pin] < $hold_margin} {
+      if {[get_property $pin slack_max] < $setup_margin + $port_hold_setup_room} {
+        incr short
+        break
+      }
+      if {$cell ne "" && $size < [llength $port_hold_cells] - 1} {
+        incr size
+        $cell swapMaster [[ord::get_db] findMaster [lindex $port_hold_cells $size]]
+      } elseif {$depth < $port_hold_depth} {
+        set inst [insert_buffer -buffer_cell [lindex $port_hold_cells 0] -load_pins [list $pin] \
+          -buffer_name porthold -net_name porthold]
+        set cell [$block findInst [get_full_name $inst]]
+        set size 0
+        incr depth
+        incr delay_cells
+      } else {
+        incr short
+        break
+      }
+    }
+    if {$depth} {
+      incr padded
+    }
+  }
+  set_dont_use [get_lib_cells $port_hold_cells]
+  puts "cts: $delay_cells delay cells on $padded port captures, $short left to hold repair"
+}
+
 # Repair hold at SS and FF
 # Hold buffers can land on nets into the memories, whose inputs load 5 fF
 # each, so slew and load are repaired once more behind them.

@@ -52,14 +52,22 @@ def read_straps(def_path):
     return die, straps, rails
 
 
-def pick_columns(straps, step, target):
-    """Every step-th strap, in the phase whose middle lies nearest the target."""
+def pick_columns(straps, step, target, other=None, pitch=None):
+    """Every step-th strap, in the phase whose middle lies nearest the target.
+
+    Where two phases lie equally near, as they can when one has a strap more,
+    the one that stands nearest half a pitch from the other rail's straps wins.
+    """
     best = None
     for phase in range(step):
         columns = straps[phase::step]
         middle = sum(strap[0] for strap in columns) / len(columns)
-        if best is None or abs(middle - target) < best[0]:
-            best = (abs(middle - target), columns)
+        stagger = 0.0
+        if other:
+            stagger = abs((columns[0][0] - other[0][0]) % pitch - pitch / 2)
+        key = (round(abs(middle - target), 6), round(stagger, 6))
+        if best is None or key < best[0]:
+            best = (key, columns)
     return best[1]
 
 
@@ -86,10 +94,10 @@ def main():
     # only one side of its strap by the solver, which read 134 mV on VSS.
     vdd_columns = pick_columns(straps["VDD"], step, center_x)
     vss_target = sum(strap[0] for strap in vdd_columns) / len(vdd_columns) + pitch / 2
-    vss_columns = pick_columns(straps["VSS"], step, vss_target)
+    vss_columns = pick_columns(straps["VSS"], step, vss_target, vdd_columns, pitch)
     vdd_rows = pick_columns(rails["VDD"], step, center_y)
     vss_target = sum(rail[0] for rail in vdd_rows) / len(vdd_rows) + pitch / 2
-    vss_rows = pick_columns(rails["VSS"], step, vss_target)
+    vss_rows = pick_columns(rails["VSS"], step, vss_target, vdd_rows, pitch)
     points = {}
     for name, columns, net_rows in (("VDD", vdd_columns, vdd_rows), ("VSS", vss_columns, vss_rows)):
         points[name] = [(round(x, 3), round(y, 3)) for x, _, _ in columns for y, _, _ in net_rows]
@@ -107,10 +115,14 @@ def main():
         block.append("]")
     with open(args.config) as stream:
         kept = stream.read().split("\n")
+    # An empty list, as a new configuration has it, stands on one line.
     if any(line.startswith(MARKER) for line in kept):
         first = next(index for index, line in enumerate(kept) if line.startswith(MARKER))
         vss = next(index for index in range(first, len(kept)) if kept[index].startswith("sources.VSS"))
-        last = next(index for index in range(vss, len(kept)) if kept[index] == "]")
+        if kept[vss].rstrip().endswith("]"):
+            last = vss
+        else:
+            last = next(index for index in range(vss, len(kept)) if kept[index] == "]")
         del kept[first:last + 1]
     try:
         power = kept.index("[power]")

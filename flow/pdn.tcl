@@ -9,13 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M5 straps every 5.4 um keep each M2 rail run under 2.7 um to the next strap
 # of its net. M8 and M9 are thin (0.4 ohm a square), so their mesh is dense,
-# with a strap of each net every 10.8 um, and M9 carries the pins.
+# with a strap of each net every 10.8 um (7.2 um on the four-lane slice), and
+# M9 carries the pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.68 -pitch 10.8 -offset 3.84
-add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.68 -pitch 10.8 -offset 3.84
+add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.68 -pitch $mesh_pitch -offset 3.84
+add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.68 -pitch $mesh_pitch -offset 3.84
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

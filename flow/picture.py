@@ -22,6 +22,7 @@ UNITS = [
      ["u_ring_node", "u_word_sync", "u_config_regs", "u_ring_reset", "u_core_reset"]),
 ]
 NEUTRAL = ("buffers", "buffers and clock tree", 0xAAAAAA)
+WRAPPER = "u_slice"
 CLASSES = [(key, label, color) for key, label, color, _ in UNITS] + [NEUTRAL]
 
 # Port groups by name
@@ -173,9 +174,22 @@ def read_def(path):
     return design
 
 
+# Name the unit level of an instance
+# The four-lane top wraps the slice as u_slice, so that level is skipped.
+def unit_level(name):
+    parts = re.split(r"(?<!\\)[./]", name, maxsplit=1)
+    if parts[0] == WRAPPER and len(parts) > 1:
+        parts = re.split(r"(?<!\\)[./]", parts[1], maxsplit=1)
+    return parts[0]
+
+
 def first_level(name):
-    level = re.split(r"(?<!\\)[./]", name, maxsplit=1)[0]
-    return re.sub(r"\\?\[[^\]]*\\?\]", "", level)
+    return re.sub(r"\\?\[[^\]]*\\?\]", "", unit_level(name))
+
+
+def lane_of(name):
+    match = re.fullmatch(r"g_lane\\?\[(\d+)\\?\]", unit_level(name))
+    return int(match.group(1)) if match else None
 
 
 # Class the cells by unit
@@ -316,6 +330,18 @@ def floorplan(design, cells, classes, memories, path):
         regions[classes[name]].insert(box)
     for key, region in regions.items():
         top.shapes(class_layers[key]).insert(region.sized(CELL_GAP).sized(-CELL_GAP))
+
+    # Label each lane at the middle of its cells
+    lanes = collections.defaultdict(list)
+    for name, (master, box) in cells.items():
+        lane = lane_of(name)
+        if lane is not None:
+            lanes[lane].append(box.center())
+    for lane, points in sorted(lanes.items()):
+        x = sum(point.x for point in points) // len(points)
+        y = sum(point.y for point in points) // len(points)
+        add_text(top, ink, f"lane {lane}", x, y, 2600, "center")
+    log(f"{len(lanes)} lanes: " + ", ".join(f"{len(points)} cells in lane {lane}" for lane, points in sorted(lanes.items())))
 
     # Draw the die and the memories
     top.shapes(outline).insert(die)
@@ -536,11 +562,13 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and macro LEFs")
     parser.add_argument("--out-dir", required=True)
+    parser.add_argument("--placement", action="store_true",
+                        help="draw only the cells by unit, as placement.png, for a placed layout")
     args = parser.parse_args()
     os.makedirs(args.out_dir, exist_ok=True)
     start = time.time()
 
-    # Read the final layout
+    # Read the layout
     log(f"reading {args.def_file}")
     sizes, directions = read_lef(args.lef[1:])
     design = read_def(args.def_file)
@@ -560,9 +588,12 @@ def main():
     classes = class_cells(design, cells)
 
     # Draw the pictures
-    floorplan(design, cells, classes, memories, os.path.join(args.out_dir, "floorplan.png"))
-    clock_tree(design, cells, memories, directions, os.path.join(args.out_dir, "clock_tree.png"))
-    routed(args.def_file, args.tech, args.lef, design, memories, os.path.join(args.out_dir, "layout_routed.png"))
+    if args.placement:
+        floorplan(design, cells, classes, memories, os.path.join(args.out_dir, "placement.png"))
+    else:
+        floorplan(design, cells, classes, memories, os.path.join(args.out_dir, "floorplan.png"))
+        clock_tree(design, cells, memories, directions, os.path.join(args.out_dir, "clock_tree.png"))
+        routed(args.def_file, args.tech, args.lef, design, memories, os.path.join(args.out_dir, "layout_routed.png"))
     log(f"done in {time.time() - start:.0f} s")
 
 

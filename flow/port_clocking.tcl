@@ -58,13 +58,13 @@ proc mean_arrival {} {
   expr {$sum / [dict size $::clk_registers]}
 }
 
-# Give late input captures a leaf buffer two levels up
+# Give late input captures a leaf buffer of their own
 # A buffer of the tree takes 25 to 35 ps at SS whatever its size, so the
 # captures of one leaf go on a new buffer beside them that is fed from the net
-# two levels above that leaf. They then arrive about one buffer earlier, and
-# the nets above gain one buffer pin each, not the registers' load. The new
-# buffer stands beside the parent buffer, so that the net above keeps its
-# wire.
+# port_clock_levels above that leaf. Fed two levels up, they arrive about one
+# buffer earlier, and the nets above gain one buffer pin each, not the
+# registers' load. The new buffer stands beside the buffer that the same net
+# feeds, so that the net above keeps its wire.
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -86,8 +86,12 @@ proc buffer_registers {names} {
   set buffers 0
   set kept 0
   dict for {leaf_name clock_pins} $groups {
-    set parent [driver_input [$block findNet $leaf_name]]
-    set source [expr {$parent eq "" ? "" : [driver_input $parent]}]
+    set below [$block findNet $leaf_name]
+    set source [driver_input $below]
+    for {set level 1} {$level < $::port_clock_levels && $source ne ""} {incr level} {
+      set below $source
+      set source [driver_input $below]
+    }
     if {$source eq ""} {
       incr kept [llength $clock_pins]
       continue
@@ -98,10 +102,10 @@ proc buffer_registers {names} {
         break
       }
     }
-    set parent_buffer ""
-    foreach iterm [$parent getITerms] {
+    set sibling ""
+    foreach iterm [$below getITerms] {
       if {[$iterm isOutputSignal]} {
-        set parent_buffer [$iterm getInst]
+        set sibling [$iterm getInst]
       }
     }
     regsub -all {[^A-Za-z0-9]+} $leaf_name _ name
@@ -114,7 +118,7 @@ proc buffer_registers {names} {
       $clock_pin disconnect
       $clock_pin connect $net
     }
-    $buffer setLocation {*}[$parent_buffer getLocation]
+    $buffer setLocation {*}[$sibling getLocation]
     $buffer setPlacementStatus PLACED
     incr buffers
   }

@@ -82,6 +82,7 @@ set bank_master      fakeregfile_128x64
 set staging_master   fakeregfile_64x64
 set program_master   fakeram7_128x64
 set north_macro_gap  20.0
+set mesh_pitch       10.8
 
 # Pins
 # The M4 and M5 tracks share an offset and pitch, which both the ports and
@@ -114,16 +115,29 @@ set gate_leaf_buffer    BUFx6f_ASAP7_75t_L
 set gate_clone_spread   60
 set gate_clone_least    16
 set clock_max_latency   350
-set clock_skew_limit    80
+
+# Skew limits of the clock tree check
+# The 80 ps hold over every register and memory clock pin, the input captures
+# clocked early on purpose among them, and over the balanced sinks alone. The
+# captures' advance on the earliest balanced sink is only reported here.
+set clock_skew_limit            80
+set clock_balanced_skew_limit   80
+set clock_capture_advance_limit {}
 
 # Port registers
 # Input captures later than 4 ps before the mean arrival that the port budgets
-# count from get a leaf buffer of their own, which clocks them about one
-# buffer earlier (30 to 37 ps at SS, about 20 ps at FF), within sign-off's
-# port skew bound of 62.5 ps and far inside the input budgets. Its size
-# follows the count of registers.
-set port_capture_margin 4
-set port_clock_buffers  {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 32 BUFx8_ASAP7_75t_L 64 BUFx12_ASAP7_75t_L}
+# count from get a leaf buffer of their own, fed from two levels above their
+# leaf, which clocks them about one buffer earlier (30 to 37 ps at SS, about
+# 20 ps at FF), within sign-off's port skew bound of 62.5 ps and far inside
+# the input budgets. Its size follows the count of registers. No delay cells
+# pad the port paths here. Where a level lists them, a capture is padded only
+# while its setup slack at SS stays above the setup margin by the room given.
+set port_capture_margin  4
+set port_clock_levels    2
+set port_clock_buffers   {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 32 BUFx8_ASAP7_75t_L 64 BUFx12_ASAP7_75t_L}
+set port_hold_cells      {}
+set port_hold_depth      2
+set port_hold_setup_room 80
 
 # Timing repair
 # Setup is repaired up to 55 ps at SS, on the few failing paths alone, to
@@ -155,4 +169,10 @@ foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# Four-lane derivative
+# Its own settings override the ones above.
+if {$::env(TOP) eq "shader_slice_x4"} {
+  source flow/settings_x4.tcl
 }

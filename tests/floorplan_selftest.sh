@@ -34,10 +34,16 @@ expect_failure() {
 
 # List the failures of the bad layout
 # The case's list dates from a core sized for 54% utilization. Now that the
-# outline is frozen, the bad layout fails on its outline and its utilization
-# is only reported.
+# two-lane outline is frozen, the bad layout fails on its outline and its
+# utilization is only reported. The four-lane core is still sized from its
+# netlist, so there the bad 3:2 layout fails on its utilization as listed.
 expected=$log_dir/floorplan_selftest_expected.txt
-{ echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; } > "$expected"
+if [ "${TOP:-shader_slice}" = shader_slice_x4 ]; then
+    cp "$case_dir/expected_failures.txt" "$expected"
+else
+    { echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; } > "$expected"
+fi
+echo "selftest: floorplan checks of ${TOP:-shader_slice}"
 
 # Check the bad layout
 expect_failure layout "$expected" "R180 with its pins east, expected MY" \
@@ -57,7 +63,8 @@ floorplan=$flow_dir/2_floorplan.def
 wide=$log_dir/floorplan_one_step.def
 if [ -f "$floorplan" ] && [ -f "$flow_dir/scan_chains.txt" ]; then
     sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( $((\1 + 54)) \2 ) ;"/e' "$floorplan" > "$wide"
-    expect_failure one_step <(echo outline) "die 186.624 x 125.820 um" \
+    die=$(awk '/^DIEAREA/ {printf "die %.3f x %.3f um", $7 / 1000, $8 / 1000}' "$wide")
+    expect_failure one_step <(echo outline) "$die" \
         --def "$wide" --floorplan-def "$floorplan" --chains "$flow_dir/scan_chains.txt"
 else
     echo "FAIL  one_step: no floorplan in $flow_dir to widen"

@@ -1,0 +1,35 @@
+# Four-lane slice layout settings
+
+# Floorplan
+# The outline follows the synthesized cells until the derivative's RTL
+# freeze: a 3:2 core at 54% utilization, its height rounded to whole rows and
+# its width to sites.
+unset die_width die_height
+set target_util  0.54
+set aspect_ratio 1.5
+set size_step_x  0.054
+set size_step_y  0.27
+
+# Power grid
+# Four lanes at full rate draw more current over much the same area. With the
+# two-lane mesh, an estimate on the placed design put the ground drop at about
+# 1.4 times the two-lane slice's, above the 3% limit. A strap of each net
+# every 7.2 um fills M8 and M9, and every sixth one still takes a bump at the
+# 43.2 um pitch.
+set mesh_pitch   7.2
+
+# Clock tree
+# The 80 ps over every sink is split between 55 ps over the balanced sinks and
+# memory pins and 20 ps of lead for the early input captures.
+set clock_balanced_skew_limit   55
+set clock_capture_advance_limit 20
+
+# Port registers
+# Late input captures get a leaf buffer fed one level up, beside their own
+# leaf, so that they arrive with the balanced sinks. Fed two levels up, as in
+# the two-lane slice, they led the earliest balanced sink by 29 ps at the tree
+# stage. The port hold that they lose is padded with RVT delay cells in front
+# of the captures (15 to 38 ps each at FF), which give about twice the delay
+# of a BUFx2 for their area.
+set port_clock_levels 1
+set port_hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
