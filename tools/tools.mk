@@ -45,19 +45,43 @@ $(FLOW_DIR)/6_final.odb:
 
 # Clock tree measurement
 # It runs on every call, so that a limit given on the command line is checked.
-clock_tree: $(FLOW_DIR)/6_final.odb
+# CLOCK_STAGE can name an earlier database of the flow, such as 4_cts.
+CLOCK_STAGE ?= 6_final
+export CLOCK_STAGE
+
+clock_tree: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	$(PNR) -log $(LOG_DIR)/clock_tree.log flow/clock_tree.tcl
 
-# Show that the clock tree check fails on a gated branch with no buffers
-clock-tree-selftest: $(FLOW_DIR)/6_final.odb
-	@mkdir -p $(CHECK_DIR)/clock_tree_selftest
-	@if CLOCK_TREE_BREAK=1 CLOCK_TREE_REPORT_DIR=$(CHECK_DIR)/clock_tree_selftest \
-	    $(PNR) -log $(CHECK_DIR)/clock_tree_selftest/clock_tree.log flow/clock_tree.tcl > /dev/null 2>&1; then \
-	  echo "clock-tree-selftest: the check passed, see $(CHECK_DIR)/clock_tree_selftest"; echo "0 passed, 1 failed"; exit 1; fi
-	@grep -E 'lost its buffers|reach registers with no buffer' $(CHECK_DIR)/clock_tree_selftest/clock_tree.log
-	@grep -q '^clock tree: [1-9][0-9]* clock nets reach registers with no buffer' $(CHECK_DIR)/clock_tree_selftest/clock_tree.log || \
-	  { echo "clock-tree-selftest: failed for another reason"; echo "0 passed, 1 failed"; exit 1; }
-	@echo "1 passed, 0 failed"
+# Show that the clock tree check fails on a gated branch with no buffers, and
+# on a tree whose early input captures are fed one level further up
+CLOCK_BREAK_DIR = $(CHECK_DIR)/clock_tree_selftest
+CLOCK_EARLY_DIR = $(CHECK_DIR)/clock_tree_selftest_early
+
+clock-tree-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CLOCK_BREAK_DIR) $(CLOCK_EARLY_DIR)
+	@passed=0; failed=0; \
+	echo "clock-tree-selftest: a gated branch stripped of its buffers"; \
+	if CLOCK_TREE_BREAK=1 CLOCK_TREE_REPORT_DIR=$(CLOCK_BREAK_DIR) \
+	    $(PNR) -log $(CLOCK_BREAK_DIR)/clock_tree.log flow/clock_tree.tcl > /dev/null 2>&1; then \
+	  echo "clock-tree-selftest: the check passed, see $(CLOCK_BREAK_DIR)"; failed=$$((failed + 1)); \
+	elif grep -E 'lost its buffers|reach registers with no buffer' $(CLOCK_BREAK_DIR)/clock_tree.log && \
+	     grep -q '^clock tree: [1-9][0-9]* clock nets reach registers with no buffer' $(CLOCK_BREAK_DIR)/clock_tree.log; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  echo "clock-tree-selftest: failed for another reason, see $(CLOCK_BREAK_DIR)"; failed=$$((failed + 1)); \
+	fi; \
+	echo "clock-tree-selftest: early input captures fed one level further up"; \
+	if CLOCK_TREE_EARLY=1 CLOCK_TREE_REPORT_DIR=$(CLOCK_EARLY_DIR) \
+	    $(PNR) -log $(CLOCK_EARLY_DIR)/clock_tree.log flow/clock_tree.tcl > /dev/null 2>&1; then \
+	  echo "clock-tree-selftest: the check passed, see $(CLOCK_EARLY_DIR)"; failed=$$((failed + 1)); \
+	elif grep -E 'further up|^clock tree: (skew|capture)' $(CLOCK_EARLY_DIR)/clock_tree.log && \
+	     grep -Eq '^clock tree: (skew, all sinks|capture advance) .*, FAIL,' $(CLOCK_EARLY_DIR)/clock_tree.log; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  echo "clock-tree-selftest: failed for another reason, see $(CLOCK_EARLY_DIR)"; failed=$$((failed + 1)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Timing models, one corner a session
 $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
