@@ -1,4 +1,8 @@
 // Scan shift testbench
+
+`ifndef SLICE_TOP
+`define SLICE_TOP shader_slice
+`endif
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -32,7 +36,7 @@ module scan_shift_tb;
     wire  [15:0]  exp_tag;
     wire  [1:0]   exp_quad;
 
-    shader_slice dut (
+    `SLICE_TOP dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .ring_clk        (ring_clk),

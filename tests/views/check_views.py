@@ -1068,7 +1068,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     parser.add_argument("--work", default="build/flow/checks/views")
-    parser.add_argument("--top", default="shader_slice")
+    parser.add_argument("--top", default=os.environ.get("TOP", "shader_slice"))
     parser.add_argument("--placement", help="placement file to check instead of the rule")
     parser.add_argument("--chains", help="chain order file instead of the views' own")
     parser.add_argument("--parts", default="placement,timing,netlist")

@@ -59,8 +59,8 @@ expect_failure shifted_copy placement "copy origins,M9 supply tracks,M8 supply t
 
 # Remove the setup arc of one ring input from the SS model
 copy_views "$scratch/views_arc"
-rm "$scratch/views_arc/shader_slice_ss.lib"
-python3 - "$views/shader_slice_ss.lib" "$scratch/views_arc/shader_slice_ss.lib" <<'PYTHON'
+rm "$scratch/views_arc/${TOP:-shader_slice}_ss.lib"
+python3 - "$views/${TOP:-shader_slice}_ss.lib" "$scratch/views_arc/${TOP:-shader_slice}_ss.lib" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
 pin = text.index('pin("ring_in_data[5]")')
@@ -84,7 +84,7 @@ expect_failure swapped_flops netlist "scan chain 3" "position 100 is" --chains "
 
 # Leave out the FF model
 copy_views "$scratch/views_no_ff"
-rm "$scratch/views_no_ff/shader_slice_ff.lib"
+rm "$scratch/views_no_ff/${TOP:-shader_slice}_ff.lib"
 expect_failure missing_model timing "FF model and hold" "cannot read" --views "$scratch/views_no_ff"
 
 echo "$passed passed, $failed failed"

@@ -1,3 +1,7 @@
 // Unknown control output monitor binding
 
-bind shader_slice xcheck_monitor xcheck (.*);
+`ifndef SLICE_TOP
+`define SLICE_TOP shader_slice
+`endif
+
+bind `SLICE_TOP xcheck_monitor xcheck (.*);
