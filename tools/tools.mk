@@ -195,9 +195,15 @@ $(CHECK_DIR)/cells/%_SL.v: $(KIT_MODEL_DIR)/%.v
 # clock gate model of the bench takes the place of the kit's.
 SIM_THREADS    ?= 4
 MACRO_MODELS    = $(wildcard rtl/macros/*.v)
+ifeq ($(TOP),shader_slice_x4)
+BENCH_TOP       = shader_slice_x4_tb
+BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 tb/x4/shader_slice_x4_tb.sv
+else
+BENCH_TOP       = shader_slice_tb
 BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv tb/shader_slice_tb.sv
+endif
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
-XCHECK_RUN      = $(SIM) --top shader_slice_tb --threads $(SIM_THREADS) +test=workload +period_ns=1.25 \
+XCHECK_RUN      = $(SIM) --top $(BENCH_TOP) --threads $(SIM_THREADS) +test=workload +period_ns=1.25 -DSLICE_TOP=$(TOP) \
                   $(MACRO_MODELS) $(BENCH_FILES) tests/xcheck/xcheck_monitor.sv tests/xcheck/xcheck_bind.sv
 
 xcheck: $(XCHECK_NETLIST) $(VT_MODELS)
@@ -258,7 +264,7 @@ power-split-workload:
 # handed off are the ones simulated.
 SCAN_NETLIST ?= $(VIEW_DIR)/$(TOP).v
 SCAN_CHAINS  ?= $(VIEW_DIR)/scan_chains.txt
-SCAN_RUN = $(SIM) --top scan_shift_tb --threads $(SIM_THREADS) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
+SCAN_RUN = $(SIM) --top scan_shift_tb --threads $(SIM_THREADS) -DSLICE_TOP=$(TOP) $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
            tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS)
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VT_MODELS)
