@@ -1018,6 +1018,27 @@ def stray_program():
     ]
 
 
+# A lone FETCH wave leaves its wave slot and group 1 in the quad slots that it
+# frees. The next lone wave takes the same wave slot, and its last EXPORT
+# reads group 1 from its beats only after the testbench has released the
+# export port.
+HELD_FETCH_START = 64
+HELD_EXPORT_START = 72
+
+
+def held_fetch_program():
+    words = [
+        asm.fetch(1, T(0), T(1), 9),
+        asm.export(1, phase=1, end=1),
+    ]
+    keep_placement(words)
+    return words
+
+
+def held_export_program():
+    return [asm.export(0)] * 4 + [asm.export(1, end=1)]
+
+
 def broadcast_x4_case():
     case = broadcast_case()
     case.program(1, STRAY_FETCH_START, release_program())
@@ -1028,6 +1049,14 @@ def broadcast_x4_case():
     case.start(2, STRAY_START)
     for _ in range(16):
         case.wave(2, case.make_beats([0, 1, 2, 3], lambda p, t: fp16_exact(case.rng, -2, 2)))
+
+    # Strays to the freed quad slots of one FETCH, behind a held export port
+    case.program(3, HELD_FETCH_START, held_fetch_program())
+    case.start(3, HELD_FETCH_START)
+    case.wave(3, case.make_beats([0], lambda p, t: fp16_exact(case.rng, -2, 2)))
+    case.program(4, HELD_EXPORT_START, held_export_program())
+    case.start(4, HELD_EXPORT_START)
+    case.wave(4, case.make_beats([0, 1], lambda p, t: fp16_exact(case.rng, -2, 2)))
     return case
 
 

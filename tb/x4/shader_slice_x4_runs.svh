@@ -239,6 +239,61 @@
         $display("broadcast: %0d texels sent to quad slots that were used and freed", texture.strays - strays_before);
         if (texture.strays == strays_before)
             fail("no stray texel went to a freed quad slot");
+        run_stray_held_wave();
+    endtask
+
+    // Send strays to one FETCH's freed quad slots while the next wave waits
+    // The FETCH wave runs alone, so the next lone wave takes its wave slot.
+    // That wave's last EXPORT reads group 1, the FETCH's group, from its own
+    // beats, and the export port is held until every stray has had time to
+    // drain. A stray that reached the temporaries would change that EXPORT.
+    task automatic run_stray_held_wave();
+        int launched;
+        int exported;
+        int strays_before;
+
+        // Run the FETCH wave alone
+        ring_segment(3);
+        ring_wait_idle();
+        foreach (texture.slot_used[slot])
+            texture.slot_used[slot] = 1'b0;
+        send_segment(3);
+        wait_waves_done();
+        wait_cycles(20);
+
+        // Aim the strays at its quad slots only
+        foreach (texture.slot_used[slot])
+            texture.slot_used[slot] = !texture.slot_used[slot];
+
+        // Load the next wave and let it fill the export queue
+        ring_segment(4);
+        ring_wait_idle();
+        export_pattern.mode = PATTERN_RANDOM;
+        export_pattern.percent = 0;
+        launched = waves_launched;
+        exported = quads_exported;
+        send_segment(4);
+        while (waves_launched == launched)
+            @(posedge clk);
+        wait_cycles(60);
+
+        // Send the strays and give them time to drain
+        strays_before = texture.strays;
+        texture.stray_percent = 100;
+        wait_cycles(160);
+        texture.stray_percent = 0;
+        wait_cycles(60);
+        if (texture.strays - strays_before < 16)
+            fail($sformatf("only %0d stray texels went to the freed quad slots of the FETCH",
+                           texture.strays - strays_before));
+        if (quads_exported != exported || exp_valid !== 1'b1)
+            fail("the export port did not hold the wave's first quad while the strays came");
+
+        // Release the port and check the group 1 EXPORT
+        export_pattern.mode = PATTERN_ALWAYS;
+        wait_waves_done();
+        $display("broadcast: %0d texels sent to the freed quad slots of a FETCH, the next wave in its wave slot exports its own group 1",
+                 texture.strays - strays_before);
     endtask
 
     // A program that breaks the destination rule
@@ -283,3 +338,49 @@
         if (rate < real'(LATENCY_PAST_BOUND) / 8.0)
             fail($sformatf("%s cycles a quad is faster than 16 quad slots allow", fixed2(rate)));
     endtask
+
+    // Ring acceptance after resets and transfers
+    // A flit addressed to the slice must be accepted once its transfer is idle
+    // and the configuration side runs again. After rst_n rises, RELEASE drops
+    // the quiesce request within about five clk cycles and the ring side sees
+    // it, and the acknowledge level, within three ring cycles. A short core
+    // reset is latched, and with a transfer in flight the whole sequence takes
+    // about 20 ring cycles from rst_n falling. A transfer is idle about eight
+    // ring cycles after its write was accepted. Each bound adds margin.
+    localparam real ACCEPT_AFTER_CORE_RISE = 12.0 * RING_PERIOD;
+    localparam real ACCEPT_AFTER_CORE_FALL = 32.0 * RING_PERIOD;
+    localparam real ACCEPT_AFTER_RING_RISE = 12.0 * RING_PERIOD;
+    localparam real ACCEPT_AFTER_WRITE = 12.0 * RING_PERIOD;
+
+    realtime core_fall_time = 0.0;
+    realtime core_rise_time = -1.0e9;
+    realtime ring_rise_time = -1.0e9;
+    realtime accepted_time = -1.0e9;
+
+    always @(negedge rst_n)
+        core_fall_time = $realtime;
+
+    always @(posedge rst_n)
+        core_rise_time = $realtime;
+
+    always @(posedge ring_rst_n)
+        ring_rise_time = $realtime;
+
+    // Judge each flit to the slice as it leaves, from the edge that took it
+    always @(posedge ring_clk) begin
+        realtime entered;
+        entered = $realtime - 2.0 * RING_PERIOD;
+        if (ring_out_valid === 1'b1 && ring_out_hop === 5'd31) begin
+            if (ring_out_ack === 1'b1) begin
+                accepted_time = entered;
+            end else if (rst_n === 1'b1 && ring_rst_n === 1'b1 && core_rise_time > core_fall_time
+                         && entered - core_rise_time >= ACCEPT_AFTER_CORE_RISE
+                         && entered - core_fall_time >= ACCEPT_AFTER_CORE_FALL
+                         && entered - ring_rise_time >= ACCEPT_AFTER_RING_RISE
+                         && entered - accepted_time >= ACCEPT_AFTER_WRITE) begin
+                fail($sformatf("ring write %03h refused %s ring cycles after rst_n rose and %s after the last accepted write",
+                               ring_out_addr, fixed2((entered - core_rise_time) / RING_PERIOD),
+                               fixed2((entered - accepted_time) / RING_PERIOD)));
+            end
+        end
+    end
