@@ -44,10 +44,43 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 [power]
 workload = "test=workload"
-# Feed points of the shader array's grid on the M9 straps
-# Written by flow/ir_sources.py from the final DEF.
-sources.VDD = []
-sources.VSS = []
+# Feed points of the shader array's grid on the M9 straps,
+# one bump of each rail every 43.2 um, the rails staggered by half a pitch.
+# Written by flow/ir_sources.py from build/x4/flow/6_final.def.
+sources.VDD = [
+  ["M9", 9.6, 24.0],
+  ["M9", 9.6, 67.2],
+  ["M9", 9.6, 110.4],
+  ["M9", 52.8, 24.0],
+  ["M9", 52.8, 67.2],
+  ["M9", 52.8, 110.4],
+  ["M9", 96.0, 24.0],
+  ["M9", 96.0, 67.2],
+  ["M9", 96.0, 110.4],
+  ["M9", 139.2, 24.0],
+  ["M9", 139.2, 67.2],
+  ["M9", 139.2, 110.4],
+  ["M9", 182.4, 24.0],
+  ["M9", 182.4, 67.2],
+  ["M9", 182.4, 110.4],
+]
+sources.VSS = [
+  ["M9", 20.4, 42.0],
+  ["M9", 20.4, 85.2],
+  ["M9", 20.4, 128.4],
+  ["M9", 63.6, 42.0],
+  ["M9", 63.6, 85.2],
+  ["M9", 63.6, 128.4],
+  ["M9", 106.8, 42.0],
+  ["M9", 106.8, 85.2],
+  ["M9", 106.8, 128.4],
+  ["M9", 150.0, 42.0],
+  ["M9", 150.0, 85.2],
+  ["M9", 150.0, 128.4],
+  ["M9", 193.2, 42.0],
+  ["M9", 193.2, 85.2],
+  ["M9", 193.2, 128.4],
+]
 
 # Clock-domain crossings
 
