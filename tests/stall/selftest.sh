@@ -39,7 +39,12 @@ expect_failure() {
 expect_failure tight_clock 23 "misses by" STALL_EXTRA_SDC=tests/cases/stall_bad/tight_clock.sdc
 
 # Set three exceptions on the stall paths
-expect_failure exceptions 3 "touches the stall paths" STALL_EXTRA_SDC=tests/cases/stall_bad/exceptions.sdc
+# The four-lane slice's names sit below its u_slice instance.
+exceptions=tests/cases/stall_bad/exceptions.sdc
+if [ "${TOP:-shader_slice}" = shader_slice_x4 ]; then
+    exceptions=tests/cases/stall_bad/exceptions_x4.sdc
+fi
+expect_failure exceptions 3 "touches the stall paths" STALL_EXTRA_SDC=$exceptions
 
 # Name a hold register that does not exist
 expect_failure copy_pattern 1 "no register matches" STALL_COPY_PATTERN="*pipe_hold_missing*"
