@@ -7,6 +7,8 @@ recomputed its budgets and reported the faults that they could show, and the
 plan was then fixed. Rows R1 to R14 are the findings of that review. Rows S1 to
 S3 are cases found in a second reading of the plan and the requirements. Rows
 P1 to P5 are faults found in the plan of the power recovery of release 1.1.
+Rows X1 to X4 are the faults found in the plan of the four-lane slice
+``shader_slice_x4``.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
@@ -261,3 +263,54 @@ argument. The status says whether that test or run has passed, and where.
        and chain file.
      - ``make scan-sim`` and ``make check-floorplan`` on the final layout
      - passed, closure run at 2d151a2
+   * - X1
+     - The clock tree check leaves the input captures clocked early on
+       purpose out of the skew. In release 1.1 the latest sink arrived at
+       324.5 ps and the earliest early capture at 245.5 ps, a spread of
+       79.0 ps against the 80 ps limit, and a larger tree breaks it unseen.
+     - high
+     - The 80 ps holds over every register and memory clock pin. At four
+       lanes it is split into at most 55 ps over the balanced sinks and
+       memory pins and at most 20 ps of capture advance ahead of the
+       earliest balanced sink, and the port hold that remains is padded
+       with delay cells.
+     - ``make clock_tree``, which reports the spread over all sinks and
+       fails on it; ``make clock-tree-selftest``, with a tree whose early
+       captures exceed the split
+     - passed, first four-lane pass at a0cd9ce (45.1 ps over all sinks, lead -0.5 ps; self-test 2 of 2)
+   * - X2
+     - The outline estimate scaled the two-lane gated synthesis area, which
+       includes the 2,842 um2 of macros, and added the macros again, giving
+       a 214 um by 143 um core that would start near 42% utilization.
+     - medium
+     - The estimate is about 188 um by 125 um of core. The outline follows
+       the measured cells at 54% until the four-lane RTL freeze and is
+       then fixed.
+     - ``make check-floorplan TOP=shader_slice_x4``, which reports the
+       starting utilization
+     - passed, first four-lane pass at a0cd9ce (53.9% at the floorplan)
+   * - X3
+     - With two FETCHes a wave and a texture latency of 200 cycles, the 16
+       quad slots keep four FETCHes in flight for L + T = 220 cycles, so a
+       wave takes 110 cycles (27.5 a quad) at four lanes. The latency hidden
+       at the full rate halves to about 108 cycles.
+     - medium
+     - The ports and the staging memory are fixed, so the interface states
+       the bound as a condition on the texture unit, with the rate beyond
+       it.
+     - Four-lane bench, ``+test=latency`` with a latency of 200 cycles,
+       which records the rate and ends without a deadlock
+     - passed, first four-lane pass at a0cd9ce (28.63 cycles a quad)
+   * - X4
+     - A 16-instruction program that keeps the operand placement rule, with
+       13 FMA-class results written to even temporaries, two FETCHes and
+       two attribute groups, needs 68 writes in a 64-cycle wave from one
+       bank at four lanes, so the rate falls to about 17 cycles a quad.
+     - medium
+     - A destination rule for four lanes: for each bank, 4 x (FMA-class
+       writes) + 4 x (FETCHes) + 4 x (attribute groups) within 64 a wave.
+       The throughput workload keeps it.
+     - Four-lane bench, ``+test=conflict`` with a program that breaks the
+       rule, which runs slower without a deadlock, and the workload's count
+       of writes per bank
+     - passed, first four-lane pass at a0cd9ce (21.27 cycles a quad; the workload writes at most 44 of 64 a bank)

@@ -6,7 +6,9 @@ takes texture requests and returns texels. The attribute source on the west
 edge sends the attribute beats that start each wave, and the configuration ring
 enters and leaves on the same edge. The render back end takes the exported
 colors on the east edge. Reset and scan enter on the south edge. The ports are
-the same for every value of ``LANES``.
+the same for every value of ``LANES``, so the four-lane slice
+``shader_slice_x4`` has the interface of ``shader_slice`` and differs only in
+rate and in the texture latency that it hides.
 
 The data ports run on ``clk`` and use valid and ready. A transfer happens at a
 rising edge of ``clk`` at which valid and ready are both high. Once the slice
@@ -320,6 +322,14 @@ defined outcome.
      - Answers each request with four texels, one for each pixel in the quad,
        tagged with the request's quad slot. Texels of different requests can
        come in any order and can interleave.
+   * - Texture unit
+     - For the full rate, returns the last texel of a request within
+       ``L + T <= 64 x P / F`` cycles of the request, where P is 8 at two
+       lanes and 4 at four lanes, F is the number of FETCHes a wave and T,
+       the drain, is about 20 cycles. With two FETCHes a wave that is about
+       236 cycles of latency at two lanes and about 108 at four. A longer
+       latency lowers the rate without a deadlock: at four lanes and 200
+       cycles, a quad takes about 27.5 cycles instead of 16.
    * - Texture unit
      - Shares the core reset. No texel for a request made before a core reset
        may arrive after it, because a new wave can reserve the same quad slot.

@@ -40,8 +40,9 @@ config_regs        Constants, the program start and program store writes
 
 The number of lanes is the parameter ``LANES``. Each lane handles one pixel a
 cycle, so a vector instruction occupies the lanes for ``P = 16/LANES`` cycles.
-The slice is built with ``LANES = 2`` (see Size), so ``P = 8``. The RTL also
-builds at four lanes.
+The slice ``shader_slice`` is built with ``LANES = 2`` (see Size), so
+``P = 8``. The four-lane slice ``shader_slice_x4`` is a derivative with the same
+ports and ``LANES = 4`` (``P = 4``), described under Four-lane slice.
 
 Instruction word
 ----------------
@@ -296,9 +297,11 @@ was let through while the row was free, and the next one of its kind reaches
 the collector at least one slot later. The queue therefore registers a hold
 when its row is still occupied and the first pixel of another instruction of
 its kind is in the collector or the pixel register. The row is freed when its
-last quad moves into the output register. At two lanes a slot lasts 8 cycles
-and the row drains in 5, so back-to-back EXPORTs or FETCHes do not hold the
-pipe while the port is ready.
+last quad moves into the output register. At two lanes a slot lasts 8 cycles,
+but quads 1 and 3 of a row are complete only with pixel 7 and the row leaves
+in quad order, so an EXPORT or FETCH in the slot after another of its kind is
+held for about four cycles while the port is ready. The throughput workload
+has no such pair, so it runs without a hold.
 
 ``exp_ready`` and ``tex_req_ready`` enable the output register's load and the
 row's pop directly, so each quad transfers exactly once. A copy of each in a
@@ -527,3 +530,251 @@ Timing repair may use SLVT cells, which must stay within 25% of all cells.
 The layout bars them outside the routed ECO and repairs setup on the failing
 paths alone. Hold is repaired with an 8 ps margin at SS and FF, and 16 ps on
 the port paths.
+
+Four-lane slice
+---------------
+
+``shader_slice_x4`` is the slice at four lanes, for a product grade that needs
+twice the vector rate. Its top has exactly the ports, clocks, resets, modes and
+port budgets of ``shader_slice`` and instantiates it with ``LANES = 4``, so its
+flat instance names begin with ``u_slice``. It is a macro of its own, with its
+name in the LEF, GDS, Liberty and netlist. A slot lasts four cycles, and the
+dependent issue distance seen at the ports falls from 8 to 7 cycles. A
+16-instruction program exports a quad every 16 cycles.
+
+Everything above holds at four lanes except where this section says otherwise.
+The two-lane slice builds from the same RTL, and its synthesized netlist is
+unchanged by the four-lane logic (the run table records the comparison).
+
+Issue order at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes the vector class takes turns. The search starts after the wave
+that issued the last vector instruction, and the first ready wave issues.
+Scalar instructions still issue oldest first. Oldest first lets the older waves
+reach their phase boundaries together, and their FETCHes then hold all 16 quad
+slots for about 80 cycles while the younger waves wait with a FETCH at their
+head, which cost the workload about 37 issue slots in 450 quads. With turns,
+each wave keeps a share of the slots, its texture latency hides behind the
+other waves, and the FETCHes no longer come in bursts.
+
+Output queues at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes one row drains in five cycles, one more than a slot, so a single
+row would hold the pipe whenever an EXPORT or FETCH followed another of its kind
+one slot later (16.72 cycles a quad on the workload). Each queue therefore has
+two rows at four lanes, and keeps one at two lanes.
+
+The lanes fill the rows alternately, one EXPORT or FETCH a row, and the output
+register takes the quads of the older row in quad order before those of the
+other row, so the order of the port is that of the one-row queue. A row is
+occupied from its instruction's first pixel until its last quad moves into the
+output register. The queue registers a hold when both rows are occupied and the
+first pixel of another instruction of its kind is in the collector or the pixel
+register. As with one row, the instruction whose first pixel is already past the
+collector was let through while a row was free, and the next of its kind comes
+at least one slot later.
+
+The queue depth follows from the hold point. The hold is registered, so a
+first pixel that is in the collector when the hold is computed moves into the
+pixel register and waits there, and the queue writes nothing while its own
+copy of ``pipe_hold`` is high. An instruction caught at the hold point adds no
+quad. Every instruction past the hold point has taken a row, because its row is
+marked at the edge that writes its first pixel and the next first pixel reaches
+the collector at least three cycles later. A third instruction is let through
+only after a row has moved into the output register, so at most two
+instructions are past the hold point with quads still queued:
+
+=================================================== ========= ==========
+Figure                                              Two lanes Four lanes
+=================================================== ========= ==========
+Slot (cycles)                                       8         4
+Quads a lane forms from one instruction             2         1
+Instructions past the hold point, at most           1         2
+Rows                                                1         2
+Quads stored, rows and output register              5         9
+=================================================== ========= ==========
+
+With the port ready, the four quads of a row leave one a cycle. An EXPORT or
+FETCH in the slot after another of its kind takes the second row without a
+hold. A third one in the next slot reaches the collector while the first
+row's last quad is being offered, and the queue sees that quad leave one
+cycle late, through its registered copy of the ready port, so it holds for one
+cycle. A run of EXPORTs or FETCHes in every slot therefore moves 8 quads in 9
+cycles, and runs of two pass without a hold. A core reset empties both rows and
+the output register, and the first instruction after it takes row 0.
+
+Bank write ports at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes each lane writes every pixel into one bank of its pair, so an
+FMA-class instruction whose destination has ``t[1]`` = 0 fills the even bank's
+write port for its whole slot. At two lanes a lane spreads its pixels over two
+pairs and uses each write port half the time. The full rate at four lanes
+therefore needs a destination rule beside the operand placement rule. For each
+bank, over one wave of a 16-instruction program (64 cycles):
+
+``4 x (FMA-class results written to the bank) + 4 x (FETCHes) + 4 x (attribute groups) <= 64``
+
+Each FETCH and each attribute group writes both banks of every pair once a
+pixel. A program that breaks the rule runs slower, and never deadlocks, because
+the drain and the attribute loader wait only while FMA write-backs keep
+issuing. The throughput workload keeps the rule.
+
+Texture latency at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports and the staging memory are those of the two-lane slice, so 16 quad
+slots stay in flight at most. With P = 4 and two FETCHes a wave, the bound of
+Latency hidden at the full rate becomes ``L + T <= 128`` cycles, so the slice
+hides about 108 cycles of texture latency at four lanes against about 236 at
+two. Beyond it the quad slots limit the rate. The 16 slots keep four FETCHes
+in flight, each for L + T cycles, so with a latency of 200 cycles (L + T of
+about 220) a wave's two FETCHes take ``2 x 220 / 4 = 110`` cycles, about 27.5
+cycles a quad. Waves then wait at their phase boundaries without a deadlock. The
+interface document states the bound as a condition on the texture unit.
+
+Size of the four-lane slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the four-lane slice with release 1.1's settings (inferred clock
+gates of 8 to 64 bits, the instantiated gates kept, test enables on
+``scan_en`` in the layout) counts 55,812 cells and 9,040 um2 of standard cells
+less the macros. The plan counted about 54,000 cells and 8,700 um2, and the
+specification's estimate for four lanes is 50,000 cells. The limit on cells is
+the two-lane slice's 100,000. The second queue rows add about 2,150 flip-flops.
+
+=================================== ===========
+Unit                                Cells
+=================================== ===========
+Lanes (collectors and FMAs), four   25,666
+texture_unit                        10,528
+wave_scheduler                      3,850
+attribute_loader                    3,809
+color_exporter and queue            3,749
+scalar_alu and scalar registers     3,407
+Configuration, ring and transfer    1,169
+Top-level glue and port inverters   3,634
+Total                               55,812
+=================================== ===========
+
+Synthesis infers 303 clock gates over 13,602 register bits beside the 20
+instantiated ones. The smallest enable set at four lanes is 16 bits, so no
+gated clock drives ten registers or fewer.
+
+Floorplan of the four-lane slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order of the units follows the data flow of the two-lane slice, with a lane
+over each bank pair. Banks 2l and 2l+1 stand along the south edge with lane l's
+collector in the channel between them (17.2 um to 17.3 um) and its FMA north of
+them. The staging memory sits at the north edge west of the middle, facing the
+texture pins, and the program store east of the middle beside the scheduler.
+The exporter's queue lies at the east edge, and the attribute loader and ring
+node at the west edge. The pins keep the groups and edges of the two-lane
+slice. The placer holds the units in place with the macros and pins alone.
+Region constraints were tried on the placed design and cost timing, because
+they keep repair buffers out (a box for the scheduler gave -120 ps of setup,
+and a column for each lane -460 ps).
+
+The outline is a 3:2 core with its long edges north and south, sized at 54%
+utilization of the measured cells (cells with the scan swap, taps and macros),
+as the two-lane slice was, and rounded to 0.27 um in height and 0.054 um in
+width with a 2.16 um margin:
+
+=============================== =============
+Item                            Area (um2)
+=============================== =============
+Standard cells                  9,040
+Scan flip-flop swap (17,052)    1,243
+Taps (estimate)                 116
+Macros                          2,842
+Core at 54%                     24,522
+=============================== =============
+
+The height was rounded to 0.27 um and the width to 0.054 um, which gives a
+core of 191.97 um by 127.98 um and a die of 196.29 um by 132.30 um
+(25,969.17 um2), with a 2.16 um margin. The die is about 5% larger on each side
+than the two-lane die, more than the plan's 3%, because the second queue rows
+and the issue order at four lanes came after the plan's count. This outline was
+fixed at the four-lane RTL freeze and is a setting from then on, so a later
+change of the cell area moves the utilization and never the die. The floorplan
+check holds the die and core to these figures and reports the starting
+utilization (53.9% at the freeze).
+
+Power grid of the four-lane slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of the two-lane slice laid out again for the new outline,
+except that the M8 and M9 mesh has a strap of each net every 7.2 um instead of
+10.8 um. Four lanes at the full rate draw more current over much the same
+area, and an estimate on the placed design put the ground drop with the
+two-lane mesh at about 3.7%. Every sixth strap still takes a bump at the
+43.2 um pitch of the shader array's grid, so the feed points keep the two-lane
+slice's pitch. The static drop must stay within 3% of each rail.
+
+Clock plan of the four-lane slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of ``clk`` reaches about 17,000 registers and 19 memory clock pins
+from the north pin, a third more sinks than the two-lane slice in nearly the
+same area. It is planned by level at SS, as late arrivals on the path to the
+latest sink with the OCV derate, for 320 ps at the tree stage, so that routing
+and the derate keep it within 350 ps. The two-lane tree went from 334.2 ps at
+the tree stage to 324.5 ps routed.
+
+================================================ ========== ========
+Level                                            Two lanes  Budget
+================================================ ========== ========
+Pin to the trunk (driver, wire, root buffer)     76.5       70
+Trunk to the clock gates                         192.5      190
+Clock gate                                       19.2       20
+Leaves (buffer behind the gate, wire)            46.0       40
+Latest sink                                      334.2      320
+================================================ ========== ========
+
+The two-lane column is release 1.1's tree at the tree stage. Each trunk level
+there took about 45 ps, so the budget holds the trunk to four or five buffers,
+with BUFx12 and BUFx8 taking the extra fanout.
+
+The skew limit of 80 ps holds over every register and memory clock pin, the
+input captures clocked early on purpose among them. At four lanes it is split
+into at most 55 ps over the balanced sinks and memory pins and at most 20 ps of
+lead of the early captures ahead of the earliest balanced sink. The early
+captures are therefore fed one level above their leaf (two in the two-lane
+slice), and the port hold that this leaves is padded with RVT delay cells in
+front of the captures. The clock tree check reports all three figures and
+fails on each.
+
+The first full pass of the four-lane slice reached 316.0 ps of insertion delay
+at SS after routing, 45.1 ps of skew over all sinks and over the balanced ones,
+and the early captures arrived 0.5 ps after the earliest balanced sink. 269 delay
+cells pad 266 port captures.
+
+Hand-off of the four-lane slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-lane slice keeps the pins, the pin groups and the chain rules of the
+two-lane slice. Its scan chains 0 to 6 on ``clk`` hold 2,415 or 2,416 flip-flops
+each and chain 7 on ``ring_clk`` 145. Its views at the first full pass give
+these insertion delays of the port groups, in ps with the OCV derate:
+
+================= ========= ======== ======= ======= ======== ======= =======
+Group             Clock     SS early SS mean SS late FF early FF mean FF late
+================= ========= ======== ======= ======= ======== ======= =======
+North texture     clk       237.8    297.1   315.3   135.5    167.6   177.9
+West attributes   clk       241.0    282.5   288.0   135.6    162.0   165.7
+East export       clk       235.0    282.9   300.6   134.8    160.1   169.6
+Ring              ring_clk  121.3    141.2   142.1   68.4     79.1    79.9
+================= ========= ======== ======= ======= ======== ======= =======
+
+On a grid of 43.2 um multiples, the smallest pitch that holds 32 copies of the
+four-lane die is 216.0 um in x and 172.8 um in y, which leaves 19.71 um between
+columns and 40.50 um between rows. A column channel then holds the east and
+west pin groups (16.4 um) with only about 3.3 um to spare, so a column pitch of
+259.2 um (62.91 um between columns) is the practical choice. The supply mesh
+of the four-lane slice has a strap of each net every 7.2 um on M8 and M9, so the
+array's mesh over a copy must follow that pitch. These figures come from the
+first full pass and are confirmed at the derivative's release.
+

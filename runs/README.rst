@@ -29,10 +29,18 @@ Chains by leaf          2       final   +37   0   +17           0    8593     db
 RVT leaves, no SLVT     2       final   +52   0   +10  0        0    8648     2d151a2 `power_recovery.rst`_
 Closure 1.1, signoff    2       signoff +64   0   +10  0        0    8660     2d151a2 `power_recovery.rst`_
 Release 1.1, signoff    2       signoff +64   0   +10  0        0    8660     3de7bba `release_1_1.rst`_
+x4 synthesis            4       synth                                         28f1cfb `four_lane_first_pass.rst`_
+x4 trial placement      4       place   +32   0                               28f1cfb `four_lane_first_pass.rst`_
+x4 first pass, signoff  4       signoff +43   0   +11  85       0    11527    a0cd9ce `four_lane_first_pass.rst`_
+Two lanes, x4 in tree   2       final   +52   0   +10  0        0    8648     ed37e6e `four_lane_first_pass.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
-at detailed routing, so their cell area is not comparable. The overflow and
+at detailed routing, so their cell area is not comparable. The rows named x4
+are the four-lane derivative ``shader_slice_x4``, whose area counts the
+sign-off command's standard cells. The last row rebuilt the two-lane slice
+with the derivative in the tree, and its final DEF is byte-equal to release
+1.1's. The overflow and
 router figures of the first two gated runs were not kept. The power baseline
 of release 1.0, split by group on the workload and idle, is
 `power_baseline.rst`_.
@@ -48,3 +56,4 @@ of release 1.0, split by group on the workload and idle, is
 .. _power_recovery.rst: power_recovery.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _power_baseline.rst: power_baseline.rst
+.. _four_lane_first_pass.rst: four_lane_first_pass.rst
