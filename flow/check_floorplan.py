@@ -8,8 +8,11 @@ import os
 import re
 import sys
 
-DIE_SIZE = (186.57, 125.82)
-CORE_SIZE = (182.25, 121.5)
+# Outlines fixed at each level's RTL freeze, die and core in um
+FROZEN_OUTLINES = {
+    "shader_slice": ((186.57, 125.82), (182.25, 121.5)),
+    "shader_slice_x4": ((196.29, 132.3), (191.97, 127.98)),
+}
 ASPECT_RATIO = 1.5
 TARGET_UTIL = 54.0
 UTIL_TOLERANCE = 2.0
@@ -299,18 +302,21 @@ def check_outline(design):
     layout = design.layout
     if "die_width" not in design.settings:
         return check_sized_outline(design)
+    if design.arguments.top not in FROZEN_OUTLINES:
+        raise CheckError(f"settings give a die for {design.arguments.top}, which has no frozen outline")
+    die_size, core_size = FROZEN_OUTLINES[design.arguments.top]
     pinned = (setting(design.settings, "die_width", float), setting(design.settings, "die_height", float))
-    if pinned != DIE_SIZE:
+    if pinned != die_size:
         raise CheckError(f"settings give a die of {pinned[0]} x {pinned[1]} um, the specification "
-                         f"{DIE_SIZE[0]} x {DIE_SIZE[1]} um")
+                         f"{die_size[0]} x {die_size[1]} um")
     die = tuple(um(value, layout) for value in layout["die"])
     x0, y0, x1, y1 = core_box(design, layout)
     width, height = um(x1 - x0, layout), um(y1 - y0, layout)
     detail = (f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um")
-    if die[0] != 0 or die[1] != 0 or abs(die[2] - DIE_SIZE[0]) > 5e-4 or abs(die[3] - DIE_SIZE[1]) > 5e-4:
-        raise CheckError(detail + f", not the frozen die of {DIE_SIZE[0]} x {DIE_SIZE[1]} um")
-    if abs(width - CORE_SIZE[0]) > 5e-4 or abs(height - CORE_SIZE[1]) > 5e-4:
-        raise CheckError(detail + f", not the frozen core of {CORE_SIZE[0]} x {CORE_SIZE[1]} um")
+    if die[0] != 0 or die[1] != 0 or abs(die[2] - die_size[0]) > 5e-4 or abs(die[3] - die_size[1]) > 5e-4:
+        raise CheckError(detail + f", not the frozen die of {die_size[0]} x {die_size[1]} um")
+    if abs(width - core_size[0]) > 5e-4 or abs(height - core_size[1]) > 5e-4:
+        raise CheckError(detail + f", not the frozen core of {core_size[0]} x {core_size[1]} um")
     for row_x0, row_y0, row_x1, _ in layout["rows"]:
         if row_x0 < x0 or row_x1 > x1 or row_y0 < y0 or row_y0 >= y1:
             raise CheckError(f"a row at ({um(row_x0, layout)}, {um(row_y0, layout)}) lies outside the core")

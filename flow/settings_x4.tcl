@@ -1,14 +1,10 @@
 # Four-lane slice layout settings
 
 # Floorplan
-# The outline follows the synthesized cells until the derivative's RTL
-# freeze: a 3:2 core at 54% utilization, its height rounded to whole rows and
-# its width to sites.
-unset die_width die_height
-set target_util  0.54
-set aspect_ratio 1.5
-set size_step_x  0.054
-set size_step_y  0.27
+# The outline was fixed at the derivative's RTL freeze, from the synthesized
+# cells at 54% utilization of a 3:2 core, and no longer follows the netlist.
+set die_width  196.29
+set die_height 132.3
 
 # Power grid
 # Four lanes at full rate draw more current over much the same area. With the

@@ -33,16 +33,11 @@ expect_failure() {
 }
 
 # List the failures of the bad layout
-# The case's list dates from a core sized for 54% utilization. Now that the
-# two-lane outline is frozen, the bad layout fails on its outline and its
-# utilization is only reported. The four-lane core is still sized from its
-# netlist, so there the bad 3:2 layout fails on its utilization as listed.
+# The case's list dates from a core sized for 54% utilization. Both levels'
+# outlines are frozen now, so the bad layout fails on its outline and its
+# utilization is only reported.
 expected=$log_dir/floorplan_selftest_expected.txt
-if [ "${TOP:-shader_slice}" = shader_slice_x4 ]; then
-    cp "$case_dir/expected_failures.txt" "$expected"
-else
-    { echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; } > "$expected"
-fi
+{ echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; } > "$expected"
 echo "selftest: floorplan checks of ${TOP:-shader_slice}"
 
 # Check the bad layout
