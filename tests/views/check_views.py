@@ -15,13 +15,17 @@ COLUMNS = 8
 ROWS = 4
 COPY_STEP = (216.0, 172.8)
 ORIGIN_GRID = 43.2
-DIE = (186.57, 125.82)
 ALLOWED_ORIENTATIONS = {"R0"}
 STRAP_LAYERS = ("M8", "M9")
-STRAP_PITCH = 10.8
-STRAP_OFFSETS = {"VDD": 9.6, "VSS": 6.0}
 BUMP_PITCH = 43.2
-BUMP_OFFSETS = {"VDD": (9.6, 20.4), "VSS": (38.4, 27.6)}
+
+# Supply tracks of the array
+# Both levels keep their M8 and M9 straps at these offsets from the origin,
+# each at the pitch of its own mesh (mesh_pitch in the layout settings).
+STRAP_OFFSETS = {"VDD": 9.6, "VSS": 6.0}
+
+# Settings that a level reads after the common ones
+LEVEL_SETTINGS = {"shader_slice_x4": "flow/settings_x4.tcl"}
 
 # Copies whose ports meet the export and texture neighbours
 EXPORT_COPY = (7, 0)
@@ -287,10 +291,28 @@ class Views:
     def path(self, name):
         return os.path.join(self.arguments.views, name)
 
+    def settings(self):
+        def load():
+            files = ["flow/settings.tcl"]
+            if self.arguments.top in LEVEL_SETTINGS:
+                files.append(LEVEL_SETTINGS[self.arguments.top])
+            settings = {}
+            for name in files:
+                text = read_text(os.path.join(REPOSITORY, name))
+                settings.update(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M))
+            return settings
+        return self.get("layout settings", load)
+
+    def figure(self, name):
+        settings = self.settings()
+        try:
+            return float(settings[name])
+        except (KeyError, ValueError):
+            raise CheckError(f"layout settings of {self.arguments.top} give no figure {name}")
+
     def tech(self):
         def load():
-            settings = read_text(os.path.join(REPOSITORY, "flow", "settings.tcl"))
-            match = re.search(r"set\s+tech_lef\s+\$platform_dir/(\S+)", settings)
+            match = re.fullmatch(r"\$platform_dir/(\S+)", self.settings().get("tech_lef", ""))
             if not match:
                 raise CheckError("flow/settings.tcl names no tech_lef")
             return read_tech_lef(os.path.join(self.arguments.platform, match.group(1)))
@@ -421,7 +443,7 @@ def strap_faults(views, layer, copies):
     abstract = views.abstract()
     size = abstract["size"]
     vertical, centers = strap_centers(abstract, views, layer)
-    pitch = nm(STRAP_PITCH)
+    pitch = nm(views.figure("mesh_pitch"))
     faults = []
     checked = 0
     for (column, row), (name, x, y, orientation) in sorted(copies.items()):
@@ -538,8 +560,9 @@ class Netlist:
 def check_outline(views):
     abstract = views.abstract()
     size = abstract["size"]
-    if size != (nm(DIE[0]), nm(DIE[1])):
-        raise CheckError(f"abstract is {um(size[0])} x {um(size[1])} um, the rule {DIE[0]} x {DIE[1]} um")
+    die = (views.figure("die_width"), views.figure("die_height"))
+    if size != (nm(die[0]), nm(die[1])):
+        raise CheckError(f"abstract is {um(size[0])} x {um(size[1])} um, the rule {die[0]:g} x {die[1]:g} um")
     if abstract["origin"] != (0, 0):
         raise CheckError(f"abstract origin at {um(abstract['origin'][0])}, {um(abstract['origin'][1])}")
     symmetry = abstract["symmetry"] or "none"
@@ -619,13 +642,16 @@ def check_feeds(views):
         for x, y in analysed[net]:
             if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in straps):
                 raise CheckError(f"analysed {net} feed point {um(x)}, {um(y)} is not on an M9 strap of {net}")
-    if set(analysed) != set(BUMP_OFFSETS):
-        raise CheckError(f"analysed feed points of {sorted(analysed)}, rule of {sorted(BUMP_OFFSETS)}")
+    if set(analysed) != set(STRAP_OFFSETS):
+        raise CheckError(f"analysed feed points of {sorted(analysed)}, supplies {sorted(STRAP_OFFSETS)}")
+
+    # Take the array's bumps at the phase of the analysed points
+    bumps = {net: (points[0][0] % pitch, points[0][1] % pitch) for net, points in analysed.items()}
     faults = []
     for (column, row), (name, x, y, orientation) in sorted(views.placement().items()):
-        for net, (bump_x, bump_y) in BUMP_OFFSETS.items():
-            phase_x = (nm(bump_x) - x) % pitch
-            phase_y = (nm(bump_y) - y) % pitch
+        for net, (bump_x, bump_y) in bumps.items():
+            phase_x = (bump_x - x) % pitch
+            phase_y = (bump_y - y) % pitch
             seen = []
             for local_x in range(phase_x, width + 1, pitch):
                 for local_y in range(phase_y, height + 1, pitch):

@@ -4,9 +4,15 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-scratch=${1:-build/flow/checks/views/selftest}
-views=${VIEW_DIR:-build/views}
-flow=${FLOW_DIR:-build/flow}
+# Default to the folders of the level, as make does
+top=${TOP:-shader_slice}
+level=build
+if [ "$top" = shader_slice_x4 ]; then
+    level=build/x4
+fi
+scratch=${1:-$level/flow/checks/views/selftest}
+views=${VIEW_DIR:-$level/views}
+flow=${FLOW_DIR:-$level/flow}
 rm -rf "$scratch"
 mkdir -p "$scratch"
 passed=0
@@ -59,8 +65,8 @@ expect_failure shifted_copy placement "copy origins,M9 supply tracks,M8 supply t
 
 # Remove the setup arc of one ring input from the SS model
 copy_views "$scratch/views_arc"
-rm "$scratch/views_arc/${TOP:-shader_slice}_ss.lib"
-python3 - "$views/${TOP:-shader_slice}_ss.lib" "$scratch/views_arc/${TOP:-shader_slice}_ss.lib" <<'PYTHON'
+rm "$scratch/views_arc/${top}_ss.lib"
+python3 - "$views/${top}_ss.lib" "$scratch/views_arc/${top}_ss.lib" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
 pin = text.index('pin("ring_in_data[5]")')
@@ -84,7 +90,7 @@ expect_failure swapped_flops netlist "scan chain 3" "position 100 is" --chains "
 
 # Leave out the FF model
 copy_views "$scratch/views_no_ff"
-rm "$scratch/views_no_ff/${TOP:-shader_slice}_ff.lib"
+rm "$scratch/views_no_ff/${top}_ff.lib"
 expect_failure missing_model timing "FF model and hold" "cannot read" --views "$scratch/views_no_ff"
 
 echo "$passed passed, $failed failed"
