@@ -670,13 +670,14 @@ The order of the units follows the data flow of the two-lane slice, with a lane
 over each bank pair. Banks 2l and 2l+1 stand along the south edge with lane l's
 collector in the channel between them (17.2 um to 17.3 um) and its FMA north of
 them. The staging memory sits at the north edge west of the middle, facing the
-texture pins, and the program store east of the middle beside the scheduler.
-The exporter's queue lies at the east edge, and the attribute loader and ring
-node at the west edge. The pins keep the groups and edges of the two-lane
-slice. The placer holds the units in place with the macros and pins alone.
-Region constraints were tried on the placed design and cost timing, because
-they keep repair buffers out (a box for the scheduler gave -120 ps of setup,
-and a column for each lane -460 ps).
+texture pins, and the program store east of the middle. The exporter's queue
+lies at the east edge, and the attribute loader and ring node at the west edge.
+The pins keep the groups and edges of the two-lane slice. The placer holds the
+units in place with the macros and pins alone, and it puts the scheduler and
+the scalar unit north-west of the middle rather than above lanes 1 and 2.
+Region constraints that held them there were tried on the placed design and
+cost timing, because they keep repair buffers out (a box for the scheduler
+gave -120 ps of setup, and a column for each lane -460 ps).
 
 The outline is a 3:2 core with its long edges north and south, sized at 54%
 utilization of the measured cells (cells with the scan swap, taps and macros),

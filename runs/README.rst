@@ -33,6 +33,8 @@ x4 synthesis            4       synth                                         28
 x4 trial placement      4       place   +32   0                               28f1cfb `four_lane_first_pass.rst`_
 x4 first pass, signoff  4       signoff +43   0   +11  85       0    11527    a0cd9ce `four_lane_first_pass.rst`_
 Two lanes, x4 in tree   2       final   +52   0   +10  0        0    8648     ed37e6e `four_lane_first_pass.rst`_
+x4 record, frozen die   4       signoff +43   0   +11  85       0    11527    cb85ce5 `four_lane_first_pass.rst`_
+Two lanes, signoff      2       signoff +64   0   +10  0        0    8660     cb85ce5 `four_lane_first_pass.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped

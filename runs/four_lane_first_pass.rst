@@ -191,3 +191,29 @@ margin, 196.29 um by 132.30 um, which is 25,969.17 um2. The die is 5.2% wider
 and 5.1% higher than the two-lane die, more than the plan's 3%, because the
 second queue rows and the turn-taking issue order came after the plan's count.
 The starting utilization is 53.9% with 3,877 taps.
+
+Record run on the frozen outline
+--------------------------------
+
+After the outline was fixed (d7b9e5e) and the views check and the stall
+report's self-test learned the four-lane figures (cb85ce5, cd2ea6c), ``make
+signoff TOP=shader_slice_x4 SIGNOFF_ARGS=--record`` rebuilt the derivative
+from an empty ``build/x4`` at cb85ce5. The fixed outline gives the same
+floorplan, tree and final DEF byte for byte as the first pass, so every
+figure is the first pass's. The run ended with::
+
+  SIGNOFF PASS shader_slice_x4: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+and wrote the derivative's 17 figures into ``runs/signoff.csv``. Every own
+check passed on that layout, the views placed as 32 copies with 20 of 20
+items and their self-test with 4 of 4.
+
+The two-lane slice was signed off again with the derivative in the tree.
+Its flow was rebuilt from an empty build folder at ed37e6e, with a final DEF
+byte-equal to release 1.1's, and ``make signoff`` then ran with the files of
+cb85ce5 (the floorplan and views checks of d7b9e5e and cb85ce5 were in the
+work tree when its own checks read them; no stage input changed). It ended
+with ``SIGNOFF PASS shader_slice: 29 passed``, every figure equal to its
+record in ``runs/signoff.csv``, and the own checks passed.
+
