@@ -87,3 +87,10 @@ max = 9
 figure = "bench_lanes"
 min = 4
 max = 4
+
+# Outline fixed at RTL freeze: 196.29 um by 132.30 um, the core at 54%
+# utilization of the frozen netlist plus a 2.16 um margin.
+[[goal]]
+figure = "die_area_um2"
+min = 25940
+max = 26000
