@@ -72,9 +72,18 @@ picture: $(PICTURES)
 hold_buffers: $(REPORT_DIR)/hold_buffers.rpt
 flow: final clock_tree views hold_buffers
 
-VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef _insertion_ss.rpt _insertion_ff.rpt) \
-         $(VIEW_DIR)/scan_chains.txt
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds _ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef _insertion_ss.rpt \
+           _insertion_ff.rpt) $(VIEW_DIR)/scan_chains.txt
 views: $(VIEWS)
+
+# Copy the layout view
+# The top cell of the streamed layout is the design, so the copy keeps the
+# macro name, which is read back first.
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); names = [cell.name for cell in layout.top_cells()]; sys.exit(0 if names == [sys.argv[2]] else f"{sys.argv[1]}: top cells {names}, not {sys.argv[2]}")' $< $(TOP)
+	cp $< $@
+
 
 # Stage inputs
 # A stage reruns when the content of its inputs or settings changes. Dates
@@ -230,7 +239,8 @@ VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
 .PHONY: check-views check-views-selftest
 
 check-views:
-	python3 tests/views/check_views.py --views $(VIEW_DIR) --flow $(FLOW_DIR) --platform $(PLATFORM_DIR) --work $(VIEWS_CHECK_DIR)
+	python3 tests/views/check_views.py --top $(TOP) --views $(VIEW_DIR) --flow $(FLOW_DIR) --platform $(PLATFORM_DIR) \
+	  --work $(VIEWS_CHECK_DIR)
 
 check-views-selftest:
 	bash tests/views/selftest.sh $(VIEWS_CHECK_DIR)/selftest

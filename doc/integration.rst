@@ -6,12 +6,17 @@ guide gives you the rules for placing the copies, feeding their supplies,
 clocking them, closing the configuration ring and joining their scan chains
 and resets. The figures come from the views of the release run, whose record is in
 ``runs/``, and ``make check-views`` checks the rules against those views (see
-`Checking a placement`_).
+`Checking a placement`_). The four-lane slice ``shader_slice_x4`` has the same
+ports and pin groups in a larger die, and `Four-lane slice`_ gives the figures
+in which it differs.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``.
+``make views`` writes the hand-off views into ``build/views``, and
+``make views TOP=shader_slice_x4`` those of the four-lane slice into
+``build/x4/views``, with ``shader_slice_x4`` in place of ``shader_slice`` in
+every name.
 
 =================================== ==================================================
 File                                Content
@@ -208,16 +213,149 @@ for the time that the specification's Resets section gives, and ``ring_clk``
 must run for a core reset to complete. The attribute source, the texture unit
 and the render back end share the core reset with the slice.
 
+Four-lane slice
+---------------
+
+``shader_slice_x4`` is 196.29 um wide and 132.30 um high. Its GDS top cell,
+LEF macro, Liberty cell and netlist module are named ``shader_slice_x4``, and
+its Liberty libraries ``shader_slice_x4_ss`` and ``shader_slice_x4_ff``. The
+rules of the sections above hold for it, except for the figures given here.
+They come from the four-lane record run at commit cb85ce5, its views and its
+sign-off, and will be refreshed from the release run.
+
+Four-lane placement
+~~~~~~~~~~~~~~~~~~~
+
+Place the four-lane copies at a pitch of 259.2 um in x and 172.8 um in y (6 and
+4 times 43.2 um), in R0, with their origins on the 43.2 um grid. This leaves
+62.91 um between columns and 40.50 um between rows.
+
+The render back end sits across the array, so the export buses of a column run
+in the channel east of it to the array's edge. Beside the copy nearest that
+edge, the channel carries the east group of that copy, the export buses of the
+other three copies of the column and the west group of the copy on its right.
+The texture buses of a copy leave its north edge into the row channel above it
+and pass no other copy. If your texture unit lies elsewhere, add its buses to
+the row channel. Both channels also carry one ring hop, the scan links, the
+resets and the clocks, each clock with a shield on either side. The widths are
+counted as in `Placement`_, at half of the tracks of the signal layers that run
+along the channel (M3, M5 and M7 along a column, M2, M4 and M6 along a row),
+which is 32.1 wires per um.
+
+============================================= =============== ============
+Wires                                         Column channel  Row channel
+============================================= =============== ============
+Pin group of the copy on the left or below    276 (east)      339 (north)
+Pin group of the copy on the right or above   251 (west)      18 (south)
+Export buses of the other copies of a column  828             none
+Ring hop, ``ring_out_*`` to ``ring_in_*``     48              48
+Scan links and ``scan_en``                    9               9
+``rst_n`` and ``ring_rst_n``                  2               2
+``clk`` and ``ring_clk``, three tracks each   6               6
+Total                                         1,420           422
+Width needed                                  44.21 um        13.14 um
+Width at 259.2 by 172.8 um                    62.91 um        40.50 um
+============================================= =============== ============
+
+A column pitch of 216.0 um leaves 19.71 um, less than half of what the column
+channel needs, so 259.2 um is the smallest column pitch on the grid. It keeps
+18.70 um, about 600 wires, to spare. The row pitch stays at 172.8 um with
+27.36 um to spare. A texture unit that you place in the row channel takes its
+height from that spare, or from a larger row pitch.
+
+The smallest pitch, 216.0 um by 172.8 um, holds the 32 copies without overlap,
+and every path that the views check times there keeps positive slack. Its
+column channel holds the two pin groups, the ring hop, scan, resets and clocks
+(592 wires, 18.43 um) with 1.28 um to spare, but no export bus of another
+copy, so it does not serve the array described here.
+
+Four-lane power
+~~~~~~~~~~~~~~~
+
+The M8 and M9 straps run every 7.2 um for each net, VDD at 9.6 um and VSS at
+6.0 um plus multiples of 7.2 um from the origin. Continue the array's mesh over
+a copy at that pitch. Both pitches above are multiples of 7.2 um, and the
+orientation table of `Placement`_ holds for the four-lane slice too, so keep
+every copy in R0. The supply pins of the abstract are 26 VDD and 27 VSS straps
+on M9, 1.92 um wide, each running from 2.15 um to 130.15 um.
+
+Every sixth strap takes a bump at the 43.2 um pitch. The static IR drop of
+the four-lane slice is 1.66% of VDD and 2.50% of VSS with these feed points:
+
+===== ===================== ===================== ====================
+Rail  x of the feed points  y of the feed points  Points on one copy
+===== ===================== ===================== ====================
+VDD   9.6 + 43.2 a um       24.0 + 43.2 b um      15
+VSS   20.4 + 43.2 a um      42.0 + 43.2 b um      15
+===== ===================== ===================== ====================
+
+The coordinates count from the array's origin, as for the two-lane slice. The
+phases differ from the two-lane slice's, so a bump pattern drawn for one level
+does not serve the other.
+
+At the sign-off workload the four-lane slice draws 76.19 mW at TT, 61.89 mW of
+it in the memories. That is 108.8 mA on each rail at 0.7 V, 3.48 A for the 32
+copies and 7.3 mA on average at each feed point of either rail.
+
+Four-lane clocks
+~~~~~~~~~~~~~~~~
+
+``clk`` enters on M5 at the middle of the north edge (x = 98.12 um), and
+``ring_clk`` on M4 on the west edge (y = 75.04 um). Clock the neighbours as
+`Clocks`_ describes, with these insertion delays from
+``shader_slice_x4_insertion_ss.rpt`` and ``_ff.rpt``:
+
+================= ========= ======= ========= ======= ======= ========= ======= =======
+Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
+================= ========= ======= ========= ======= ======= ========= ======= =======
+North texture     clk       349     237.8     297.1   315.3   135.5     167.6   177.9
+West attributes   clk       153     241.0     282.5   288.0   135.6     162.0   165.7
+East export       clk       287     235.0     282.9   300.6   134.8     160.1   169.6
+Ring              ring_clk  96      121.3     141.2   142.1   68.4      79.1    79.9
+================= ========= ======= ========= ======= ======= ========= ======= =======
+
+Times are in ps, with the 5% OCV derate.
+
+Four-lane ring, scan and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_in_*`` runs from 76.1 um to 101.3 um on the west edge and
+``ring_out_*`` from 101.8 um to 127.0 um. Close the ring in the order of
+`Ring`_. At 259.2 um by 172.8 um a hop to the copy above is about 200 um long
+and a hop along a row about 350 um. At SS the models leave a hop's wire and any
+repeaters up to 4.38 ns, and at FF the worst hop keeps 108.2 ps of hold slack,
+so no hop needs delay.
+
+The chains and their joining follow `Scan and resets`_, with these lengths:
+
+============ ============ ====== ==========================
+Chain        Clock        Flops  Output after shifting
+============ ============ ====== ==========================
+0 to 2, 4, 5 ``clk``      2415   inverted
+3, 6         ``clk``      2416   as shifted in
+7            ``ring_clk`` 145    inverted
+============ ============ ====== ==========================
+
+The resets and ``scan_en`` enter on the same edges as in the two-lane slice
+and need the same distribution.
+
 Checking a placement
 --------------------
 
-``make check-views`` reads the views and checks them as the array uses them:
+``make check-views`` reads the views and checks them as the array uses them.
+``make check-views TOP=shader_slice_x4`` checks the four-lane views at the
+recommended pitch and again at the smallest pitch, and names the items of the
+second run after that pitch.
 
-* It places the 32 copies in R0 on the smallest grid and fails on an overlap,
+* It places the 32 copies in R0 at the level's pitch and fails on an overlap,
   a copy off the 43.2 um grid, another orientation, an M8 or M9 strap off the
   array's tracks of its own net, or a copy that sees other feed points than
   the analysed ones. It prints, for each orientation, whether the straps stay
   on their tracks.
+* At the four-lane level it counts the pin groups of each edge in the abstract
+  and adds the wires of `Four-lane placement`_, and fails where a column or row
+  channel between neighbouring copies is narrower than that count asks for.
+  At the smallest pitch it leaves out the export buses of other copies.
 * It reads each timing model in OpenSTA, one session a corner, with 32
   instances whose ring is closed as described above. It times every ring hop
   (setup at SS, hold at FF), loading each hop with its wire, and one export
@@ -231,7 +369,10 @@ Checking a placement
 
 ``make check-views-selftest`` shows the check failing on a copy moved off the
 grid, a model with one arc removed, a chain order with two flops swapped and
-a missing model. Both run among the own checks of ``make signoff``.
+a missing model. At the four-lane level it also moves the east half of the
+array one grid step west, which leaves a column channel of the smallest pitch
+between columns 3 and 4, and expects the channel check to fail there. Both run
+among the own checks of ``make signoff``.
 
 Figures of the release run
 --------------------------

@@ -13,11 +13,21 @@ import tomllib
 # Array placement rule, lengths in um
 COLUMNS = 8
 ROWS = 4
-COPY_STEP = (216.0, 172.8)
 ORIGIN_GRID = 43.2
 ALLOWED_ORIENTATIONS = {"R0"}
 STRAP_LAYERS = ("M8", "M9")
 BUMP_PITCH = 43.2
+
+# Copy pitches of each level
+# The first pitch of a level is the recommended one. The last field counts
+# the other copies whose export buses pass along a column channel, or is None
+# where the level has no channel rule. At the recommended four-lane pitch the
+# buses of a column gather in the channel east of it on their way to the
+# array's edge.
+PITCHES = {
+    "shader_slice": [("smallest", (216.0, 172.8), None)],
+    "shader_slice_x4": [("recommended", (259.2, 172.8), ROWS - 1), ("smallest", (216.0, 172.8), 0)],
+}
 
 # Supply tracks of the array
 # Both levels keep their M8 and M9 straps at these offsets from the origin,
@@ -26,6 +36,14 @@ STRAP_OFFSETS = {"VDD": 9.6, "VSS": 6.0}
 
 # Settings that a level reads after the common ones
 LEVEL_SETTINGS = {"shader_slice_x4": "flow/settings_x4.tcl"}
+
+# Array routing in the channels
+# Wires take half of the tracks of the signal layers that run along a
+# channel. A clock takes three tracks, for a shield on either side, and the
+# resets are rst_n and ring_rst_n.
+TRACK_SHARE = 0.5
+CLOCK_TRACKS = 3
+RESET_WIRES = 2
 
 # Copies whose ports meet the export and texture neighbours
 EXPORT_COPY = (7, 0)
@@ -83,6 +101,21 @@ def read_tech_lef(path):
         if layer not in directions:
             raise CheckError(f"{path}: no routing direction for {layer}")
     return directions
+
+
+def read_track_pitches(path):
+    """Return {layer: (direction, track pitch across it in um)} of the routing layers."""
+    text = re.sub(r'"[^"]*"', '""', read_text(path))
+    layers = {}
+    for block in re.split(r"\nLAYER\s+", text)[1:]:
+        direction = re.search(r"\n\s*DIRECTION\s+(\w+)", block)
+        pitch = re.search(r"\n\s*PITCH\s+([\d.]+)(?:\s+([\d.]+))?\s*;", block)
+        if not re.search(r"TYPE\s+ROUTING", block) or not direction or not pitch:
+            continue
+        # A pair of pitches gives x first, and a horizontal layer stacks its tracks in y.
+        across = pitch.group(2) if direction.group(1) == "HORIZONTAL" and pitch.group(2) else pitch.group(1)
+        layers[block.split(None, 1)[0]] = (direction.group(1), float(across))
+    return layers
 
 
 def read_macro_lef(path, macro=None):
@@ -278,15 +311,25 @@ def bus_table(bits):
 
 
 class Views:
-    def __init__(self, arguments):
-        self.arguments = arguments
-        self.cache = {}
+    """The views of one level as placed at one pitch.
 
-    def get(self, name, loader):
-        if name not in self.cache:
+    The views themselves are read once for every pitch, the placement and the
+    array netlist once a pitch.
+    """
+
+    def __init__(self, arguments, pitch, shared, work):
+        self.arguments = arguments
+        self.pitch_name, self.step, self.passing_exports = pitch
+        self.cache = shared
+        self.own = {}
+        self.work = work
+
+    def get(self, name, loader, own=False):
+        cache = self.own if own else self.cache
+        if name not in cache:
             print(f"reading {name}", flush=True)
-            self.cache[name] = loader()
-        return self.cache[name]
+            cache[name] = loader()
+        return cache[name]
 
     def path(self, name):
         return os.path.join(self.arguments.views, name)
@@ -310,13 +353,31 @@ class Views:
         except (KeyError, ValueError):
             raise CheckError(f"layout settings of {self.arguments.top} give no figure {name}")
 
+    def tech_path(self):
+        match = re.fullmatch(r"\$platform_dir/(\S+)", self.settings().get("tech_lef", ""))
+        if not match:
+            raise CheckError("flow/settings.tcl names no tech_lef")
+        return os.path.join(self.arguments.platform, match.group(1))
+
     def tech(self):
+        return self.get("technology LEF", lambda: read_tech_lef(self.tech_path()))
+
+    def channel_density(self):
+        """Return the wires a um along a column channel and along a row channel, and their layers."""
         def load():
-            match = re.fullmatch(r"\$platform_dir/(\S+)", self.settings().get("tech_lef", ""))
+            match = re.fullmatch(r"M(\d+)-M(\d+)", self.settings().get("signal_layers", ""))
             if not match:
-                raise CheckError("flow/settings.tcl names no tech_lef")
-            return read_tech_lef(os.path.join(self.arguments.platform, match.group(1)))
-        return self.get("technology LEF", load)
+                raise CheckError("flow/settings.tcl gives no signal_layers range")
+            layers = [f"M{index}" for index in range(int(match.group(1)), int(match.group(2)) + 1)]
+            pitches = read_track_pitches(self.tech_path())
+            density = {}
+            for channel, direction in (("column", "VERTICAL"), ("row", "HORIZONTAL")):
+                running = [layer for layer in layers if pitches.get(layer, ("",))[0] == direction]
+                if not running:
+                    raise CheckError(f"no {direction.lower()} layer among the signal layers {', '.join(layers)}")
+                density[channel] = (TRACK_SHARE * sum(1 / pitches[layer][1] for layer in running), running)
+            return density
+        return self.get("track pitches", load)
 
     def abstract(self):
         path = self.path(f"{self.arguments.top}.lef")
@@ -358,7 +419,7 @@ class Views:
         return self.get("cell LEFs", load)
 
     def placement(self):
-        return self.get("placement", lambda: make_placement(self.arguments))
+        return self.get("placement", lambda: make_placement(self), own=True)
 
 
 # Placement
@@ -379,20 +440,20 @@ def ring_order():
     return order
 
 
-def rule_copies(orientation="R0"):
-    return {(column, row): (f"u_slice_{column}_{row}", nm(column * COPY_STEP[0]), nm(row * COPY_STEP[1]), orientation)
+def rule_copies(step, orientation="R0"):
+    return {(column, row): (f"u_slice_{column}_{row}", nm(column * step[0]), nm(row * step[1]), orientation)
             for column, row in ring_order()}
 
 
-def make_placement(arguments):
+def make_placement(views):
     """Return {(column, row): (name, x, y, orientation)} in nm, from the rule or from --placement."""
-    os.makedirs(arguments.work, exist_ok=True)
-    written = os.path.join(arguments.work, "placement.txt")
+    os.makedirs(views.work, exist_ok=True)
+    written = os.path.join(views.work, "placement.txt")
     with open(written, "w") as handle:
         handle.write("# copy column row x_um y_um orientation\n")
-        for (column, row), (name, x, y, orientation) in rule_copies().items():
+        for (column, row), (name, x, y, orientation) in rule_copies(views.step).items():
             handle.write(f"{name} {column} {row} {um(x)} {um(y)} {orientation}\n")
-    source = arguments.placement or written
+    source = views.arguments.placement or written
     copies = {}
     for line in read_text(source).splitlines():
         words = line.split()
@@ -581,7 +642,7 @@ def check_copies(views):
             faults.append(f"{name} in {orientation}")
         if x % grid or y % grid:
             faults.append(f"{name} at {um(x)}, {um(y)} off the {ORIGIN_GRID} um grid")
-        elif (x, y) != (nm(column * COPY_STEP[0]), nm(row * COPY_STEP[1])):
+        elif (x, y) != (nm(column * views.step[0]), nm(row * views.step[1])):
             faults.append(f"{name} at {um(x)}, {um(y)}, not at its column and row")
     if faults:
         raise CheckError(f"{len(faults)} faults: " + "; ".join(faults[:6]))
@@ -603,6 +664,73 @@ def check_overlap(views):
     return f"no overlap, gaps {um(step_x - width)} um between columns and {um(step_y - height)} um between rows"
 
 
+def edge_groups(abstract):
+    """Count the signal pins on each edge of the abstract."""
+    width, height = abstract["size"]
+    groups = {"north": [], "south": [], "east": [], "west": []}
+    for name, pin in abstract["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["rects"]:
+            raise CheckError(f"abstract pin {name} has no shape")
+        _, x1, y1, x2, y2 = pin["rects"][0]
+        distances = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+        groups[min(distances, key=distances.get)].append(name)
+    return groups
+
+
+def channel_needs(views):
+    """Return the width in um that a column and a row channel must hold, with the wires counted."""
+    groups = edge_groups(views.abstract())
+    pins = [name for names in groups.values() for name in names]
+    ring = sum(1 for name in pins if name.startswith("ring_out_"))
+    chains = sum(1 for name in pins if name.startswith("scan_in"))
+    clocks = sum(1 for name in pins if name in CLOCK_PINS)
+    if not ring or not chains or clocks != len(CLOCK_PINS) or "scan_en" not in pins:
+        raise CheckError(f"abstract has {ring} ring outputs, {chains} scan inputs, {clocks} clocks")
+    routing = [("ring", ring), ("scan", chains + 1), ("resets", RESET_WIRES), ("clocks", clocks * CLOCK_TRACKS)]
+    exports = views.passing_exports * len(groups["east"])
+    column = [("east group", len(groups["east"])), ("west group", len(groups["west"]))] + routing
+    if views.passing_exports:
+        column.append((f"export buses of {views.passing_exports} other copies", exports))
+    row = [("north group", len(groups["north"])), ("south group", len(groups["south"]))] + routing
+    needs = {}
+    for channel, items in (("column", column), ("row", row)):
+        density, layers = views.channel_density()[channel]
+        wires = sum(count for _, count in items)
+        needs[channel] = wires / density
+        print(f"  {channel} channel must hold " + ", ".join(f"{label} {count}" for label, count in items)
+              + f", {wires} wires at {density:.1f} a um on {'/'.join(layers)}: {needs[channel]:.2f} um")
+    return needs
+
+
+def check_channels(views):
+    width, height = views.abstract()["size"]
+    needs = channel_needs(views)
+    copies = views.placement()
+    gaps = {"column": [], "row": []}
+    for (column, row), (name, x, y, _) in sorted(copies.items()):
+        if (column + 1, row) in copies:
+            right, right_x, _, _ = copies[(column + 1, row)]
+            gaps["column"].append((right_x - x - width, name, right))
+        if (column, row + 1) in copies:
+            above, _, above_y, _ = copies[(column, row + 1)]
+            gaps["row"].append((above_y - y - height, name, above))
+    faults = []
+    details = []
+    for channel in ("column", "row"):
+        if not gaps[channel]:
+            raise CheckError(f"no neighbouring copies that leave a {channel} channel")
+        gap, first, second = min(gaps[channel])
+        if gap < nm(needs[channel]):
+            faults.append(f"{channel} channel {um(gap)} um wide between {first} and {second}, "
+                          f"{needs[channel]:.2f} um needed")
+        details.append(f"{channel} channel {um(gap)} um wide, {needs[channel]:.2f} um needed")
+    if faults:
+        raise CheckError("; ".join(faults))
+    return ", ".join(details)
+
+
 def check_straps(layer):
     def check(views):
         checked, faults = strap_faults(views, layer, views.placement())
@@ -617,7 +745,7 @@ def check_orientations(views):
     for orientation in ORIENTATIONS:
         counts = []
         for layer in STRAP_LAYERS:
-            checked, faults = strap_faults(views, layer, rule_copies(orientation))
+            checked, faults = strap_faults(views, layer, rule_copies(views.step, orientation))
             counts.append(f"{layer} {checked - len(faults)} of {checked}")
         kept = all(count.split()[1] == count.split()[3] for count in counts)
         print(f"  orientation {orientation} on the rule's origins: {'keeps' if kept else 'does not keep'} every strap "
@@ -910,12 +1038,12 @@ def arc_faults(model, output):
 
 def check_timing(corner, check):
     def run(views):
-        work = os.path.join(views.arguments.work, "timing")
+        work = os.path.join(views.work, "timing")
         os.makedirs(work, exist_ok=True)
         model = views.model(corner)
         if model["units"] != ("1ps", "1,fF"):
             raise CheckError(f"{corner.upper()} model units {model['units']}, expected 1ps and 1 fF")
-        hops, hop_rows, loads, top_ports, links = views.get("array netlist", lambda: write_array(views, work))
+        hops, hop_rows, loads, top_ports, links = views.get("array netlist", lambda: write_array(views, work), own=True)
         latency = write_constraints(views, work, corner, loads, top_ports, model)
         print(f"  neighbour registers at the mean clock tree path of clk, {latency:.1f} ps")
 
@@ -1070,6 +1198,7 @@ PARTS = {
         ("abstract outline", check_outline),
         ("copy origins", check_copies),
         ("copy overlap", check_overlap),
+        ("channels", check_channels),
         ("M9 supply tracks", check_straps("M9")),
         ("M8 supply tracks", check_straps("M8")),
         ("orientations", check_orientations),
@@ -1086,6 +1215,9 @@ PARTS = {
     ],
 }
 
+# Parts that run once a pitch
+PITCH_PARTS = {"placement", "timing"}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views as the shader array places and times them.")
@@ -1095,6 +1227,7 @@ def main():
                         os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     parser.add_argument("--work", default="build/flow/checks/views")
     parser.add_argument("--top", default=os.environ.get("TOP", "shader_slice"))
+    parser.add_argument("--pitch", help="check the level at this one of its pitches only")
     parser.add_argument("--placement", help="placement file to check instead of the rule")
     parser.add_argument("--chains", help="chain order file instead of the views' own")
     parser.add_argument("--parts", default="placement,timing,netlist")
@@ -1102,27 +1235,55 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
-    views = Views(arguments)
     print(f"checking {arguments.views} with {arguments.flow}")
     start = time.time()
     passed = failed = 0
+
+    # Choose the pitches
+    # A placement file takes the place of the recommended pitch unless
+    # --pitch names another.
+    level = PITCHES.get(arguments.top, [])
+    pitches = level
+    if arguments.pitch:
+        pitches = [pitch for pitch in level if pitch[0] == arguments.pitch]
+    elif arguments.placement:
+        pitches = level[:1]
+    if not pitches:
+        print(f"FAIL  pitch: {arguments.top} has no pitch {arguments.pitch or ''}")
+        print("0 passed, 1 failed")
+        return 1
+
+    # Name the items of every pitch but the recommended one after their pitch
+    shared = {}
+    cases = []
+    for pitch in pitches:
+        first = pitch == level[0]
+        work = arguments.work if first else os.path.join(arguments.work, f"{pitch[0]}_pitch")
+        cases.append((Views(arguments, pitch, shared, work), "" if first else f" ({pitch[0]} pitch)"))
+
     for part in arguments.parts.split(","):
         if part not in PARTS:
             print(f"FAIL  {part}: no such part")
             failed += 1
             continue
-        for name, check in PARTS[part]:
-            print(f"{name}: running", flush=True)
-            try:
-                detail = check(views)
-                passed += 1
-                print(f"PASS  {name}: {detail}", flush=True)
-            except CheckError as error:
-                failed += 1
-                print(f"FAIL  {name}: {error}", flush=True)
-            except Exception as error:
-                failed += 1
-                print(f"FAIL  {name}: could not run ({type(error).__name__}: {error})", flush=True)
+        for views, label in cases if part in PITCH_PARTS else cases[:1]:
+            if part in PITCH_PARTS:
+                print(f"{part} at the {views.pitch_name} pitch, {views.step[0]:.1f} x {views.step[1]:.1f} um", flush=True)
+            for name, check in PARTS[part]:
+                if check is check_channels and views.passing_exports is None:
+                    continue
+                name += label
+                print(f"{name}: running", flush=True)
+                try:
+                    detail = check(views)
+                    passed += 1
+                    print(f"PASS  {name}: {detail}", flush=True)
+                except CheckError as error:
+                    failed += 1
+                    print(f"FAIL  {name}: {error}", flush=True)
+                except Exception as error:
+                    failed += 1
+                    print(f"FAIL  {name}: could not run ({type(error).__name__}: {error})", flush=True)
     print(f"views check took {time.time() - start:.0f} s")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0

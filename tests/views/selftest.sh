@@ -24,13 +24,13 @@ expect_failure() {
     shift 4
     local log=$scratch/$name.log
     echo "selftest: $name"
-    if ! python3 tests/views/check_views.py --views "$views" --flow "$flow" --work "$scratch/$name.good" \
+    if ! python3 tests/views/check_views.py --top "$top" --views "$views" --flow "$flow" --work "$scratch/$name.good" \
             --parts "$part" > "$log.good" 2>&1; then
         echo "FAIL  $name: the views themselves fail the $part part, see $log.good"
         failed=$((failed + 1))
         return
     fi
-    if python3 tests/views/check_views.py --views "$views" --flow "$flow" --work "$scratch/$name" \
+    if python3 tests/views/check_views.py --top "$top" --views "$views" --flow "$flow" --work "$scratch/$name" \
             --parts "$part" "$@" > "$log" 2>&1; then
         echo "FAIL  $name: the check passed, see $log"
         failed=$((failed + 1))
@@ -56,12 +56,40 @@ copy_views() {
     done
 }
 
+# Name a timing item at every pitch of the level
+# The four-lane level is also placed at the smallest pitch, so a fault of a
+# model shows there too.
+at_every_pitch() {
+    if [ "$top" = shader_slice_x4 ]; then
+        echo "$1,$1 (smallest pitch)"
+    else
+        echo "$1"
+    fi
+}
+
+# Place the copies by the rule
+python3 tests/views/check_views.py --top "$top" --views "$views" --flow "$flow" --work "$scratch/rule" --parts placement \
+    > "$scratch/rule.log" 2>&1
+
 # Shift one copy off the grid by 1.08 um in x and y
-python3 tests/views/check_views.py --views "$views" --flow "$flow" --work "$scratch/rule" --parts placement > "$scratch/rule.log" 2>&1
 awk '$1 == "u_slice_3_2" { $4 = sprintf("%.3f", $4 + 1.08); $5 = sprintf("%.3f", $5 + 1.08) } { print }' \
     "$scratch/rule/placement.txt" > "$scratch/placement_shifted.txt"
+shifted=$(awk '$1 == "u_slice_3_2" { print $4 ", " $5 }' "$scratch/placement_shifted.txt")
 expect_failure shifted_copy placement "copy origins,M9 supply tracks,M8 supply tracks,feed points" \
-    "u_slice_3_2 at 649.080, 346.680 off the 43.2 um grid" --placement "$scratch/placement_shifted.txt"
+    "u_slice_3_2 at $shifted off the 43.2 um grid" --placement "$scratch/placement_shifted.txt"
+
+# Move the east half of the four-lane array one grid step west
+# The channel between columns 3 and 4 is then that of the smallest pitch,
+# which holds the pin groups but not the export buses that gather there.
+if [ "$top" = shader_slice_x4 ]; then
+    awk '$1 != "#" && $2 >= 4 { $4 = sprintf("%.3f", $4 - 43.2) } { print }' "$scratch/rule/placement.txt" \
+        > "$scratch/placement_narrow.txt"
+    width=$(awk '$1 == "SIZE" { print $2; exit }' "$views/$top.lef")
+    channel=$(awk -v width="$width" '$1 == "u_slice_3_0" { west = $4 } $1 == "u_slice_4_0" { east = $4 }
+        END { printf "%.3f", east - west - width }' "$scratch/placement_narrow.txt")
+    expect_failure narrow_channel placement "copy origins,channels" \
+        "column channel $channel um wide between u_slice_3_0 and u_slice_4_0" --placement "$scratch/placement_narrow.txt"
+fi
 
 # Remove the setup arc of one ring input from the SS model
 copy_views "$scratch/views_arc"
@@ -79,7 +107,7 @@ while True:
         break
 open(sys.argv[2], "w").write(text[:start] + text[end:])
 PYTHON
-expect_failure missing_arc timing "SS model and setup" "ring_in_data[5] has no setup arc from ring_clk" \
+expect_failure missing_arc timing "$(at_every_pitch "SS model and setup")" "ring_in_data[5] has no setup arc from ring_clk" \
     --views "$scratch/views_arc"
 
 # Swap two flops of chain 3 in the chain order
@@ -91,7 +119,7 @@ expect_failure swapped_flops netlist "scan chain 3" "position 100 is" --chains "
 # Leave out the FF model
 copy_views "$scratch/views_no_ff"
 rm "$scratch/views_no_ff/${top}_ff.lib"
-expect_failure missing_model timing "FF model and hold" "cannot read" --views "$scratch/views_no_ff"
+expect_failure missing_model timing "$(at_every_pitch "FF model and hold")" "cannot read" --views "$scratch/views_no_ff"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
