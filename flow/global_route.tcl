@@ -43,8 +43,12 @@ foreach inst [$block getInsts] {
 
 # Route on the grid
 # Signals use M2 to M7 and the clock M5 to M7. M8 and M9 carry only the power
-# grid. The route fails on overflow, and the congestion report shows where.
+# grid. A level may give a layer a reserve of its own, and the congestion
+# report shows where routes run over the reserve.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $route_iterations \
   -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 

@@ -101,7 +101,8 @@ for {set lane 0} {$lane < [llength $banks] / 2} {incr lane} {
 # Place the staging memory and the program store at the north edge
 # The staging memory sits west of the middle with its pins toward the texture
 # unit, and the program store east of the middle with its pins toward the
-# scheduler.
+# scheduler. A channel above them, where the level asks for one, lets the
+# texture request wires pass over them to the pins.
 set middle_x [expr {($core_x0 + $core_x1) / 2}]
 foreach {name side} [list [lindex $staging 0] west [lindex $program 0] east] {
   set master [[[ord::get_db_block] findInst $name] getMaster]
@@ -112,7 +113,7 @@ foreach {name side} [list [lindex $staging 0] west [lindex $program 0] east] {
   } else {
     set x [expr {$middle_x + $north_macro_gap}]
   }
-  place_on_track $name $x [expr {$core_y1 - $height}] R0
+  place_on_track $name $x [expr {$core_y1 - $north_macro_channel - $height}] R0
 }
 
 # Report the bank channels

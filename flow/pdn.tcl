@@ -40,6 +40,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $memory_stack_rows
 
 pdngen

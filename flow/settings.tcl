@@ -82,7 +82,9 @@ set bank_master      fakeregfile_128x64
 set staging_master   fakeregfile_64x64
 set program_master   fakeram7_128x64
 set north_macro_gap  20.0
+set north_macro_channel 0.0
 set mesh_pitch       10.8
+set memory_stack_rows 8
 
 # Pins
 # The M4 and M5 tracks share an offset and pitch, which both the ports and
@@ -157,6 +159,7 @@ set eco_setup_margin 0
 
 # Routing
 set route_adjustment    0.25
+set route_layer_adjustments {}
 set pin_keepout_inward  0.05
 set pin_keepout_outward 0.02
 set route_iterations    100

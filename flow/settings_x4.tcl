@@ -6,6 +6,14 @@
 set die_width  196.29
 set die_height 132.3
 
+# North memories
+# The texture request wires run from the request queue, east of the staging
+# memory, to pins over it and west of it. With the memory at the core edge
+# they passed through the 2.16 um margin and over the memory on M6, where
+# global routing overflowed by 85 tracks. A channel of 20 rows above the
+# staging memory and the program store carries them.
+set north_macro_channel 5.4
+
 # Power grid
 # Four lanes at full rate draw more current over much the same area. With the
 # two-lane mesh, an estimate on the placed design put the ground drop at about
@@ -13,6 +21,12 @@ set die_height 132.3
 # every 7.2 um fills M8 and M9, and every sixth one still takes a bump at the
 # 43.2 um pitch.
 set mesh_pitch   7.2
+
+# Over the banks M6 is the only horizontal signal layer, and the stacks from
+# the memories' M5 straps up to the denser mesh took a third of its tracks
+# there. Four rows of cuts a stack, half of the core grid's, still carry a
+# memory's current with little drop.
+set memory_stack_rows 4
 
 # Clock tree
 # The 80 ps over every sink is split between 55 ps over the balanced sinks and
@@ -29,3 +43,8 @@ set clock_capture_advance_limit 20
 # of a BUFx2 for their area.
 set port_clock_levels 1
 set port_hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Global routing
+# M6 carries no cell pins, so it keeps a smaller reserve for detailed routing
+# than the layers with pin access.
+set route_layer_adjustments {M6 0.15}
