@@ -84,7 +84,6 @@ $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); names = [cell.name for cell in layout.top_cells()]; sys.exit(0 if names == [sys.argv[2]] else f"{sys.argv[1]}: top cells {names}, not {sys.argv[2]}")' $< $(TOP)
 	cp $< $@
 
-
 # Stage inputs
 # A stage reruns when the content of its inputs or settings changes. Dates
 # are not used, because a fresh checkout gives every source a new one.
@@ -229,8 +228,25 @@ signoff-early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # Run the project's own checks, which the sign-off command does not make
+# The four-lane slice adds the lost issue slots of its workload.
+LEVEL_CHECKS =
+ifeq ($(TOP),shader_slice_x4)
+LEVEL_CHECKS = lost-slots lost-slots-selftest
+endif
+
 own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim check-views check-views-selftest \
-            stall-paths stall-paths-selftest clock-tree-selftest
+            stall-paths stall-paths-selftest clock-tree-selftest $(LEVEL_CHECKS)
+
+# Lost vector issue slots of the four-lane workload
+# The monitor reads the scheduler inside the RTL, which the signed-off bench
+# may not, so the seeds run in a build of their own.
+.PHONY: lost-slots lost-slots-selftest
+
+lost-slots:
+	bash tests/x4/lost_slots.sh build/x4/checks/lost_slots
+
+lost-slots-selftest:
+	bash tests/x4/lost_slots.sh --selftest build/x4/checks/lost_slots_selftest
 
 # Hand-off views in the shader array
 # The check reads the views as they stand and rebuilds none of them.
@@ -254,15 +270,19 @@ signoff: flow
 	exit $$status
 
 # Continuous integration, the README's test command
-# The function checks run for both levels, the layout checks for the
-# two-lane slice.
-.PHONY: signoff-function-x4
+# The function checks and the early sign-off on the placed design run for
+# both levels, the lost-slot check for the four-lane workload, and the other
+# layout checks for the two-lane slice.
+.PHONY: signoff-function-x4 signoff-early-x4
 
 signoff-function-x4:
 	$(MAKE) signoff-function TOP=shader_slice_x4
 
-ci: test-unit signoff-function signoff-function-x4 place check-place check-floorplan check-floorplan-selftest equiv \
-    signoff-early
+signoff-early-x4:
+	$(MAKE) signoff-early TOP=shader_slice_x4
+
+ci: test-unit signoff-function signoff-function-x4 lost-slots lost-slots-selftest place check-place check-floorplan \
+    check-floorplan-selftest equiv signoff-early signoff-early-x4
 
 # Tool commands and the rules that run them
 include tools/tools.mk

@@ -123,10 +123,24 @@
                  segment, line, most, BANK_WRITE_LIMIT);
     endtask
 
+    // Steady window of the workload, in bench cycles
+    longint window_first_cycle = -1;
+    longint window_last_cycle = -1;
+    bit window_closed = 1'b0;
+
     // Hold the workload to the four-lane rate and the destination rule
-    task automatic check_workload(input real cycles_per_quad);
+    task automatic check_workload(input real cycles_per_quad, input longint first_cycle, input longint last_cycle);
         int most;
         real at_four_lanes;
+
+        // Publish the window and wait a cycle
+        // A monitor attached to the bench reads the window at the falling edge
+        // in between, ahead of the checks below, which can end the run.
+        window_first_cycle = first_cycle;
+        window_last_cycle = last_cycle;
+        window_closed = 1'b1;
+        @(posedge clk);
+
         count_bank_writes(0, most);
         if (most > BANK_WRITE_LIMIT)
             fail($sformatf("the workload writes %0d words a wave into one bank, more than %0d", most,

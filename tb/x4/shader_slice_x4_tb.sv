@@ -865,7 +865,7 @@ module shader_slice_x4_tb;
                  fixed2(real'(waves_in_flight_sum) / real'(busy_cycles)));
         $display("FIGURE cycles_per_quad %s", fixed2(cycles_per_quad));
         $display("FIGURE lanes %0d", LANES);
-        check_workload(cycles_per_quad);
+        check_workload(cycles_per_quad, quad_cycles[first], quad_cycles[last]);
     endtask
 
     task automatic run_dependent();

@@ -36,7 +36,7 @@ EDITS = [
     # Four-lane checks and cases at the end of the shared runs
     ("""        $display("FIGURE lanes %0d", LANES);
 """, """        $display("FIGURE lanes %0d", LANES);
-        check_workload(cycles_per_quad);
+        check_workload(cycles_per_quad, quad_cycles[first], quad_cycles[last]);
 """),
     ("""                 fixed2(real'(difference) / real'(2 * (long_length - short_length))));
 """, """                 fixed2(real'(difference) / real'(2 * (long_length - short_length))));
