@@ -216,7 +216,7 @@ module texture_unit #(
         .write_mask    ('1)
     );
 
-    // Pick the next texel to drain
+    // Find the texels that can drain
     // Both queues of the texel's pair must have room for it, counting the
     // texel whose read is in flight. Every texel read is then queued, and its
     // waiting bit is cleared as it arrives.
@@ -229,17 +229,83 @@ module texture_unit #(
             candidates[4*s +: 4] = pair_space[slot_quad[s]] ? waiting[s] : 4'b0000;
         if (inflight_valid)
             candidates[inflight_index] = 1'b0;
+    end
+
+    // Pick the oldest FETCH's texels first at four lanes
+    // One FMA result fills a bank of every pair for a whole slot here, and a
+    // rotating pick that passes over a texel whose pair has no room can leave
+    // it for a whole turn while its quad slot stays busy. Taken by age, the
+    // quad slots free in the order they were reserved.
+    if (LANES == 4) begin : g_oldest_first
+        logic [1:0]  slot_age [SLOTS];
+        logic [3:0]  age_found;
+        logic [1:0]  oldest_age;
+        logic [63:0] oldest_candidates;
+
+        // Count the FETCHes reserved after each quad slot's own
+        // The count stops at 3, which is exact because at most four FETCHes
+        // hold quad slots.
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                for (int s = 0; s < SLOTS; s++)
+                    slot_age[s] <= '0;
+            end else if (reserve_valid) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (slot_age[s] != 2'd3)
+                        slot_age[s] <= slot_age[s] + 2'd1;
+                end
+                for (int q = 0; q < 4; q++)
+                    slot_age[reserve_slots[4*q +: 4]] <= 2'd0;
+            end
+        end
+
+        // Keep the candidates of the oldest FETCH that has one
+        always_comb begin
+            age_found = '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (candidates[4*s +: 4] != 4'b0000)
+                    age_found[slot_age[s]] = 1'b1;
+            end
+            if (age_found[3])
+                oldest_age = 2'd3;
+            else if (age_found[2])
+                oldest_age = 2'd2;
+            else if (age_found[1])
+                oldest_age = 2'd1;
+            else
+                oldest_age = 2'd0;
+            for (int s = 0; s < SLOTS; s++)
+                oldest_candidates[4*s +: 4] = (slot_age[s] == oldest_age) ? candidates[4*s +: 4] : 4'b0000;
+        end
 
         // Start after the last pick
+        always_comb begin
+            logic [63:0] upper;
+            logic [63:0] pool;
+            logic [63:0] first;
+            upper = oldest_candidates & ~((64'(1) << pick_start) - 64'(1));
+            pool = (upper != '0) ? upper : oldest_candidates;
+            first = pool & (~pool + 64'(1));
+            pick_valid = (oldest_candidates != '0);
+            pick_index = '0;
+            for (int i = 0; i < 64; i++) begin
+                if (first[i])
+                    pick_index = pick_index | 6'(i);
+            end
+        end
+    end else begin : g_rotate
+        // Start after the last pick
         // A fixed order would let returns to low slots starve the others.
-        pick_valid = 1'b0;
-        pick_index = '0;
-        for (int i = 0; i < 64; i++) begin
-            logic [5:0] index;
-            index = pick_start + 6'(i);
-            if (!pick_valid && candidates[index]) begin
-                pick_valid = 1'b1;
-                pick_index = index;
+        always_comb begin
+            pick_valid = 1'b0;
+            pick_index = '0;
+            for (int i = 0; i < 64; i++) begin
+                logic [5:0] index;
+                index = pick_start + 6'(i);
+                if (!pick_valid && candidates[index]) begin
+                    pick_valid = 1'b1;
+                    pick_index = index;
+                end
             end
         end
     end

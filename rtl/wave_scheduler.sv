@@ -227,12 +227,64 @@ module wave_scheduler #(
     if (LANES == 4) begin : g_turn
         logic [2:0]       turn_pointer;
         logic [WAVES-1:0] turn_vector;
+        logic             last_fetch;
+        logic             last_export;
+        logic             fetch_pair;
+        logic             export_pair;
+        logic             lanes_idle;
+        logic [WAVES-1:0] third_of_kind;
+        logic [WAVES-1:0] preferred_vector;
 
+        // Track FETCHes and EXPORTs in consecutive slots
+        // The run is read from the issue register a cycle after the grant, to
+        // keep it off the issue path, and is ready for the next slot, which
+        // starts at least four cycles after the grant. An idle cycle of the
+        // lanes lets the queue row drain and ends a run.
+        assign lanes_idle = slot_ended && !pipe_hold && !any_vector;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                last_fetch <= 1'b0;
+                last_export <= 1'b0;
+                fetch_pair <= 1'b0;
+                export_pair <= 1'b0;
+            end else if (issue_fresh && issue_vector) begin
+                last_fetch <= issue_fetch;
+                last_export <= issue_export;
+                fetch_pair <= issue_fetch && last_fetch;
+                export_pair <= issue_export && last_export;
+            end else if (lanes_idle) begin
+                last_fetch <= 1'b0;
+                last_export <= 1'b0;
+                fetch_pair <= 1'b0;
+                export_pair <= 1'b0;
+            end
+        end
+
+        // Keep back a third FETCH or EXPORT in a row while another wave can issue
+        // Both queue rows are still occupied when it reaches the collector, so
+        // the queue would hold the pipe for a cycle.
         always_comb begin
-            logic [WAVES-1:0] upper;
+            for (int i = 0; i < WAVES; i++)
+                third_of_kind[i] = (fetch_pair && (slot_instruction[i][63:60] == 4'h4))
+                                   || (export_pair && (slot_instruction[i][63:60] == 4'h5));
+        end
+
+        assign preferred_vector = eligible_vector & ~third_of_kind;
+
+        // Search the preferred waves, then all, each from the turn pointer
+        always_comb begin
+            logic [WAVES-1:0] below;
             logic [WAVES-1:0] pool;
-            upper = eligible_vector & ~((WAVES'(1) << turn_pointer) - WAVES'(1));
-            pool = (upper != '0) ? upper : eligible_vector;
+            below = (WAVES'(1) << turn_pointer) - WAVES'(1);
+            if ((preferred_vector & ~below) != '0)
+                pool = preferred_vector & ~below;
+            else if (preferred_vector != '0)
+                pool = preferred_vector;
+            else if ((eligible_vector & ~below) != '0)
+                pool = eligible_vector & ~below;
+            else
+                pool = eligible_vector;
             turn_vector = pool & (~pool + WAVES'(1));
         end
 
