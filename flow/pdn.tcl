@@ -23,9 +23,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Space the cuts of the upper vias
 # The default via arrays put V6 and V7 cuts 34 nm apart and V8 cuts too close
 # for the rule deck, so the cut pitch is set for those layers. The stack from
-# M5 to M8 is held to 8 rows, because its M6 landing may be at most 640 nm
-# tall and V7 needs the same rows as V6 to keep its M7 enclosure.
-set stack_rows 8
+# M5 to M8 has at most 8 rows (stack_rows), because its M6 landing may be at
+# most 640 nm tall and V7 needs the same rows as V6 to keep its M7 enclosure.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -40,6 +39,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $memory_stack_rows
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen

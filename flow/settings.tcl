@@ -84,7 +84,7 @@ set program_master   fakeram7_128x64
 set north_macro_gap  20.0
 set north_macro_channel 0.0
 set mesh_pitch       10.8
-set memory_stack_rows 8
+set stack_rows       8
 
 # Pins
 # The M4 and M5 tracks share an offset and pitch, which both the ports and

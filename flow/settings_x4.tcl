@@ -22,11 +22,12 @@ set north_macro_channel 5.4
 # 43.2 um pitch.
 set mesh_pitch   7.2
 
-# Over the banks M6 is the only horizontal signal layer, and the stacks from
-# the memories' M5 straps up to the denser mesh took a third of its tracks
-# there. Four rows of cuts a stack, half of the core grid's, still carry a
-# memory's current with little drop.
-set memory_stack_rows 4
+# The stacks from the M5 straps up to the denser mesh take M6 tracks with
+# their landings. Over the banks M6 is the only horizontal signal layer, and
+# eight-row stacks took a third of it there, and the scheduler and scalar unit
+# ran over beside the core straps. Stacks of four rows leave M6 its tracks and
+# still carry the current with little drop.
+set stack_rows 4
 
 # Clock tree
 # The 80 ps over every sink is split between 55 ps over the balanced sinks and
