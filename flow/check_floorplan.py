@@ -464,16 +464,19 @@ def check_north_memories(design):
     if len(staging) != 1 or len(program) != 1:
         raise CheckError(f"{len(staging)} {staging_master} and {len(program)} {program_master}, expected one each")
     faults = []
+    channel = round(setting(design.settings, "north_macro_channel", float) * layout["units"])
     staging_box = box_of(design, layout, staging[0])
-    if not 0 <= y1 - staging_box[3] < row_height(design, layout):
-        faults.append(f"staging memory top at {um(staging_box[3], layout):.3f} um, core top at {um(y1, layout):.3f} um")
+    if not 0 <= y1 - channel - staging_box[3] < row_height(design, layout):
+        faults.append(f"staging memory top at {um(staging_box[3], layout):.3f} um, core top at {um(y1, layout):.3f} um "
+                      f"less a channel of {um(channel, layout):.3f} um")
     program_box = box_of(design, layout, program[0])
     if program_box[1] < middle:
         faults.append(f"program store bottom at {um(program_box[1], layout):.3f} um, below the middle "
                       f"{um(middle, layout):.3f} um")
     if faults:
         raise CheckError("; ".join(faults))
-    return (f"staging memory top {um(y1 - staging_box[3], layout):.3f} um from the north edge, "
+    return (f"staging memory top {um(y1 - staging_box[3], layout):.3f} um from the north edge "
+            f"(channel {um(channel, layout):.3f} um), "
             f"program store from y = {um(program_box[1], layout):.3f} um in the north half")
 
 

@@ -69,29 +69,37 @@ if {[info exists ::env(CLOCK_TREE_BREAK)] && $::env(CLOCK_TREE_BREAK)} {
   }
 }
 
-# Clock the early captures one level earlier for the self-test
+# Clock the early captures earlier for the self-test
 # CLOCK_TREE_EARLY feeds each leaf buffer of the early input captures from the
-# net above its own, which the skew over all sinks must find.
-if {[info exists ::env(CLOCK_TREE_EARLY)] && $::env(CLOCK_TREE_EARLY)} {
+# net that many levels above its own, which the skew over all sinks or the
+# capture advance must find.
+if {[info exists ::env(CLOCK_TREE_EARLY)] && $::env(CLOCK_TREE_EARLY) > 0} {
   set raised 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_port_* [$inst getName]]} {
       continue
     }
     set input [$inst findITerm A]
-    set upper ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-        set upper [[[$iterm getInst] findITerm A] getNet]
+    set net [$input getNet]
+    for {set level 0} {$level < $::env(CLOCK_TREE_EARLY)} {incr level} {
+      set upper ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+          set upper [[[$iterm getInst] findITerm A] getNet]
+        }
       }
+      if {$upper eq "" || $upper eq "NULL"} {
+        break
+      }
+      set net $upper
     }
-    if {$upper ne "" && $upper ne "NULL"} {
+    if {$net ne [$input getNet]} {
       $input disconnect
-      $input connect $upper
+      $input connect $net
       incr raised
     }
   }
-  puts "clock tree: self-test, $raised leaf buffers of early captures fed one level further up"
+  puts "clock tree: self-test, $raised leaf buffers of early captures fed $::env(CLOCK_TREE_EARLY) levels further up"
 }
 
 # Collect the sinks of clk
