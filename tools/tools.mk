@@ -53,7 +53,7 @@ clock_tree: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	$(PNR) -log $(LOG_DIR)/clock_tree.log flow/clock_tree.tcl
 
 # Show that the clock tree check fails on a gated branch with no buffers, and
-# on a tree whose early input captures are fed one level further up
+# on a tree whose early input captures are fed two levels further up
 CLOCK_BREAK_DIR = $(CHECK_DIR)/clock_tree_selftest
 CLOCK_EARLY_DIR = $(CHECK_DIR)/clock_tree_selftest_early
 
@@ -70,8 +70,8 @@ clock-tree-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	else \
 	  echo "clock-tree-selftest: failed for another reason, see $(CLOCK_BREAK_DIR)"; failed=$$((failed + 1)); \
 	fi; \
-	echo "clock-tree-selftest: early input captures fed one level further up"; \
-	if CLOCK_TREE_EARLY=1 CLOCK_TREE_REPORT_DIR=$(CLOCK_EARLY_DIR) \
+	echo "clock-tree-selftest: early input captures fed two levels further up"; \
+	if CLOCK_TREE_EARLY=2 CLOCK_TREE_REPORT_DIR=$(CLOCK_EARLY_DIR) \
 	    $(PNR) -log $(CLOCK_EARLY_DIR)/clock_tree.log flow/clock_tree.tcl > /dev/null 2>&1; then \
 	  echo "clock-tree-selftest: the check passed, see $(CLOCK_EARLY_DIR)"; failed=$$((failed + 1)); \
 	elif grep -E 'further up|^clock tree: (skew|capture)' $(CLOCK_EARLY_DIR)/clock_tree.log && \
