@@ -4,7 +4,10 @@ Runs
 Each row is one run that decided something. Setup is the worst slack at SS
 and hold the worst at FF, in ps, from the flow's own timing on the stage
 reached (extracted parasitics from the ECO stage on) unless the row says
-sign-off. Overflow counts global-route tracks over the real capacity, DRC the
+sign-off. Overflow counts global-route tracks over the router's adjusted
+capacity on the first route of the global-route stage (the two-lane rows
+count them over the real capacity, and release 1.1's layout has 118 over the
+adjusted one), DRC the
 router's markers after detailed routing (the sign-off deck's in the sign-off
 rows), and area the standard cells without fill, taps or memories. Figures
 that involve the memories rest on their typical-only Liberty and are
@@ -35,6 +38,11 @@ x4 first pass, signoff  4       signoff +43   0   +11  85       0    11527    a0
 Two lanes, x4 in tree   2       final   +52   0   +10  0        0    8648     ed37e6e `four_lane_first_pass.rst`_
 x4 record, frozen die   4       signoff +43   0   +11  85       0    11527    cb85ce5 `four_lane_first_pass.rst`_
 Two lanes, signoff      2       signoff +64   0   +10  0        0    8660     cb85ce5 `four_lane_first_pass.rst`_
+x4 congestion trials    4       grt     +60   0   +10  1                      7fd1f0c `four_lane_congestion.rst`_
+x4 lost slots, 32 seeds 4       bench                                         2aa5cb6 `four_lane_seeds.rst`_
+x4 drain fix, first     4       grt     +63   0   +8   3                      2aa5cb6 `four_lane_congestion.rst`_
+x4 stacks of four rows  4       grt     +58   0   +10  1                      10cf5a1 `four_lane_congestion.rst`_
+x4 record 2.0, signoff  4       signoff +79   0   +10  1        0    11476    10cf5a1 `four_lane_congestion.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -45,8 +53,11 @@ with the derivative in the tree, and its final DEF is byte-equal to release
 1.1's. The overflow and
 router figures of the first two gated runs were not kept. The power baseline
 of release 1.0, split by group on the workload and idle, is
-`power_baseline.rst`_.
+`power_baseline.rst`_. The figures that the README gave for releases 1.0 and
+1.1 and for the four-lane first pass are kept in `release_history.rst`_.
 
+.. _four_lane_congestion.rst: four_lane_congestion.rst
+.. _four_lane_seeds.rst: four_lane_seeds.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
 .. _memory_pin_access.rst: memory_pin_access.rst
@@ -59,3 +70,4 @@ of release 1.0, split by group on the workload and idle, is
 .. _release_1_1.rst: release_1_1.rst
 .. _power_baseline.rst: power_baseline.rst
 .. _four_lane_first_pass.rst: four_lane_first_pass.rst
+.. _release_history.rst: release_history.rst

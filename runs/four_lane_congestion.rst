@@ -84,9 +84,45 @@ The trials ran at four to eight threads, so their placements differ in
 detail, and the residual count of a few tracks moves between them by about
 as much as between settings.
 
+Fixed RTL
+---------
+
+The four-lane RTL then changed to stop lost issue cycles (commit 2aa5cb6), and
+its first flow, with the channel, the memory stacks of four rows and the M6
+reserve (commit 7fd1f0c), ended global routing with 3 tracks over and 2 after
+the repair, all on M6 in the scheduler and scalar unit (x 34.2 um to 34.8 um,
+y 88.9 um to 92.3 um), beside the core grid's stacks, which still had eight
+rows::
+
+    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (55.9, 25.1) (58.1, 27.4) um: 100% of what detailed routing can fill; 0.0% of the die is above 100%.
+    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+
+With every stack at four rows (commit 10cf5a1) the same netlist ended the
+first route with one track over near the program store, and the repair's
+incremental route with none, with the tightest area at 99%:
+
+========================================== ======== ======== ============== ==========
+Run (fixed RTL)                            Overflow After    Tightest area  SS setup
+                                           (tracks) repair                  at GR (ps)
+========================================== ======== ======== ============== ==========
+Memory stacks of four rows (7fd1f0c)       3        2        100%           +63.1
+Every stack of four rows (10cf5a1)         1        0        99%            +58.1
+========================================== ======== ======== ============== ==========
+
 Fix
 ---
 
 ``flow/settings_x4.tcl`` takes a 5.4 um channel above the north memories, four
-cut rows in the stacks over the memories and a 15% reserve on M6. The
-two-lane slice keeps its settings, and its layout is unchanged.
+cut rows in every stack from M5 to M8 (``stack_rows``) and a 15% reserve on
+M6. The two-lane slice keeps its settings, and its layout is unchanged. The
+static drop that the shorter stacks leave is read at sign-off.
+
+The record run of the four-lane slice at 10cf5a1 (``make signoff
+TOP=shader_slice_x4 SIGNOFF_ARGS=--record``, from an empty build folder)
+rebuilt this layout and ended global routing with none over after the
+repair, detailed routing with 0 violations, and sign-off with ``SIGNOFF PASS
+shader_slice_x4: 28 passed``. Setup at SS went from +42.6 ps in the record run
+at cb85ce5 to +78.9 ps, and the drop from 1.66% and 2.50% to 1.86% and 2.69%
+of VDD and VSS, the cost of the shorter stacks.
+

@@ -16,20 +16,20 @@ shader_slice,setup_slack_ns,0.063594
 shader_slice,synth_cells,40721
 shader_slice,timed_endpoints,68626
 shader_slice,wire_length_um,406415
-shader_slice_x4,bench_cycles_per_quad,15.92
+shader_slice_x4,bench_cycles_per_quad,15.81
 shader_slice_x4,bench_dependent_issue_cycles,7
 shader_slice_x4,bench_lanes,4
-shader_slice_x4,cell_area_um2,11527.1
+shader_slice_x4,cell_area_um2,11475.9
 shader_slice_x4,core_area_um2,24568.3
-shader_slice_x4,cycles_per_quad_at_4_lanes,15.92
+shader_slice_x4,cycles_per_quad_at_4_lanes,15.81
 shader_slice_x4,die_area_um2,25969.2
 shader_slice_x4,excepted_endpoints,192
 shader_slice_x4,exceptions,7
-shader_slice_x4,hold_slack_ns,0.010554
+shader_slice_x4,hold_slack_ns,0.009777
 shader_slice_x4,max_delays_ns,1.25
 shader_slice_x4,period_ns,1.25
-shader_slice_x4,power_mw,76.1899
-shader_slice_x4,setup_slack_ns,0.04257
-shader_slice_x4,synth_cells,55802
-shader_slice_x4,timed_endpoints,90058
-shader_slice_x4,wire_length_um,525490
+shader_slice_x4,power_mw,76.0256
+shader_slice_x4,setup_slack_ns,0.078864
+shader_slice_x4,synth_cells,55403
+shader_slice_x4,timed_endpoints,90226
+shader_slice_x4,wire_length_um,526006
