@@ -8,11 +8,16 @@ plan was then fixed. Rows R1 to R14 are the findings of that review. Rows S1 to
 S3 are cases found in a second reading of the plan and the requirements. Rows
 P1 to P5 are faults found in the plan of the power recovery of release 1.1.
 Rows X1 to X4 are the faults found in the plan of the four-lane slice
-``shader_slice_x4``.
+``shader_slice_x4``, and row X5 one found in its workload over
+texture-latency seeds after its first full pass.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
-argument. The status says whether that test or run has passed, and where.
+argument. Both levels run the same twelve bench runs, the two-lane slice on its
+locked bench and the four-lane slice on its own. The status says whether that
+test or run has passed, and where. "Both levels" means the two-lane slice in
+release 1.1's run at 3de7bba and the four-lane slice in its record run at
+cb85ce5.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +38,7 @@ argument. The status says whether that test or run has passed, and where.
        for the whole slot, and the control fields travel with each pixel. The
        dependent issue distance stays 7.
      - ``+test=broadcast``, ``+test=dependent``
-     - passed
+     - passed, both levels
    * - R2
      - ``t0*t4 + t8`` needs three words of one bank, and a doubled slot reads
        only two, so one operand is stale. A FETCH of (t0, t4) needs two words
@@ -45,7 +50,7 @@ argument. The status says whether that test or run has passed, and where.
        full rate, and the throughput workload keeps to it.
      - ``+test=conflict``, with m = 2 and 3 for FMA and FETCH and the slot
        length measured
-     - passed
+     - passed, both levels
    * - R3
      - FMAs writing t0, t4, t1 and t5 keep one bank's write port busy for 16
        cycles while attribute beats arrive with ``attr_ready`` high. No half
@@ -55,7 +60,7 @@ argument. The status says whether that test or run has passed, and where.
        and the registered ``attr_ready`` is low while the buffer is full.
      - ``+test=attrload``, with waves loaded while others keep a write port
        busy and random ``attr_valid``
-     - passed
+     - passed, both levels
    * - R4
      - The hold closes the lane clock gate, so the collector skid loses the
        read sampled before the hold and the write-port registers stop the
@@ -67,7 +72,7 @@ argument. The status says whether that test or run has passed, and where.
        in cycles without a hold.
      - ``+test=backpressure``, with the hold on each phase of a slot while
        texels and attributes arrive
-     - passed
+     - passed, both levels
    * - R5
      - With two FETCHes a wave and four staging regions of 16 texels, a region
        lives about L + 28 cycles for a texture latency of L cycles. At L = 200
@@ -78,7 +83,7 @@ argument. The status says whether that test or run has passed, and where.
        workload's texture model stays within it.
      - ``+test=workload`` (cycles_per_quad), ``+test=latency`` for a longer
        latency with the rate falling and no deadlock
-     - passed
+     - passed, both levels
    * - R6
      - A hold freezes a wave's last FMA write-backs after its end EXPORT has
        read. The slot is freed, a new wave loads t12, and the frozen
@@ -90,7 +95,7 @@ argument. The status says whether that test or run has passed, and where.
        is outstanding.
      - ``+test=slotfree``, with a hold right after an end EXPORT while the
        next wave's attributes wait
-     - passed
+     - passed, both levels
    * - R7
      - A wave has two quads outstanding when ``rst_n`` pulses. A new wave
        reserves the same quad slot, and the old texels arrive and are drained
@@ -101,7 +106,7 @@ argument. The status says whether that test or run has passed, and where.
        request made before a core reset may arrive after it.
      - ``+test=core_reset``, in mid-traffic with the bench models reset with
        the core and an access in the first cycle after reset
-     - passed
+     - passed, both levels
    * - R8
      - The core commits an odd half and raises its acknowledge, and a core
        reset clears the acknowledge before the ring side sees it. The request
@@ -114,7 +119,7 @@ argument. The status says whether that test or run has passed, and where.
        runs.
      - ``+test=core_reset``, with the reset at each step of a transfer,
        ``+test=ring_reset``
-     - passed
+     - passed, both levels
    * - R9
      - Constant c5 gets write A, refused while the transfer is busy, and then
        write B, accepted. The retried A overwrites B. A refused odd half that
@@ -123,7 +128,7 @@ argument. The status says whether that test or run has passed, and where.
      - The ring master keeps at most one unacknowledged write for each slice,
        a condition stated in the Shader slice interface.
      - ``+test=ring_busy``
-     - passed
+     - passed, both levels
    * - R10
      - About 8,600 scan flip-flops alone take about 3,130 um2, so the cells
        come to about 6,400 um2 and a core of 150 um by 100 um starts at 62%
@@ -151,7 +156,8 @@ argument. The status says whether that test or run has passed, and where.
        on its M9 straps. The drop above them is in the array's budget, and the
        power plan gives the feed points and their pitch.
      - IR-drop check of the sign-off, with those feed points as the sources
-     - passed, 2.17% and 2.71% in runs/second_signoff.rst
+     - passed, both levels (VDD and VSS 2.10% and 2.63% at two lanes, 1.66%
+       and 2.50% at four)
    * - R13
      - The sign-off cell limit of 100,000 lets a netlist far above 50,000
        cells pass, and the limits carry no insertion delay or skew goal.
@@ -162,7 +168,8 @@ argument. The status says whether that test or run has passed, and where.
        script measures insertion delay (at most 350 ps at SS) and skew (at
        most 80 ps), and a miss is listed as pending.
      - First synthesis run, clock-tree script on every routed run
-     - passed, 261.5 ps and 39.3 ps in runs/second_signoff.rst
+     - passed, both levels (324.5 ps and 79.0 ps over all sinks at two lanes,
+       316.0 ps and 45.1 ps at four)
    * - R14
      - At 57,500 cells or more with four lanes, the LANES rule selects two
        lanes and halves the rate.
@@ -184,7 +191,7 @@ argument. The status says whether that test or run has passed, and where.
        for the hold. The Shader slice interface states this as the exception
        to the port rule.
      - ``+test=backpressure``, with each quad checked to transfer once
-     - passed
+     - passed, both levels
    * - S2
      - After ``rst_n`` falls, the ring side's synchronized copy of the core
        state stays high for a few ring cycles. A write accepted then is
@@ -195,7 +202,7 @@ argument. The status says whether that test or run has passed, and where.
        the ring side, which first stops accepting and drains its transfer.
        Short core resets are latched until the handshake completes.
      - ``+test=core_reset``
-     - passed
+     - passed, both levels
    * - S3
      - The core's request synchronizer leaves a core reset at 0 while the
        detector leaves it as "request already taken". A request still high
@@ -206,7 +213,7 @@ argument. The status says whether that test or run has passed, and where.
        already taken".
      - ``+test=core_reset``, with the reset at each ``clk`` offset of a
        transfer
-     - passed
+     - passed, both levels
    * - P1
      - The floorplan sizes the core from the synthesized cell area at 54%
        and rounds it to the site grid on every run. Clock gating removes
@@ -218,7 +225,8 @@ argument. The status says whether that test or run has passed, and where.
        figures and reports the starting utilization.
      - ``make check-floorplan``; ``make check-floorplan-selftest``, whose
        outline widened by one 0.054 um step fails
-     - passed, closure run at 2d151a2
+     - passed, closure run at 2d151a2; four lanes (outline 196.29 um by
+       132.30 um) in the record run at cb85ce5
    * - P2
      - The tree builder can leave a net behind a clock gate with no buffer,
        and sign-off fails a register clocked straight from a gate. A gated
@@ -230,7 +238,8 @@ argument. The status says whether that test or run has passed, and where.
      - ``make clock_tree``, with the bare nets counted;
        ``make clock-tree-selftest``, which takes the buffers off one gated
        branch
-     - passed, closure run at 2d151a2
+     - passed, closure run at 2d151a2; four lanes in the record run at
+       cb85ce5 (0 bare nets)
    * - P3
      - A timing report from ``exp_ready`` or ``tex_req_ready`` stops at its
        port flip-flop, so it never shows whether the hold reaches the
@@ -242,7 +251,8 @@ argument. The status says whether that test or run has passed, and where.
        and the ready ports to the gate enables and output registers that
        they load directly, with no exception on the stall nets.
      - ``make stall-paths``; ``make stall-paths-selftest``
-     - passed, closure run at 2d151a2
+     - passed, closure run at 2d151a2; four lanes in the record run at
+       cb85ce5 (7 ``pipe_hold`` copies, 356 gates reached)
    * - P4
      - Clocking every port register early to win hold on the input paths
        takes output hold away ps for ps from the registers that drive
@@ -252,7 +262,9 @@ argument. The status says whether that test or run has passed, and where.
        earlier clock. Output drivers stay on the tree's own leaves.
      - ``port clocking`` lines of the clock tree stage log; sign-off
        ``hold`` and ``output_hold`` at FF
-     - passed, closure run at 2d151a2
+     - passed, closure run at 2d151a2; four lanes in the record run at
+       cb85ce5 (234 input captures moved; hold +10.6 ps and output hold
+       +53.2 ps at FF)
    * - P5
      - A scan chain reordered after the clock tree is handed off in an
        order that the scan shift simulation, run on the placed netlist,
@@ -262,7 +274,8 @@ argument. The status says whether that test or run has passed, and where.
        scan shift simulation and the chain check read the final netlist
        and chain file.
      - ``make scan-sim`` and ``make check-floorplan`` on the final layout
-     - passed, closure run at 2d151a2
+     - passed, closure run at 2d151a2; four lanes in the record run at
+       cb85ce5 (8 of 8 chains)
    * - X1
      - The clock tree check leaves the input captures clocked early on
        purpose out of the skew. In release 1.1 the latest sink arrived at
@@ -277,7 +290,8 @@ argument. The status says whether that test or run has passed, and where.
      - ``make clock_tree``, which reports the spread over all sinks and
        fails on it; ``make clock-tree-selftest``, with a tree whose early
        captures exceed the split
-     - passed, first four-lane pass at a0cd9ce (45.1 ps over all sinks, lead -0.5 ps; self-test 2 of 2)
+     - passed, four-lane record run at cb85ce5 (45.1 ps over all sinks and
+       over the balanced ones, capture advance -0.5 ps; self-test 2 of 2)
    * - X2
      - The outline estimate scaled the two-lane gated synthesis area, which
        includes the 2,842 um2 of macros, and added the macros again, giving
@@ -288,7 +302,8 @@ argument. The status says whether that test or run has passed, and where.
        then fixed.
      - ``make check-floorplan TOP=shader_slice_x4``, which reports the
        starting utilization
-     - passed, first four-lane pass at a0cd9ce (53.9% at the floorplan)
+     - passed, four-lane record run at cb85ce5 (53.9% at the floorplan on
+       the outline fixed at the freeze)
    * - X3
      - With two FETCHes a wave and a texture latency of 200 cycles, the 16
        quad slots keep four FETCHes in flight for L + T = 220 cycles, so a
@@ -300,7 +315,8 @@ argument. The status says whether that test or run has passed, and where.
        it.
      - Four-lane bench, ``+test=latency`` with a latency of 200 cycles,
        which records the rate and ends without a deadlock
-     - passed, first four-lane pass at a0cd9ce (28.63 cycles a quad)
+     - passed, four-lane record run at cb85ce5 (28.63 cycles a quad at a
+       latency of 200 cycles)
    * - X4
      - A 16-instruction program that keeps the operand placement rule, with
        13 FMA-class results written to even temporaries, two FETCHes and
@@ -313,4 +329,22 @@ argument. The status says whether that test or run has passed, and where.
      - Four-lane bench, ``+test=conflict`` with a program that breaks the
        rule, which runs slower without a deadlock, and the workload's count
        of writes per bank
-     - passed, first four-lane pass at a0cd9ce (21.27 cycles a quad; the workload writes at most 44 of 64 a bank)
+     - passed, four-lane record run at cb85ce5 (21.27 cycles a quad with 68
+       writes a wave into one bank; the workload writes at most 44 of 64)
+   * - X5
+     - At four lanes a run of FMA results to one bank parity keeps every
+       pair from draining, after which the rotating drain pick takes texels
+       by index, so a FETCH's quad slots stay busy up to 168 cycles against
+       the 128 that four FETCHes in flight allow. A third FETCH or EXPORT
+       in consecutive slots meets both queue rows occupied and holds the
+       pipe a cycle. The workload lost 31 issue cycles on 10 of 32 seeds.
+     - medium
+     - At four lanes the drain takes the oldest FETCH's texels first, and
+       the scheduler keeps back a third FETCH or EXPORT in a row while
+       another wave can issue.
+     - ``make lost-slots``: the workload on texture-latency seeds 1 to 32
+       with an issue monitor that fails on any lost cycle in the window;
+       ``make lost-slots-selftest``, with the oldest-first issue order
+     - passed at 2aa5cb6 (no lost cycle on seeds 1 to 32 nor on held-out
+       seeds 33 to 48; the self-test sees the oldest-first order lose
+       cycles on 10 seeds)

@@ -220,8 +220,8 @@ Four-lane slice
 LEF macro, Liberty cell and netlist module are named ``shader_slice_x4``, and
 its Liberty libraries ``shader_slice_x4_ss`` and ``shader_slice_x4_ff``. The
 rules of the sections above hold for it, except for the figures given here.
-They come from the four-lane record run at commit cb85ce5, its views and its
-sign-off, and will be refreshed from the release run.
+They come from the four-lane record run at commit 10cf5a1, its views and its
+sign-off.
 
 Four-lane placement
 ~~~~~~~~~~~~~~~~~~~
@@ -280,7 +280,7 @@ every copy in R0. The supply pins of the abstract are 26 VDD and 27 VSS straps
 on M9, 1.92 um wide, each running from 2.15 um to 130.15 um.
 
 Every sixth strap takes a bump at the 43.2 um pitch. The static IR drop of
-the four-lane slice is 1.66% of VDD and 2.50% of VSS with these feed points:
+the four-lane slice is 1.86% of VDD and 2.69% of VSS with these feed points:
 
 ===== ===================== ===================== ====================
 Rail  x of the feed points  y of the feed points  Points on one copy
@@ -293,9 +293,9 @@ The coordinates count from the array's origin, as for the two-lane slice. The
 phases differ from the two-lane slice's, so a bump pattern drawn for one level
 does not serve the other.
 
-At the sign-off workload the four-lane slice draws 76.19 mW at TT, 61.89 mW of
-it in the memories. That is 108.8 mA on each rail at 0.7 V, 3.48 A for the 32
-copies and 7.3 mA on average at each feed point of either rail.
+At the sign-off workload the four-lane slice draws 76.03 mW at TT, 61.89 mW of
+it in the memories. That is 108.6 mA on each rail at 0.7 V, 3.48 A for the 32
+copies and 7.2 mA on average at each feed point of either rail.
 
 Four-lane clocks
 ~~~~~~~~~~~~~~~~
@@ -308,10 +308,10 @@ Four-lane clocks
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     237.8     297.1   315.3   135.5     167.6   177.9
-West attributes   clk       153     241.0     282.5   288.0   135.6     162.0   165.7
-East export       clk       287     235.0     282.9   300.6   134.8     160.1   169.6
-Ring              ring_clk  96      121.3     141.2   142.1   68.4      79.1    79.9
+North texture     clk       349     239.8     304.1   332.5   136.8     170.1   185.5
+West attributes   clk       153     247.3     295.1   300.0   142.9     169.5   172.5
+East export       clk       287     245.9     296.4   315.5   141.9     169.5   180.3
+Ring              ring_clk  96      122.7     144.2   145.3   68.4      79.5    80.2
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.
@@ -323,7 +323,7 @@ Four-lane ring, scan and resets
 ``ring_out_*`` from 101.8 um to 127.0 um. Close the ring in the order of
 `Ring`_. At 259.2 um by 172.8 um a hop to the copy above is about 200 um long
 and a hop along a row about 350 um. At SS the models leave a hop's wire and any
-repeaters up to 4.38 ns, and at FF the worst hop keeps 108.2 ps of hold slack,
+repeaters up to 4.41 ns, and at FF the worst hop keeps 108.2 ps of hold slack,
 so no hop needs delay.
 
 The chains and their joining follow `Scan and resets`_, with these lengths:
@@ -331,8 +331,8 @@ The chains and their joining follow `Scan and resets`_, with these lengths:
 ============ ============ ====== ==========================
 Chain        Clock        Flops  Output after shifting
 ============ ============ ====== ==========================
-0 to 2, 4, 5 ``clk``      2415   inverted
-3, 6         ``clk``      2416   as shifted in
+0, 1, 3, 5   ``clk``      2420   as shifted in
+2, 4, 6      ``clk``      2421   inverted
 7            ``ring_clk`` 145    inverted
 ============ ============ ====== ==========================
 

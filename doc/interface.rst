@@ -7,8 +7,9 @@ edge sends the attribute beats that start each wave, and the configuration ring
 enters and leaves on the same edge. The render back end takes the exported
 colors on the east edge. Reset and scan enter on the south edge. The ports are
 the same for every value of ``LANES``, so the four-lane slice
-``shader_slice_x4`` has the interface of ``shader_slice`` and differs only in
-rate and in the texture latency that it hides.
+``shader_slice_x4`` has the ports of ``shader_slice``. The two levels differ
+in rate, in the issue distance and queue holds that follow from the rate, and
+in the texture latency that they hide (Two levels).
 
 The data ports run on ``clk`` and use valid and ready. A transfer happens at a
 rising edge of ``clk`` at which valid and ready are both high. Once the slice
@@ -211,7 +212,42 @@ When ``exp_ready`` or ``tex_req_ready`` stays low until the quads already past
 issue could overflow its queue, the whole vector pipeline holds from the next
 cycle. A stall on one of the two ports therefore also stops the traffic on the
 other. Texel returns, the drain into the temporaries, attribute loads and the
-ring keep running during a hold.
+ring keep running during a hold. The pipeline can also hold with both ports
+ready, when an EXPORT or FETCH closely follows another of its kind. Two levels
+gives when.
+
+Two levels
+----------
+
+The table gives what differs between the two levels at the ports. The
+figures hold for a 16-instruction program that keeps the operand placement
+rule and, at four lanes, the destination rule of the specification. The
+texture latency that each level hides at the full rate is a condition on the
+texture unit, given under Conditions on the neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``shader_slice``
+     - ``shader_slice_x4``
+   * - Lanes, and cycles a vector instruction holds them
+     - 2, 8 cycles
+     - 4, 4 cycles
+   * - Export rate at the full rate
+     - A quad every 32 cycles
+     - A quad every 16 cycles
+   * - Dependent issue distance, from a vector instruction to the next one
+       of the same wave that reads its result
+     - 8 cycles
+     - 7 cycles
+   * - EXPORT or FETCH in the slot right after another of its kind, port ready
+     - The vector pipeline holds for about four cycles, because the queue's
+       single row leaves in quad order and quads 1 and 3 are complete only
+       with the last pixel
+     - No hold. A third one in the next slot holds for one cycle, so a run
+       of them in every slot moves 8 quads in 9 cycles
 
 Configuration ring
 ------------------
@@ -414,9 +450,11 @@ These figures are fixed with the RTL and given in the specification.
    * - Accepted ring write to the register written in ``clk``
      - Shader slice specification, Configuration ring
    * - Texture request queue depth
-     - Shader slice specification, Export path and backpressure
+     - Shader slice specification, Export path and backpressure (two lanes)
+       and Output queues at four lanes
    * - Export queue depth
-     - Shader slice specification, Export path and backpressure
+     - Shader slice specification, Export path and backpressure (two lanes)
+       and Output queues at four lanes
    * - Shortest low time of ``rst_n`` and ``ring_rst_n``
      - Shader slice specification, Resets
    * - ``rst_n`` rising to ``attr_ready`` and ``tex_rsp_ready`` high
@@ -434,10 +472,12 @@ Clocks and hand-off
 tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
 skew, to balance with the neighbouring slices and the texture unit.
 
-The insertion delay of the registers behind each port group, as the views of
-the release layout give it, is listed below. Each corner is measured in a
-session of its own. Early is the earliest early arrival, Mean and Late are the
-mean and the latest late arrival, all with the 5% OCV derate, in ps.
+The insertion delay of the registers behind each port group of the two-lane
+slice, as the views of release 1.1's layout (commit 3de7bba) give it, is
+listed below. The four-lane slice's figures are given in the specification,
+Hand-off of the four-lane slice. Each corner is measured in a session of its
+own. Early is the earliest early arrival, Mean and Late are the mean and the
+latest late arrival, all with the 5% OCV derate, in ps.
 
 ================= ========= ======== ======= ======= ======== ======= =======
 Group             Clock     SS early SS mean SS late FF early FF mean FF late
@@ -449,12 +489,17 @@ Ring              ring_clk  138.6    160.3   161.2   79.0     90.7    91.3
 ================= ========= ======== ======= ======= ======== ======= =======
 
 ``make views`` writes these figures for the current layout into
-``build/views/shader_slice_insertion_ss.rpt`` and ``_ff.rpt``. The
-integration notes say how the array's tree balances to them.
+``build/views/shader_slice_insertion_ss.rpt`` and ``_ff.rpt``, and ``make
+views TOP=shader_slice_x4`` into ``build/x4/views/shader_slice_x4_insertion_ss.rpt``
+and ``_ff.rpt``. The integration notes say how the array's tree balances to
+them.
 
 The static IR drop of the slice is held within 3% of each rail, measured from the
 points at which the shader array's grid lands on the slice's M9 straps. The
 drop of the array's grid above those points is in the array's budget.
+
+Each level has its own views, with its own macro name (``shader_slice`` or
+``shader_slice_x4``) in the LEF, GDS, Liberty and netlist.
 
 ============== =================================================================
 View           Content

@@ -421,11 +421,22 @@ gate, and ``make stall-paths`` reports those paths at SS.
 Size
 ----
 
-The plan estimated about 52,000 cells at four lanes. The first synthesis of the
-whole slice counted 75,569 cells at four lanes and 60,077 at two. After the RTL
-was completed, synthesis counted 68,788 and 58,258. The rule is to build the
-lane count whose cell count is nearer 50,000, so the slice is built with two
-lanes. Both counts are recorded in the run table.
+The slice was estimated at about 50,000 cells, and the plan counted about
+52,000 at four lanes. The lane count was set once, from the synthesis of the
+completed RTL, by building the count nearer 50,000. Without clock gating
+that synthesis counted 68,788 cells at four lanes and 58,258 at two, so
+``shader_slice`` is built with two lanes and is the slice sized to the
+estimate. The run table records both counts.
+
+The four-lane slice ``shader_slice_x4`` is a derivative at the planned lane
+count, and its counts do not reopen that choice. With release 1.1's settings,
+which infer clock gates, the four-lane RTL counts 55,413 cells (55,812 at its
+freeze, commit 9d66c35, before the drain fix of commit 2aa5cb6) and the
+two-lane slice 40,731, both with the ten memories. Size of the four-lane slice
+gives the four-lane count by unit.
+
+The table compares the plan with the first four-lane synthesis of the
+completed RTL, without clock gating and before the second queue rows.
 
 ================================ =============== ===============
 Unit                             Plan, 4 lanes   Synthesis, 4 lanes
@@ -554,9 +565,17 @@ that issued the last vector instruction, and the first ready wave issues.
 Scalar instructions still issue oldest first. Oldest first lets the older waves
 reach their phase boundaries together, and their FETCHes then hold all 16 quad
 slots for about 80 cycles while the younger waves wait with a FETCH at their
-head, which cost the workload about 37 issue slots in 450 quads. With turns,
-each wave keeps a share of the slots, its texture latency hides behind the
-other waves, and the FETCHes no longer come in bursts.
+head, which cost the workload about 37 issue cycles (9 slots) in 450 quads.
+With turns, each wave keeps a share of the slots, its texture latency hides
+behind the other waves, and the FETCHes no longer come in bursts.
+
+A FETCH or EXPORT that would be the third of its kind in consecutive slots is
+kept back while another wave can issue a vector instruction. Both rows of its
+queue would still be occupied when it reaches the collector, and the queue
+would hold the pipe for a cycle (see Output queues at four lanes). The run is
+taken from the issue register, a cycle after the grant, so that the rule adds
+no logic to the issue path, and an idle cycle of the lanes ends it. With no
+other wave ready the instruction issues and takes the hold.
 
 Output queues at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,29 +654,74 @@ about 220) a wave's two FETCHes take ``2 x 220 / 4 = 110`` cycles, about 27.5
 cycles a quad. Waves then wait at their phase boundaries without a deadlock. The
 interface document states the bound as a condition on the texture unit.
 
+The bound holds only if T, the drain from the last texel to the free quad
+slot, stays short. At four lanes one FMA-class result fills one bank of every
+pair for a whole slot, so a run of results to one bank parity can keep every
+pair from draining for tens of cycles. The drain therefore takes the texels of
+the oldest FETCH first. Each quad slot counts the FETCHes reserved after its
+own, up to three, which orders them exactly because at most four FETCHes hold
+quad slots. Of the texels whose pair has room, the drain picks among those of
+the oldest FETCH that has one, starting after its last pick, and takes a
+younger FETCH's texel only when no older one has room, so it never waits.
+After a write-back run the quad slots then free in the order in which they
+were reserved. At two lanes a result spreads over two pairs, and the drain
+keeps its rotating pick.
+
+Throughput at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In steady state the lanes take a vector instruction every slot of 4 cycles,
+so a 16-instruction program exports a quad every 16 cycles exactly when no
+slot is lost. The bench measures the workload over the exports of quads 32
+to 480 (448 quads), and the cycles in that window are 4 for each vector
+instruction issued in it plus the lost cycles. The figure is therefore
+16 + (4 (I - 1792) + lost) / 448, where I is the number of vector instructions
+issued in the window. I differs from 112 programs of 16 instructions by how
+far ahead of their exports the waves in flight stand at the two edges of the
+window, which the texture latency moves, and each instruction of difference
+is worth 0.009 cycles a quad.
+
+An issue monitor, bound into the four-lane bench by the project's own check,
+counts the cycles in the window in which the lanes do not move on while a
+wave holds a vector instruction at its head, ready or not, and fails the
+workload on any. Over texture-latency seeds 1 to 32 no cycle is lost, and the
+figure reads 15.81 to 16.04 (mean 15.93), 15.81 on seed 1, the seed that
+sign-off reads. The spread is that of I alone, from -21 to +5 instructions.
+Held-out seeds 33 to 48 lose no cycle either and read 15.87 to 16.07. Six of
+seeds 1 to 32 and two of the held-out seeds read above 16.00 with no lost
+cycle, so the goal of 16 cycles a quad is met by the rate, and the bench's
+figure on a single seed may read up to about 0.1 either side of it. The table
+of every seed and the run that made it are in the run table (four-lane
+workload over texture-latency seeds, at commit 2aa5cb6).
+
 Size of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the four-lane slice with release 1.1's settings (inferred clock
 gates of 8 to 64 bits, the instantiated gates kept, test enables on
-``scan_en`` in the layout) counts 55,812 cells and 9,040 um2 of standard cells
-less the macros. The plan counted about 54,000 cells and 8,700 um2, and the
-specification's estimate for four lanes is 50,000 cells. The limit on cells is
-the two-lane slice's 100,000. The second queue rows add about 2,150 flip-flops.
+``scan_en`` in the layout) counted 55,812 cells at the RTL freeze (commit
+9d66c35), the ten memories among them, and 9,040 um2 of standard cells less
+the macros. The drain order and issue rule that stop lost issue cycles
+(commit 2aa5cb6, see Texture latency at four lanes) bring it to 55,413 cells
+and 8,931 um2, because synthesis optimizes across the units and the new logic
+adds only 36 registers. The sign-off command counts the cells without the
+memories. The plan counted about 54,000 cells and 8,700 um2, and the estimate
+for four lanes is 50,000 cells. The limit on cells is the two-lane slice's
+100,000. The second queue rows add about 2,150 flip-flops.
 
-=================================== ===========
-Unit                                Cells
-=================================== ===========
-Lanes (collectors and FMAs), four   25,666
-texture_unit                        10,528
-wave_scheduler                      3,850
-attribute_loader                    3,809
-color_exporter and queue            3,749
-scalar_alu and scalar registers     3,407
-Configuration, ring and transfer    1,169
-Top-level glue and port inverters   3,634
-Total                               55,812
-=================================== ===========
+=================================== =========== ===========
+Unit                                At freeze   At 2aa5cb6
+=================================== =========== ===========
+Lanes (collectors and FMAs), four   25,666      25,112
+texture_unit                        10,528      10,431
+wave_scheduler                      3,850       3,967
+attribute_loader                    3,809       3,818
+color_exporter and queue            3,749       3,763
+scalar_alu and scalar registers     3,407       3,377
+Configuration, ring and transfer    1,169       1,167
+Top-level glue and port inverters   3,634       3,778
+Total                               55,812      55,413
+=================================== =========== ===========
 
 Synthesis infers 303 clock gates over 13,602 register bits beside the 20
 instantiated ones. The smallest enable set at four lanes is 16 bits, so no
@@ -666,18 +730,77 @@ gated clock drives ten registers or fewer.
 Floorplan of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The order of the units follows the data flow of the two-lane slice, with a lane
-over each bank pair. Banks 2l and 2l+1 stand along the south edge with lane l's
-collector in the channel between them (17.2 um to 17.3 um) and its FMA north of
-them. The staging memory sits at the north edge west of the middle, facing the
-texture pins, and the program store east of the middle. The exporter's queue
-lies at the east edge, and the attribute loader and ring node at the west edge.
-The pins keep the groups and edges of the two-lane slice. The placer holds the
-units in place with the macros and pins alone, and it puts the scheduler and
-the scalar unit north-west of the middle rather than above lanes 1 and 2.
-Region constraints that held them there were tried on the placed design and
-cost timing, because they keep repair buffers out (a box for the scheduler
-gave -120 ps of setup, and a column for each lane -460 ps).
+The macros follow the data flow of the two-lane slice, with one bank pair a
+lane. Banks 2l and 2l+1 of lane l stand flush with the south edge and face a
+channel of 17.2 um to 17.3 um, and the four pairs fill x = 30.16 um to
+166.14 um up to y = 35.76 um. The staging memory sits at the north edge west
+of the middle (x = 69.79 um to 78.15 um), facing the texture pins, and the
+program store east of the middle (x = 118.13 um to 134.85 um), both 5.4 um
+(20 rows) below the core edge. The pins keep the groups and edges of the
+two-lane slice. The texture request wires run from the request queue, east of
+the staging memory, to pins over it and west of it, and the channel above the
+north memories carries them. With the memories at the core edge, as in the
+record run at cb85ce5, those wires passed through the 2.16 um margin and over
+the staging memory on M6, and global routing overflowed there by 85 tracks.
+
+No region constraint holds the logic, so the placer arranges the units around
+the macros and pins. The layout of the record run at 10cf5a1 places them as
+follows (``flow/unit_report.py`` on its final DEF). A unit counts the placed
+cells that carry its name. The 9,936 buffers that the layout adds and the
+3,737 cells of top-level logic are left out. The box holds the middle 80% of
+a unit's cells on each axis, and the middle of the die is at x = 98.1 um.
+
+====================== ====== ============== =============== ==============
+Unit                   Cells  Centroid (um)  Box x (um)      Box y (um)
+====================== ====== ============== =============== ==============
+wave_scheduler         3,973  41.4, 90.3     6.9 to 91.6     71.3 to 111.0
+scalar_alu             3,440  38.5, 99.9     23.5 to 54.2    79.1 to 123.4
+texture_unit           10,733 75.7, 65.2     13.4 to 143.6   22.4 to 119.9
+attribute_loader       3,818  66.1, 27.0     16.9 to 118.5   10.8 to 42.1
+color_exporter         3,755  174.8, 83.3    160.9 to 189.1  62.4 to 104.0
+Ring and configuration 1,169  46.7, 106.8    3.8 to 111.2    93.7 to 117.7
+Lane 0                 6,315  57.4, 55.9     42.7 to 72.7    32.4 to 74.0
+Lane 1                 6,252  102.8, 66.7    86.3 to 120.7   46.7 to 84.8
+Lane 2                 6,200  139.6, 59.5    121.3 to 154.2  42.4 to 79.9
+Lane 3                 6,264  167.0, 36.2    143.4 to 185.3  18.1 to 51.8
+====================== ====== ============== =============== ==============
+
+The lanes stand in order over their bank pairs, each 10 um to 25 um east of
+the middle of its pair. Most of the logic of each lane's bank wrappers
+(``g_bank``, about 300 cells a lane, 235 to 266 of them below the top of the
+banks) lies in its channel, but part of lane 3's lies in lane 2's (its box
+reaches west to x = 115.7 um). The collectors lie just north of the banks,
+except that 392 cells of lane 0's collector and 723 of lane 3's (of about
+2,250 each) lie in their channels. The multiply-adds of lanes 0 to 2 lie north
+of their collectors, and lane 3's lies east of the bank row at the east edge
+(x = 170 um to 187 um, 1,744 of its 3,581 cells below the top of the banks),
+south of the exporter.
+
+The scheduler and the scalar unit sit north-west of the middle, among the
+ring and configuration logic, where the plan drew them in the middle above
+lanes 1 and 2. Region constraints that held them there were tried on the
+trial placement and cost setup, because they act as fences and keep repair
+buffers out. A box for the scheduler gave -120 ps and a column for each lane
+-460 ps, where the placement without them kept +31.8 ps (run record
+"Four-lane slice, first full pass", Trial placement).
+
+Parts of the texture unit and the attribute loader lie among the bank pairs,
+below the top of the banks:
+
+================ ====== ============== ============ =================
+Unit             Cells  Below the top  In channels  West of the banks
+================ ====== ============== ============ =================
+texture_unit     10,733 2,082          1,798        284
+attribute_loader 3,818  2,862          1,907        955
+================ ====== ============== ============ =================
+
+In the channels lie the write queues that each of the two units keeps for
+every bank (``queue_data``, two 64-bit entries a bank), most of each in the
+channel of its own bank's pair. 1,082 of the texture unit's 1,231 queue cells
+and 934 of the loader's 1,024 lie below the top of the banks. West of bank 0,
+beside the attribute pins, lie the loader's beat buffer (``entry_data``, 251
+of 256 cells) and port register (``port_data``, 90 of 128), with part of the
+loader's logic.
 
 The outline is a 3:2 core with its long edges north and south, sized at 54%
 utilization of the measured cells (cells with the scan swap, taps and macros),
@@ -715,6 +838,13 @@ two-lane mesh at about 3.7%. Every sixth strap still takes a bump at the
 43.2 um pitch of the shader array's grid, so the feed points keep the two-lane
 slice's pitch. The static drop must stay within 3% of each rail.
 
+Over the memories the stacks from the M5 straps up to M8 have four rows of
+cuts instead of eight. Over the banks M6 is the only horizontal signal layer,
+and with the denser mesh the eight-row stacks took about a third of its
+tracks there, where global routing then ran over. Global routing keeps a
+reserve of 15% of M6 for detailed routing, against 25% on the layers that
+reach cell pins.
+
 Clock plan of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -748,34 +878,40 @@ slice), and the port hold that this leaves is padded with RVT delay cells in
 front of the captures. The clock tree check reports all three figures and
 fails on each.
 
-The first full pass of the four-lane slice reached 316.0 ps of insertion delay
-at SS after routing, 45.1 ps of skew over all sinks and over the balanced ones,
-and the early captures arrived 0.5 ps after the earliest balanced sink. 269 delay
-cells pad 266 port captures.
+The record run at cb85ce5, whose layout is that of the first full pass,
+reached 316.0 ps of insertion delay at SS after routing and 45.1 ps of skew
+over all sinks and over the balanced ones, and the early captures arrived
+0.5 ps after the earliest balanced sink. 269 delay cells pad 266 port
+captures.
 
 Hand-off of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four-lane slice keeps the pins, the pin groups and the chain rules of the
-two-lane slice. Its scan chains 0 to 6 on ``clk`` hold 2,415 or 2,416 flip-flops
-each and chain 7 on ``ring_clk`` 145. Its views at the first full pass give
-these insertion delays of the port groups, in ps with the OCV derate:
+two-lane slice. Its scan chains 0 to 6 on ``clk`` hold 2,420 or 2,421
+flip-flops each and chain 7 on ``ring_clk`` 145. Its views from the record run
+at 10cf5a1 give these insertion delays of the port groups, in ps with the OCV
+derate:
 
 ================= ========= ======== ======= ======= ======== ======= =======
 Group             Clock     SS early SS mean SS late FF early FF mean FF late
 ================= ========= ======== ======= ======= ======== ======= =======
-North texture     clk       237.8    297.1   315.3   135.5    167.6   177.9
-West attributes   clk       241.0    282.5   288.0   135.6    162.0   165.7
-East export       clk       235.0    282.9   300.6   134.8    160.1   169.6
-Ring              ring_clk  121.3    141.2   142.1   68.4     79.1    79.9
+North texture     clk       239.8    304.1   332.5   136.8    170.1   185.5
+West attributes   clk       247.3    295.1   300.0   142.9    169.5   172.5
+East export       clk       245.9    296.4   315.5   141.9    169.5   180.3
+Ring              ring_clk  122.7    144.2   145.3   68.4     79.5    80.2
 ================= ========= ======== ======= ======= ======== ======= =======
 
-On a grid of 43.2 um multiples, the smallest pitch that holds 32 copies of the
-four-lane die is 216.0 um in x and 172.8 um in y, which leaves 19.71 um between
-columns and 40.50 um between rows. A column channel then holds the east and
-west pin groups (16.4 um) with only about 3.3 um to spare, so a column pitch of
-259.2 um (62.91 um between columns) is the practical choice. The supply mesh
-of the four-lane slice has a strap of each net every 7.2 um on M8 and M9, so the
-array's mesh over a copy must follow that pitch. These figures come from the
-first full pass and are confirmed at the derivative's release.
+The copies go on the grid of 43.2 um multiples at 259.2 um in x and 172.8 um
+in y. A column channel must hold the east and west pin groups of its
+neighbours, the export buses of the other three copies of a column on their
+way to the array's edge, a ring hop, the scan links, the resets and the
+shielded clocks, 1,420 wires or 44.21 um at half of the tracks of M3, M5 and
+M7. The smallest pitch that holds the die, 216.0 um, leaves 19.71 um, and
+259.2 um leaves 62.91 um. A row channel needs 13.14 um and 172.8 um leaves
+40.50 um. The integration notes derive both channels, and the views check
+places and times the 32 copies at the recommended pitch and at the smallest
+one and fails on a channel narrower than its count. The supply mesh of the
+four-lane slice has a strap of each net every 7.2 um on M8 and M9, so the
+array's mesh over a copy must follow that pitch.
 
