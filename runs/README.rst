@@ -43,6 +43,8 @@ x4 lost slots, 32 seeds 4       bench                                         2a
 x4 drain fix, first     4       grt     +63   0   +8   3                      2aa5cb6 `four_lane_congestion.rst`_
 x4 stacks of four rows  4       grt     +58   0   +10  1                      10cf5a1 `four_lane_congestion.rst`_
 x4 record 2.0, signoff  4       signoff +79   0   +10  1        0    11476    10cf5a1 `four_lane_congestion.rst`_
+Release 2.0, signoff    2       signoff +64   0   +10  0        0    8660     f8bebac `release_2_0.rst`_
+Release 2.0, x4 signoff 4       signoff +79   0   +10  1        0    11476    f8bebac `release_2_0.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -71,3 +73,4 @@ of release 1.0, split by group on the workload and idle, is
 .. _power_baseline.rst: power_baseline.rst
 .. _four_lane_first_pass.rst: four_lane_first_pass.rst
 .. _release_history.rst: release_history.rst
+.. _release_2_0.rst: release_2_0.rst
