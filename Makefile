@@ -248,6 +248,62 @@ lost-slots:
 lost-slots-selftest:
 	bash tests/x4/lost_slots.sh --selftest build/x4/checks/lost_slots_selftest
 
+# Program load over 32 ring stages
+# Each run loads 256 words into every stage and holds the load to
+# 256 x (ring registers + master stages). The ECO 1 node is run against 32
+# registers and the base node against 64, and the self-test runs the base node
+# against 32, which must fail on the load figure alone.
+RING_LOAD_DIR       ?= build/checks/ring_load
+RING_LOAD_ECO_NODE  ?= $(RING_LOAD_DIR)/eco1/rtl/ring_node.sv
+RING_LOAD_SOURCES    = tests/ring_load/ring_load_tb.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/word_sync.sv
+
+# The master drives the first stage from one register and chooses that
+# register's next flit from the flit returning in the same cycle. A ring hop is
+# timed from a register at each end, so this is the smallest master.
+RING_MASTER_STAGES  ?= 1
+
+RING_LOAD_NODE_eco            = $(RING_LOAD_ECO_NODE)
+RING_LOAD_REGISTERS_eco       = 32
+RING_LOAD_NODE_base           = rtl/ring_node.sv
+RING_LOAD_REGISTERS_base      = 64
+RING_LOAD_NODE_selftest       = rtl/ring_node.sv
+RING_LOAD_REGISTERS_selftest  = 32
+
+.PHONY: ring-load ring-load-selftest
+
+# Patch a copy of the ring node
+$(RING_LOAD_DIR)/eco1/rtl/ring_node.sv: rtl/ring_node.sv eco/eco1/ring_node.patch
+	@mkdir -p $(@D)
+	cp rtl/ring_node.sv $@
+	patch -s -p1 -d $(RING_LOAD_DIR)/eco1 < eco/eco1/ring_node.patch
+
+$(RING_LOAD_DIR)/eco/sim.log: $(RING_LOAD_ECO_NODE)
+
+ring-load: $(RING_LOAD_DIR)/eco/sim.log $(RING_LOAD_DIR)/base/sim.log
+	@passed=0; failed=0; \
+	for run in eco base; do \
+	  log=$(RING_LOAD_DIR)/$$run/sim.log; \
+	  sed -n "s/^FIGURE /ring-load: $$run /p" $$log; \
+	  if [ "$$(cat $(RING_LOAD_DIR)/$$run/exit)" = 0 ] && grep -q '^3 passed, 0 failed$$' $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ring-load: the $$run ring node failed, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ring-load-selftest: $(RING_LOAD_DIR)/selftest/sim.log
+	@log=$(RING_LOAD_DIR)/selftest/sim.log; \
+	if [ "$$(cat $(RING_LOAD_DIR)/selftest/exit)" = 0 ]; then \
+	  echo "ring-load-selftest: the base ring node met the ECO 1 bound, see $$log"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	if grep -q '^PASS words' $$log && grep '^FAIL load: [0-9]* ring cycles less fill, above ' $$log; then \
+	  echo "ring-load-selftest: the base ring node missed the ECO 1 bound, as it must"; echo "1 passed, 0 failed"; \
+	else \
+	  echo "ring-load-selftest: the run failed for another reason, see $$log"; echo "0 passed, 1 failed"; exit 1; \
+	fi
+
 # Hand-off views in the shader array
 # The check reads the views as they stand and rebuilds none of them.
 VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
