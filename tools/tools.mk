@@ -280,3 +280,14 @@ scan-sim-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(VT_MODELS)
 	  echo "scan-sim-selftest: the shift passed, see $(CHECK_DIR)/scan_sim_selftest.log"; echo "0 passed, 1 failed"; exit 1; fi
 	@grep '^FAIL  chain 3 on clk' $(CHECK_DIR)/scan_sim_selftest.log
 	@echo "1 passed, 0 failed"
+
+# Program load over 32 ring stages
+# A run keeps its log and the exit status of the simulation, and the Makefile
+# judges both, so that the self-test can expect a failing run.
+RING_LOAD_RUN = $(SIM) --top ring_load_tb --threads 2 --seed 1 -G MASTER_STAGES=$(RING_MASTER_STAGES)
+
+$(RING_LOAD_DIR)/%/sim.log: FORCE
+	@mkdir -p $(@D)
+	@echo "ring-load: $* run, ring node $(RING_LOAD_NODE_$*), bound for $(RING_LOAD_REGISTERS_$*) ring registers"
+	{ $(RING_LOAD_RUN) $(RING_LOAD_SOURCES) $(RING_LOAD_NODE_$*) +ring_registers=$(RING_LOAD_REGISTERS_$*) 2>&1 \
+	    && echo 0 > $(@D)/exit || echo $$? > $(@D)/exit; } | tee $@
