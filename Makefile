@@ -92,7 +92,7 @@ INPUTS_synth     = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 SETTINGS_synth   = $(TOP) $(LANES) $(RTL_FILES)
 INPUTS_floorplan = $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
                    flow/clock_gate_test.tcl
-INPUTS_place     = $(LAYOUT_SETTINGS) flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILE)
+INPUTS_place     = $(LAYOUT_SETTINGS) flow/timing.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC_FILE)
 INPUTS_cts       = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/cts.tcl flow/port_clocking.tcl \
                    flow/scan_reorder.tcl $(SDC_FILE)
 INPUTS_grt       = $(LAYOUT_SETTINGS) flow/corners.tcl flow/timing.tcl flow/global_route.tcl $(SDC_FILE)

@@ -698,6 +698,104 @@ def check_def_utilization(design):
     return f"{utilization(design, layout):.1f}% of the core in {os.path.basename(layout['path'])}"
 
 
+# Spare cells
+SPARE_SHARE = (0.8, 1.5)
+SPARE_NEAR = 10.0
+
+
+def spare_islands(design):
+    islands = {}
+    for name, master, placed in design.layout["components"]:
+        match = re.match(r"(spare_\d+)_\d+_", name)
+        if match:
+            islands.setdefault(match.group(1), []).append((name, master, placed))
+    return islands
+
+
+def logic_cells(design):
+    cells = []
+    for component in design.layout["components"]:
+        name, master = component[0], component[1]
+        if master.startswith(PHYSICAL_ONLY) or name.startswith("spare_"):
+            continue
+        if design.lefs.get(master, {}).get("class", "").startswith("BLOCK"):
+            continue
+        cells.append(component)
+    return cells
+
+
+# Spare share of the standard cells
+def check_spare_share(design):
+    spares = sum(len(cells) for cells in spare_islands(design).values())
+    total = spares + len(logic_cells(design))
+    share = 100.0 * spares / total if total else 0.0
+    low, high = SPARE_SHARE
+    detail = f"{spares} spare cells of {total} standard cells ({share:.2f}%), {low} to {high}%"
+    if not low <= share <= high:
+        raise CheckError(detail)
+    return detail
+
+
+# Reach of the complete spare islands
+def check_spare_reach(design):
+    layout = design.layout
+    wanted = sorted(setting(design.settings, "spare_cells").strip("{}").split())
+    reach = setting(design.settings, "spare_reach", float)
+    boxes = []
+    incomplete = []
+    for prefix, cells in sorted(spare_islands(design).items()):
+        if sorted(master for _, master, _ in cells) != wanted:
+            incomplete.append(prefix)
+            continue
+        corners = [box_of(design, layout, cell) for cell in cells]
+        boxes.append((prefix, min(box[0] for box in corners), min(box[1] for box in corners),
+                      max(box[2] for box in corners), max(box[3] for box in corners)))
+    if not boxes:
+        raise CheckError("no complete spare island")
+
+    def nearest(x, y):
+        best = None
+        for prefix, x0, y0, x1, y1 in boxes:
+            distance = ((max(x0 - x, 0, x - x1)) ** 2 + (max(y0 - y, 0, y - y1)) ** 2) ** 0.5
+            if best is None or distance < best[0]:
+                best = (distance, prefix)
+        return best
+
+    worst = (0.0, None, None)
+    groups = {}
+    for cell in logic_cells(design):
+        x0, y0, x1, y1 = box_of(design, layout, cell)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distance, prefix = nearest(x, y)
+        if distance > worst[0]:
+            worst = (distance, cell[0], prefix)
+        group = re.match(r"(?:u_slice\.)?(u_ring_node|g_lane\[\d+\])\.", cell[0])
+        if group:
+            total = groups.setdefault(group.group(1), [0.0, 0.0, 0])
+            total[0] += x
+            total[1] += y
+            total[2] += 1
+    faults = []
+    if incomplete:
+        faults.append(f"{len(incomplete)} incomplete islands ({', '.join(incomplete[:3])})")
+    far = um(worst[0], layout)
+    if far > reach:
+        faults.append(f"{worst[1]} is {far:.1f} um from {worst[2]}, over {reach:.0f} um")
+    if "u_ring_node" not in groups:
+        faults.append("no ring node cells")
+    beside = []
+    for group, (sum_x, sum_y, count) in sorted(groups.items()):
+        distance, prefix = nearest(sum_x / count, sum_y / count)
+        beside.append(f"{group} {um(distance, layout):.1f} um")
+        if um(distance, layout) > SPARE_NEAR:
+            faults.append(f"no island within {SPARE_NEAR:.0f} um of the middle of {group} ({prefix} at {um(distance, layout):.1f} um)")
+    detail = (f"{len(boxes)} complete islands, farthest logic cell {far:.1f} um from one (at most {reach:.0f} um), "
+              f"nearest to {', '.join(beside)}")
+    if faults:
+        raise CheckError("; ".join(faults) + "; " + detail)
+    return detail
+
+
 FLOORPLAN_CHECKS = [
     ("outline", check_outline),
     ("utilization", check_utilization),
@@ -713,6 +811,8 @@ FLOORPLAN_CHECKS = [
     ("scan chain members", check_chain_members),
     ("scan chain ends", check_chain_ends),
     ("scan chain balance", check_chain_balance),
+    ("spare share", check_spare_share),
+    ("spare islands", check_spare_reach),
 ]
 
 CELL_CHECKS = [

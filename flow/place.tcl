@@ -14,6 +14,11 @@ source flow/timing.tcl
 # This first placement only gives the scan stitching the flops' locations.
 global_placement -density $place_density -skip_io
 
+# Insert the spare cells
+# They stay locked through the timing-driven placement and are legalized
+# with the rest.
+source flow/spares.tcl
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 
@@ -34,6 +39,11 @@ set_dont_touch [get_cells $port_buffers]
 # Place again for timing
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_cells $port_buffers]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -82,9 +82,22 @@ set bank_master      fakeregfile_128x64
 set staging_master   fakeregfile_64x64
 set program_master   fakeram7_128x64
 set north_macro_gap  20.0
-set north_macro_channel 0.0
 set mesh_pitch       10.8
-set stack_rows       8
+
+# North memories
+# The texture request wires run from the request queue, east of the staging
+# memory, to pins over it and west of it. With the memory at the core edge
+# they passed through the 2.16 um margin and over the memory on M6, where
+# global routing overflowed (118 tracks at two lanes, 85 at four). A channel
+# of 20 rows above the staging memory and the program store carries them.
+set north_macro_channel 5.4
+
+# Power grid stacks
+# The stacks from the M5 straps up to the mesh take M6 tracks with their
+# landings. Over the banks M6 is the only horizontal signal layer, and
+# eight-row stacks took a third of it there. Stacks of four rows leave M6 its
+# tracks and still carry the current with little drop.
+set stack_rows 4
 
 # Pins
 # The M4 and M5 tracks share an offset and pitch, which both the ports and
@@ -104,6 +117,19 @@ set sync_first_stage {*.first_stage*}
 
 # Placement
 set place_density 0.62
+
+# Spare cells
+# An island of 19 cells stands on each point of a grid over the core, beside
+# the ring node and in each lane, about 1% of the standard cells. On a grid of
+# 6 x 4 the farthest logic cell is about 21 um from an island, inside the
+# 30 um that a late change may reach.
+set spare_columns 6
+set spare_rows    4
+set spare_cells   {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
+                   BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                   AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+                   HB4xp67_ASAP7_75t_R SDFHx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set spare_reach   30
 
 # Clock tree
 # The insertion delay target is 350 ps and the skew target 80 ps at SS. The
@@ -159,7 +185,14 @@ set eco_setup_margin 0
 
 # Routing
 set route_adjustment    0.25
-set route_layer_adjustments {}
+
+# M6 carries no cell pins, so it keeps a smaller reserve for detailed routing
+# than the layers with pin access. With the channel and the short stacks the
+# two-lane slice's first global route still ran 22 tracks over, 16 of them on
+# M6 over the scalar unit south of the north memories, 5 on M2 in the bank
+# channels and at the staging memory's pin edge. A reserve of 10% on M6 and
+# 20% on M2 leaves none.
+set route_layer_adjustments {M6 0.10 M2 0.20}
 set pin_keepout_inward  0.05
 set pin_keepout_outward 0.02
 set route_iterations    100

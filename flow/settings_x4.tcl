@@ -6,13 +6,9 @@
 set die_width  196.29
 set die_height 132.3
 
-# North memories
-# The texture request wires run from the request queue, east of the staging
-# memory, to pins over it and west of it. With the memory at the core edge
-# they passed through the 2.16 um margin and over the memory on M6, where
-# global routing overflowed by 85 tracks. A channel of 20 rows above the
-# staging memory and the program store carries them.
-set north_macro_channel 5.4
+# Spare cells
+# A seventh grid column keeps the share at about 1% of the larger netlist.
+set spare_columns 7
 
 # Power grid
 # Four lanes at full rate draw more current over much the same area. With the
@@ -21,13 +17,6 @@ set north_macro_channel 5.4
 # every 7.2 um fills M8 and M9, and every sixth one still takes a bump at the
 # 43.2 um pitch.
 set mesh_pitch   7.2
-
-# The stacks from the M5 straps up to the denser mesh take M6 tracks with
-# their landings. Over the banks M6 is the only horizontal signal layer, and
-# eight-row stacks took a third of it there, and the scheduler and scalar unit
-# ran over beside the core straps. Stacks of four rows leave M6 its tracks and
-# still carry the current with little drop.
-set stack_rows 4
 
 # Clock tree
 # The 80 ps over every sink is split between 55 ps over the balanced sinks and
@@ -46,6 +35,5 @@ set port_clock_levels 1
 set port_hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global routing
-# M6 carries no cell pins, so it keeps a smaller reserve for detailed routing
-# than the layers with pin access.
+# Four lanes need no lower reserve on M2, and M6 keeps 15%.
 set route_layer_adjustments {M6 0.15}

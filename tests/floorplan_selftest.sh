@@ -37,7 +37,8 @@ expect_failure() {
 # outlines are frozen now, so the bad layout fails on its outline and its
 # utilization is only reported.
 expected=$log_dir/floorplan_selftest_expected.txt
-{ echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; } > "$expected"
+{ echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; echo "spare share"; echo "spare islands"; } \
+    > "$expected"
 echo "selftest: floorplan checks of ${TOP:-shader_slice}"
 
 # Check the bad layout
@@ -51,18 +52,35 @@ expect_failure cells <(echo "slvt share") "6 of 18 cells SLVT" --cells --def "$c
 expect_failure missing_file "$expected" "scan chain ends: cannot read" \
     --def "$case_dir/layout.def" --floorplan-def "$case_dir/layout.def" --chains "$case_dir/no_such_file.txt"
 
-# Widen the flow's floorplan by one size step of 0.054 um
+# Widen the flow's placed layout by one size step of 0.054 um
 # The die's east edge moves out by one placement site, and every other check
 # still holds.
 floorplan=$flow_dir/2_floorplan.def
 wide=$log_dir/floorplan_one_step.def
-if [ -f "$floorplan" ] && [ -f "$flow_dir/scan_chains.txt" ]; then
-    sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( $((\1 + 54)) \2 ) ;"/e' "$floorplan" > "$wide"
+if [ -f "$floorplan" ] && [ -f "$flow_dir/3_place.def" ] && [ -f "$flow_dir/scan_chains.txt" ]; then
+    sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/echo "DIEAREA ( 0 0 ) ( $((\1 + 54)) \2 ) ;"/e' "$flow_dir/3_place.def" > "$wide"
     die=$(awk '/^DIEAREA/ {printf "die %.3f x %.3f um", $7 / 1000, $8 / 1000}' "$wide")
     expect_failure one_step <(echo outline) "$die" \
         --def "$wide" --floorplan-def "$floorplan" --chains "$flow_dir/scan_chains.txt"
 else
-    echo "FAIL  one_step: no floorplan in $flow_dir to widen"
+    echo "FAIL  one_step: no placed layout in $flow_dir to widen"
+    failed=$((failed + 1))
+fi
+
+# Take the spare cells out of the flow's placed layout
+# The chain report loses the spare flip-flops too, so only the spare checks
+# may fail.
+placed=$flow_dir/3_place.def
+bare=$log_dir/floorplan_no_spares.def
+bare_chains=$log_dir/floorplan_no_spares_chains.txt
+if [ -f "$placed" ] && [ -f "$flow_dir/scan_chains.txt" ] && grep -q '^    - spare_' "$placed"; then
+    grep -v '^    - spare_' "$placed" > "$bare"
+    awk '!/^[0-9]/ || $4 !~ /^spare_/' "$flow_dir/scan_chains.txt" \
+        | awk '/^[0-9]/ {$3 = position[$1]++} {print}' > "$bare_chains"
+    expect_failure no_spares <(printf 'spare share\nspare islands\n') "0 spare cells" \
+        --def "$bare" --floorplan-def "$flow_dir/2_floorplan.def" --chains "$bare_chains"
+else
+    echo "FAIL  no_spares: no placed layout with spare cells in $flow_dir"
     failed=$((failed + 1))
 fi
 
