@@ -36,6 +36,76 @@ endif
 LANES     ?= 2
 RTL_FILES ?= $(sort $(filter-out rtl/shader_slice_x4.sv,$(wildcard rtl/*.sv)))
 
+# ECO on a released level
+# ECO = eco1 applies the patches in eco/eco1/ to a copy of the RTL and of the
+# two-lane bench, derives the four-lane bench from the patched one, and gives
+# the level the configuration signoff/$(TOP)_eco1.toml and folders of its own
+# under build/eco1/ (build/x4/eco1/ at four lanes). The base RTL and scripts
+# stay as they are. As for the level, only the command line sets the folders.
+ECO ?=
+ifneq ($(ECO),)
+ECO_DIR     := eco/$(ECO)
+ECO_SRC     := build/$(ECO)/src
+ECO_LEVEL   := $(if $(filter shader_slice_x4,$(TOP)),build/x4/$(ECO),build/$(ECO))
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RTL     := $(sort $(wildcard rtl/*.sv))
+ECO_INPUTS  := $(ECO_PATCHES) $(ECO_RTL) tb/shader_slice_tb.sv tests/x4/derive_bench.py
+ECO_COPY    := $(addprefix $(ECO_SRC)/,$(ECO_RTL) tb/shader_slice_tb.sv tb/x4/shader_slice_x4_tb.sv)
+ECO_SUM     := build/$(ECO)/stamps/source.sum
+ifeq ($(ECO_PATCHES),)
+$(error ECO = $(ECO): no patch in $(ECO_DIR))
+endif
+
+ifneq ($(origin FLOW_DIR),command line)
+FLOW_DIR := $(ECO_LEVEL)/flow
+endif
+ifneq ($(origin VIEW_DIR),command line)
+VIEW_DIR := $(ECO_LEVEL)/views
+endif
+ifneq ($(origin SIGNOFF_DIR),command line)
+SIGNOFF_DIR := $(ECO_LEVEL)/signoff
+endif
+ifneq ($(origin RTL_FILES),command line)
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+endif
+SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO).toml
+TB_DIR         := $(ECO_SRC)/tb
+EARLY_INPUT     = $(FLOW_DIR)/1_synth.v
+
+# Keep synth the default goal ahead of the rules below
+.DEFAULT_GOAL := synth
+
+.PHONY: eco-source
+eco-source: $(ECO_COPY)
+
+# Hash the copy's inputs
+# As for a stage, the sum file moves only when their content changes.
+$(ECO_SUM): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO) has new sources or patches"; fi
+
+# Patch a copy of the sources
+# A patch must apply exactly. If one does not, the copy is removed, so that no
+# half-patched source is left to build from.
+$(ECO_COPY) &: $(ECO_SUM)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(ECO_RTL) $(ECO_SRC)/rtl/
+	cp tb/shader_slice_tb.sv $(ECO_SRC)/tb/
+	for file in $(ECO_PATCHES); do \
+	  echo "applying $$file"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$file || \
+	    { echo "$(ECO): $$file does not apply to the sources"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
+	python3 tests/x4/derive_bench.py --source $(ECO_SRC)/tb/shader_slice_tb.sv \
+	  --target $(ECO_SRC)/tb/x4/shader_slice_x4_tb.sv || { rm -rf $(ECO_SRC); exit 1; }
+
+# Read the copy in synthesis and sign-off
+$(FLOW_DIR)/stamps/synth.sum: $(ECO_COPY)
+signoff-function signoff-early: $(ECO_COPY)
+endif
+
 # Flow
 THREADS      ?= 8
 FLOW_DIR     ?= build/flow
@@ -214,18 +284,20 @@ bench:
 
 # Sign-off runs
 # Each partial run gets a folder of its own, because a run empties its folder.
-SIGNOFF       = signoff run signoff/$(TOP).toml
-SIGNOFF_CORES ?= 8
-SIGNOFF_DIR   ?= build/signoff
-SIGNOFF_ARGS  ?=
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF         = signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_CORES  ?= 8
+SIGNOFF_DIR    ?= build/signoff
+SIGNOFF_ARGS   ?=
+EARLY_INPUT    ?= $(FLOW_DIR)/3_place.def
 
 .PHONY: signoff-function signoff-early signoff own-checks ci
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/function
 
-signoff-early: $(FLOW_DIR)/3_place.def
-	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
+signoff-early: $(EARLY_INPUT)
+	$(SIGNOFF) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # Run the project's own checks, which the sign-off command does not make
 # The four-lane slice adds the lost issue slots of its workload.
