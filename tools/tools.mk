@@ -195,12 +195,14 @@ $(CHECK_DIR)/cells/%_SL.v: $(KIT_MODEL_DIR)/%.v
 # clock gate model of the bench takes the place of the kit's.
 SIM_THREADS    ?= 4
 MACRO_MODELS    = $(wildcard rtl/macros/*.v)
+TB_DIR         ?= tb
 ifeq ($(TOP),shader_slice_x4)
 BENCH_TOP       = shader_slice_x4_tb
-BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 tb/x4/shader_slice_x4_tb.sv
+BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 \
+                  $(TB_DIR)/x4/shader_slice_x4_tb.sv
 else
 BENCH_TOP       = shader_slice_tb
-BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv tb/shader_slice_tb.sv
+BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv $(TB_DIR)/shader_slice_tb.sv
 endif
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
 XCHECK_RUN      = $(SIM) --top $(BENCH_TOP) --threads $(SIM_THREADS) +test=workload +period_ns=1.25 -DSLICE_TOP=$(TOP) \
@@ -220,6 +222,63 @@ xcheck-selftest:
 	@if $(XCHECK_RUN) -DXCHECK_UNKNOWN_INPUT $(RTL_FILES) > $(CHECK_DIR)/xcheck_selftest.log 2>&1; then \
 	  echo "xcheck-selftest: the monitor passed, see $(CHECK_DIR)/xcheck_selftest.log"; echo "0 passed, 1 failed"; exit 1; fi
 	@grep '^FAIL  ring_out_valid: unknown' $(CHECK_DIR)/xcheck_selftest.log
+	@echo "1 passed, 0 failed"
+
+# Reset tests of an ECO
+# The patched bench's core_reset and ring_reset runs reset each domain alone
+# in mid-traffic and put a ring write into the first ring cycle after each
+# reset. They run on the patched RTL and on a netlist of the ECO, the
+# synthesized one unless RESET_SIM_NETLIST names another. The bench holds
+# scan_en low.
+RESET_SIM_NETLIST ?= $(FLOW_DIR)/1_synth.v
+RESET_SIM_TESTS   ?= core_reset ring_reset
+RESET_SIM_DIR      = $(CHECK_DIR)/reset_sim
+RESET_SIM_RUN      = $(SIM) --top $(BENCH_TOP) --threads $(SIM_THREADS) +period_ns=1.25 $(MACRO_MODELS) $(BENCH_FILES)
+
+.PHONY: eco-reset-sim eco-reset-sim-selftest
+
+eco-reset-sim: $(RTL_FILES) $(RESET_SIM_NETLIST) $(VT_MODELS)
+	@test -n "$(ECO)" || { echo "eco-reset-sim: name the ECO, such as ECO=eco1"; exit 1; }
+	@mkdir -p $(RESET_SIM_DIR)
+	@passed=0; failed=0; \
+	for design in rtl netlist; do \
+	  sources="$(RTL_FILES)"; name="the patched RTL"; \
+	  if [ $$design = netlist ]; then sources="$(RESET_SIM_NETLIST) $(CELL_MODELS)"; name=$(RESET_SIM_NETLIST); fi; \
+	  for test in $(RESET_SIM_TESTS); do \
+	    log=$(RESET_SIM_DIR)/$${test}_$$design.log; \
+	    echo "eco-reset-sim: $$test on $$name"; \
+	    if $(RESET_SIM_RUN) +test=$$test $$sources > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	      grep -h -e 'first ring cycle after' -e '^ring:' $$log | sed 's/^/  /'; \
+	      passed=$$((passed + 1)); \
+	    else \
+	      echo "eco-reset-sim: FAIL $$test on $$name, see $$log"; \
+	      grep -m 3 -iE 'error|fail' $$log | cut -c 1-200 | sed 's/^/  /'; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Show that the reset tests fail on a netlist whose ring_in_valid reaches its
+# loads inverted, as a ring bypass without its inverter would leave it
+RESET_SIM_BROKEN = $(RESET_SIM_DIR)/selftest/netlist.v
+
+eco-reset-sim-selftest: $(RTL_FILES) $(RESET_SIM_NETLIST) $(VT_MODELS)
+	@test -n "$(ECO)" || { echo "eco-reset-sim-selftest: name the ECO, such as ECO=eco1"; exit 1; }
+	@mkdir -p $(RESET_SIM_DIR)/selftest
+	sed -E -e 's/^(\s*\.[A-Za-z0-9_]+)\(ring_in_valid\)/\1(ring_in_valid_inverted)/' \
+	  -e 's/^(\s*input ring_in_valid;)$$/\1\n  wire ring_in_valid_inverted;/' \
+	  -e 's/^endmodule$$/  INVx1_ASAP7_75t_R selftest_inverter (.Y(ring_in_valid_inverted), .A(ring_in_valid));\nendmodule/' \
+	  $(RESET_SIM_NETLIST) > $(RESET_SIM_BROKEN)
+	@test "$$(grep -c 'ring_in_valid_inverted' $(RESET_SIM_BROKEN))" -ge 3 || \
+	  { echo "eco-reset-sim-selftest: no load of ring_in_valid found in $(RESET_SIM_NETLIST)"; exit 1; }
+	@echo "eco-reset-sim-selftest: ring_reset on $(RESET_SIM_BROKEN)"
+	@if $(RESET_SIM_RUN) +test=ring_reset $(RESET_SIM_BROKEN) $(CELL_MODELS) > $(RESET_SIM_DIR)/selftest/ring_reset.log 2>&1; then \
+	  echo "eco-reset-sim-selftest: the run passed, see $(RESET_SIM_DIR)/selftest/ring_reset.log"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep -m 1 -E 'ring_out|ring flit' $(RESET_SIM_DIR)/selftest/ring_reset.log || \
+	  { echo "eco-reset-sim-selftest: failed for another reason, see $(RESET_SIM_DIR)/selftest/ring_reset.log"; \
+	    echo "0 passed, 1 failed"; exit 1; }
 	@echo "1 passed, 0 failed"
 
 # Power split by group, idle and on the workload
