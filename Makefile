@@ -106,6 +106,17 @@ $(FLOW_DIR)/stamps/synth.sum: $(ECO_COPY)
 signoff-function signoff-early: $(ECO_COPY)
 endif
 
+# ECO 1 layout folders
+# The hand-off views come from the ECO's database.
+ifeq ($(TOP),shader_slice_x4)
+ECO1_BASE_DIR ?= build/x4/flow
+ECO1_DIR      ?= build/x4/eco1/layout
+else
+ECO1_BASE_DIR ?= build/flow
+ECO1_DIR      ?= build/eco1/layout
+endif
+VIEW_SOURCE ?= $(ECO1_DIR)
+
 # Flow
 THREADS      ?= 8
 FLOW_DIR     ?= build/flow
@@ -149,7 +160,7 @@ views: $(VIEWS)
 # Copy the layout view
 # The top cell of the streamed layout is the design, so the copy keeps the
 # macro name, which is read back first.
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+$(VIEW_DIR)/$(TOP).gds: $(VIEW_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); names = [cell.name for cell in layout.top_cells()]; sys.exit(0 if names == [sys.argv[2]] else f"{sys.argv[1]}: top cells {names}, not {sys.argv[2]}")' $< $(TOP)
 	cp $< $@
@@ -238,7 +249,7 @@ doc-pictures: $(PICTURES)
 
 # Hand-off parasitics and scan chains
 # ASAP7 has one set of RC rules, so the two corners' files are the same.
-$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.spef
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_SOURCE)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/6_final.odb
@@ -383,11 +394,11 @@ VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
 .PHONY: check-views check-views-selftest
 
 check-views:
-	python3 tests/views/check_views.py --top $(TOP) --views $(VIEW_DIR) --flow $(FLOW_DIR) --platform $(PLATFORM_DIR) \
+	python3 tests/views/check_views.py --top $(TOP) --views $(VIEW_DIR) --flow $(VIEW_SOURCE) --platform $(PLATFORM_DIR) \
 	  --work $(VIEWS_CHECK_DIR)
 
 check-views-selftest:
-	bash tests/views/selftest.sh $(VIEWS_CHECK_DIR)/selftest
+	FLOW_DIR=$(VIEW_SOURCE) bash tests/views/selftest.sh $(VIEWS_CHECK_DIR)/selftest
 
 # Rebuild everything to GDS, then run the sign-off command and the own checks
 # Both run even when the first fails, and make fails if either did.
@@ -396,6 +407,40 @@ signoff: flow
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
 	exit $$status
+
+# ECO 1 layout
+# The ECO starts from the level's routed base and writes its own folder. The
+# spares' inputs and outputs are reconnected in the base database, the changed
+# nets are routed below M5 in a session that holds every other net, and their
+# routes are spliced into the edited DEF, which is the ECO's final layout.
+INPUTS_eco1   = $(LAYOUT_SETTINGS) eco/eco1/edit.tcl eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/final.tcl \
+                flow/corners.tcl flow/timing.tcl $(SDC_FILE)
+export ECO1_BASE_DIR ECO1_DIR
+
+.PHONY: eco1-layout
+
+eco1-layout: $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.gds
+
+$(ECO1_DIR)/stamps/eco1.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(TOP)"; sha256sum $(INPUTS_eco1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO 1 layout has new inputs"; fi
+
+$(ECO1_DIR)/eco1_edit.def: $(ECO1_BASE_DIR)/6_final.odb $(ECO1_DIR)/stamps/eco1.sum
+$(ECO1_DIR)/eco1_route.def: $(ECO1_DIR)/eco1_edit.def
+
+$(ECO1_DIR)/6_final.def: $(ECO1_DIR)/eco1_route.def
+	python3 eco/eco1/splice.py --base $(ECO1_DIR)/eco1_edit.def --routed $< --nets $(ECO1_DIR)/eco1_nets.txt --out $@
+
+$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.def
+$(ECO1_DIR)/6_final.spef $(ECO1_DIR)/6_final.v: $(ECO1_DIR)/6_final.odb ;
+
+$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/{fakeregfile_128x64,fakeregfile_64x64,fakeram7_128x64}.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds \
+	  --allow-empty 'fake.*' --report $(ECO1_DIR)/reports/6_final_gds.rpt --out $@ 2>&1 | tee $(ECO1_DIR)/logs/6_final_gds.log
 
 # Continuous integration, the README's test command
 # The function checks and the early sign-off on the placed design run for
