@@ -84,8 +84,8 @@ clock-tree-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	test $$failed -eq 0
 
 # Timing models, one corner a session
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
-	VIEW=$* $(PNR) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.spef $(STAMP_DIR)/views.sum
+	FLOW_DIR=$(VIEW_SOURCE) VIEW=$* $(PNR) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
 # Hold buffers by class
 $(REPORT_DIR)/hold_buffers.rpt: $(FLOW_DIR)/6_final.odb flow/hold_buffers.tcl
@@ -101,12 +101,13 @@ stall-paths-selftest: $(FLOW_DIR)/6_final.odb
 	PNR="$(PNR)" bash tests/stall/selftest.sh $(CHECK_DIR)/stall_selftest
 
 # Insertion delay of the port groups, one corner a session
-$(VIEW_DIR)/$(TOP)_insertion_%.rpt: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
-	VIEW=$* $(PNR) -log $(LOG_DIR)/port_insertion_$*.log flow/port_insertion.tcl
+$(VIEW_DIR)/$(TOP)_insertion_%.rpt: $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.spef $(STAMP_DIR)/views.sum
+	FLOW_DIR=$(VIEW_SOURCE) VIEW=$* $(PNR) -log $(LOG_DIR)/port_insertion_$*.log flow/port_insertion.tcl
 
 # Abstract, netlist and constraints
-$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc &: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sum
-	$(PNR) -log $(LOG_DIR)/views_abstract.log flow/abstract.tcl
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc &: $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.spef \
+                                                       $(STAMP_DIR)/views.sum
+	FLOW_DIR=$(VIEW_SOURCE) $(PNR) -log $(LOG_DIR)/views_abstract.log flow/abstract.tcl
 
 # Placed design checks, one session a mode
 # A name in the SDC that matches nothing is only a warning while reading, so
@@ -350,3 +351,14 @@ $(RING_LOAD_DIR)/%/sim.log: FORCE
 	@echo "ring-load: $* run, ring node $(RING_LOAD_NODE_$*), bound for $(RING_LOAD_REGISTERS_$*) ring registers"
 	{ $(RING_LOAD_RUN) $(RING_LOAD_SOURCES) $(RING_LOAD_NODE_$*) +ring_registers=$(RING_LOAD_REGISTERS_$*) 2>&1 \
 	    && echo 0 > $(@D)/exit || echo $$? > $(@D)/exit; } | tee $@
+
+# ECO 1 layout: netlist edit, routing of the changed nets, final database
+$(ECO1_DIR)/eco1_edit.def:
+	@mkdir -p $(ECO1_DIR)/logs $(ECO1_DIR)/reports
+	ECO_DIR=$(ECO1_DIR) BASE_FLOW_DIR=$(ECO1_BASE_DIR) $(PNR) -log $(ECO1_DIR)/logs/eco1_edit.log eco/eco1/edit.tcl
+
+$(ECO1_DIR)/eco1_route.def:
+	ECO_DIR=$(ECO1_DIR) $(PNR) -log $(ECO1_DIR)/logs/eco1_route.log eco/eco1/route.tcl
+
+$(ECO1_DIR)/6_final.odb:
+	ECO_DIR=$(ECO1_DIR) $(PNR) -log $(ECO1_DIR)/logs/6_final.log eco/eco1/final.tcl
