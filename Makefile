@@ -151,7 +151,7 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(PICTURES)
 picture: $(PICTURES)
 hold_buffers: $(REPORT_DIR)/hold_buffers.rpt
-flow: final clock_tree views hold_buffers
+flow: final eco1-layout clock_tree views hold_buffers
 
 VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds _ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef _insertion_ss.rpt \
            _insertion_ff.rpt) $(VIEW_DIR)/scan_chains.txt
@@ -318,7 +318,7 @@ LEVEL_CHECKS = lost-slots lost-slots-selftest
 endif
 
 own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim check-views check-views-selftest \
-            stall-paths stall-paths-selftest clock-tree-selftest $(LEVEL_CHECKS)
+            stall-paths stall-paths-selftest clock-tree-selftest ring-load ring-load-selftest $(LEVEL_CHECKS)
 
 # Lost vector issue slots of the four-lane workload
 # The monitor reads the scheduler inside the RTL, which the signed-off bench
@@ -400,12 +400,24 @@ check-views:
 check-views-selftest:
 	FLOW_DIR=$(VIEW_SOURCE) bash tests/views/selftest.sh $(VIEWS_CHECK_DIR)/selftest
 
-# Rebuild everything to GDS, then run the sign-off command and the own checks
-# Both run even when the first fails, and make fails if either did.
-signoff: flow
+# Rebuild the base and ECO 1 to GDS, then sign off both and run the own checks
+# Every step runs even when an earlier one fails, and make fails if any did.
+# The ECO's configuration reads the patched copy and its synthesis, and the
+# reset tests run on the ECO's final netlist.
+ECO1_SIGNOFF_DIR = $(if $(filter shader_slice_x4,$(TOP)),build/x4/eco1/signoff,build/eco1/signoff)
+
+.PHONY: eco1-synth
+
+eco1-synth:
+	$(MAKE) synth ECO=eco1
+
+signoff: flow eco1-synth
 	status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO1_SIGNOFF_DIR)/$(TOP)_eco1 $(SIGNOFF_ARGS) \
+	  || status=1; \
 	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) eco-reset-sim eco-reset-sim-selftest ECO=eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/6_final.v || status=1; \
 	exit $$status
 
 # ECO 1 layout

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/eco1/flow/1_synth.v"
-def = "build/eco1/flow/6_final.def"
-gds = "build/eco1/flow/6_final.gds"
+def = "build/eco1/layout/6_final.def"
+gds = "build/eco1/layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -127,4 +127,24 @@ min = 1
 max = 1
 
 # Frozen base layout
-# [frozen] and the goals on cells added, removed and moved
+# The ECO reconnects spares on the routed base and routes the changed nets
+# below M5 with every other net held. Nets that the ECO changes lose the base's
+# wires on every layer, so the layers kept exactly are those that none of
+# them used. M5 and V4 change: a 3.6 um M5 jog and its two V4 vias on the
+# route from ring_node.in_addr[7] to its load.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

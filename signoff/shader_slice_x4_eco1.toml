@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/x4/eco1/flow/1_synth.v"
-def = "build/x4/eco1/flow/6_final.def"
-gds = "build/x4/eco1/flow/6_final.gds"
+def = "build/x4/eco1/layout/6_final.def"
+gds = "build/x4/eco1/layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -130,4 +130,24 @@ min = 1
 max = 1
 
 # Frozen base layout
-# [frozen] and the goals on cells added, removed and moved
+# The ECO reconnects spares on the routed base and routes the changed nets
+# below M5 with every other net held. Nets that the ECO changes lose the base's
+# wires on every layer, so the layers kept exactly are those that none of
+# them used. M5 to M7 and V4 to V6 change: seven of the changed nets ran
+# over M5, M6 or M7 in the base.
+[frozen]
+start = "build/x4/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
