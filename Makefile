@@ -425,7 +425,7 @@ signoff: flow eco1-synth
 # spares' inputs and outputs are reconnected in the base database, the changed
 # nets are routed below M5 in a session that holds every other net, and their
 # routes are spliced into the edited DEF, which is the ECO's final layout.
-INPUTS_eco1   = $(LAYOUT_SETTINGS) eco/eco1/edit.tcl eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/final.tcl \
+INPUTS_eco1   = $(LAYOUT_SETTINGS) eco/eco1/edit.tcl eco/eco1/upper.py eco/eco1/route.tcl eco/eco1/splice.py eco/eco1/final.tcl \
                 flow/corners.tcl flow/timing.tcl $(SDC_FILE)
 export ECO1_BASE_DIR ECO1_DIR
 
@@ -439,10 +439,13 @@ $(ECO1_DIR)/stamps/eco1.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO 1 layout has new inputs"; fi
 
 $(ECO1_DIR)/eco1_edit.def: $(ECO1_BASE_DIR)/6_final.odb $(ECO1_DIR)/stamps/eco1.sum
-$(ECO1_DIR)/eco1_route.def: $(ECO1_DIR)/eco1_edit.def
+$(ECO1_DIR)/eco1_anchors.tcl: $(ECO1_DIR)/eco1_edit.def
+	python3 eco/eco1/upper.py --base $(ECO1_BASE_DIR)/6_final.def --nets $(ECO1_DIR)/eco1_nets.txt --tcl $@
+$(ECO1_DIR)/eco1_route.def: $(ECO1_DIR)/eco1_anchors.tcl
 
 $(ECO1_DIR)/6_final.def: $(ECO1_DIR)/eco1_route.def
-	python3 eco/eco1/splice.py --base $(ECO1_DIR)/eco1_edit.def --routed $< --nets $(ECO1_DIR)/eco1_nets.txt --out $@
+	python3 eco/eco1/splice.py --base $(ECO1_DIR)/eco1_edit.def --routed $< --nets $(ECO1_DIR)/eco1_nets.txt \
+	  --upper-from $(ECO1_BASE_DIR)/6_final.def --out $@
 
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.def
 $(ECO1_DIR)/6_final.spef $(ECO1_DIR)/6_final.v: $(ECO1_DIR)/6_final.odb ;

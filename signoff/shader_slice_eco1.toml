@@ -128,14 +128,12 @@ max = 1
 
 # Frozen base layout
 # The ECO reconnects spares on the routed base and routes the changed nets
-# below M5 with every other net held. Nets that the ECO changes lose the base's
-# wires on every layer, so the layers kept exactly are those that none of
-# them used. M5 and V4 change: a 3.6 um M5 jog and its two V4 vias on the
-# route from ring_node.in_addr[7] to its load.
+# below M5 with every other net held. A changed net keeps its base wires on
+# M5 and above, and its new wiring reaches them at one of their V4 vias.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"

@@ -131,14 +131,12 @@ max = 1
 
 # Frozen base layout
 # The ECO reconnects spares on the routed base and routes the changed nets
-# below M5 with every other net held. Nets that the ECO changes lose the base's
-# wires on every layer, so the layers kept exactly are those that none of
-# them used. M5 to M7 and V4 to V6 change: seven of the changed nets ran
-# over M5, M6 or M7 in the base.
+# below M5 with every other net held. A changed net keeps its base wires on
+# M5 and above, and its new wiring reaches them at one of their V4 vias.
 [frozen]
 start = "build/x4/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 [[goal]]
 figure = "cells_added"

@@ -22,6 +22,37 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# Anchor the kept upper-layer wiring
+# The base's wires of a changed net on M5 and above stay as they are, so the
+# M4 pad of each of their V4 vias becomes a pin of the net here, and the new
+# wiring below M5 reaches it.
+set ::eco1_anchors {}
+source $eco_dir/eco1_anchors.tcl
+set tech [[ord::get_db] getTech]
+set m4 [$tech findLayer M4]
+set count 0
+foreach anchor $::eco1_anchors {
+  lassign $anchor name via_name x y
+  set via [$tech findVia $via_name]
+  if {$via eq "NULL"} {
+    error "eco1: no technology via $via_name for $name"
+  }
+  set pad ""
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m4} {
+      set pad $box
+    }
+  }
+  set bterm [odb::dbBTerm_create [$block findNet $name] "eco1_anchor_$count"]
+  $bterm setSigType SIGNAL
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m4 [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] [expr {$x + [$pad xMax]}] [expr {$y + [$pad yMax]}]
+  $bpin setPlacementStatus PLACED
+  incr count
+}
+puts "eco1: $count anchors for wiring kept on M5 and above"
+
 # Hold every other routed net as special wiring
 set held 0
 set shape [odb::dbShape]
