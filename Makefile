@@ -450,6 +450,17 @@ $(ECO1_DIR)/6_final.def: $(ECO1_DIR)/eco1_route.def
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.def
 $(ECO1_DIR)/6_final.spef $(ECO1_DIR)/6_final.v: $(ECO1_DIR)/6_final.odb ;
 
+# Ring path timing of the base and the ECO, for the ECO's record
+.PHONY: eco1-ring-timing
+
+eco1-ring-timing: $(ECO1_DIR)/reports/ring_timing_base.rpt $(ECO1_DIR)/reports/ring_timing_eco1.rpt
+	@cat $^ | grep -v '^ *$$' | grep -A4 '^Ring paths'
+
+$(ECO1_DIR)/reports/ring_timing_base.rpt: RING_TIMING_DIR = $(ECO1_BASE_DIR)
+$(ECO1_DIR)/reports/ring_timing_base.rpt: $(ECO1_BASE_DIR)/6_final.odb eco/eco1/ring_timing.tcl
+$(ECO1_DIR)/reports/ring_timing_eco1.rpt: RING_TIMING_DIR = $(ECO1_DIR)
+$(ECO1_DIR)/reports/ring_timing_eco1.rpt: $(ECO1_DIR)/6_final.odb eco/eco1/ring_timing.tcl
+
 $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
