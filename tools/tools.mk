@@ -362,3 +362,7 @@ $(ECO1_DIR)/eco1_route.def:
 
 $(ECO1_DIR)/6_final.odb:
 	ECO_DIR=$(ECO1_DIR) $(PNR) -log $(ECO1_DIR)/logs/6_final.log eco/eco1/final.tcl
+
+$(ECO1_DIR)/reports/ring_timing_%.rpt:
+	@mkdir -p $(@D)
+	RING_TIMING_DIR=$(RING_TIMING_DIR) RING_TIMING_REPORT=$@ $(PNR) -log $(ECO1_DIR)/logs/ring_timing_$*.log eco/eco1/ring_timing.tcl > /dev/null
