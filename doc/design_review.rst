@@ -9,7 +9,9 @@ S3 are cases found in a second reading of the plan and the requirements. Rows
 P1 to P5 are faults found in the plan of the power recovery of release 1.1.
 Rows X1 to X4 are the faults found in the plan of the four-lane slice
 ``shader_slice_x4``, and row X5 one found in its workload over
-texture-latency seeds after its first full pass.
+texture-latency seeds after its first full pass. Rows E1 to E4 are the faults
+found in the plan of release 2.1, the spare cells and ECO 1, which brings the
+ring to one register a slice on both levels.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
@@ -17,7 +19,8 @@ argument. Both levels run the same twelve bench runs, the two-lane slice on its
 locked bench and the four-lane slice on its own. The status says whether that
 test or run has passed, and where. "Both levels" means the two-lane slice in
 release 1.1's run at 3de7bba and the four-lane slice in its record run at
-cb85ce5.
+cb85ce5. The tests of rows E1 to E4 run in the release 2.1 run, which their
+status names.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +351,60 @@ cb85ce5.
      - passed at 2aa5cb6 (no lost cycle on seeds 1 to 32 nor on held-out
        seeds 33 to 48; the self-test sees the oldest-first order lose
        cycles on 10 seeds)
+   * - E1
+     - The kit's flip-flops have only an inverting output and synthesis keeps
+       register polarity, so every load of the ring node's input register
+       reads the complement of its data. Reconnected straight to the data
+       net, an idle slot (valid 0) reads as valid, and a write with hop 0
+       reads as hop 31 and is never accepted.
+     - high
+     - Each of the 48 bypasses passes through an inverting spare near the
+       ring node, an inverter or a NAND2, NOR2, AOI22 or OAI22 with its
+       inputs joined.
+     - ECO bench and gate simulation on the ECO netlist (sign-off ``bench``
+       and ``gatesim`` of ``shader_slice_eco1`` and
+       ``shader_slice_x4_eco1``); equivalence of the ECO netlist with the
+       patched RTL (sign-off ``equiv``)
+     - the release 2.1 run
+   * - E2
+     - The stitcher takes every scan flip-flop and stops at one whose clock
+       traces to a tie cell. Spare flip-flops inserted after stitching stand
+       in no chain and fail the floorplan check, and an ECO that later
+       clocks one adds a clock sink that the frozen clock tree rejects.
+     - medium
+     - Each spare flip-flop is clocked from its domain's port before the
+       tree is built (``ring_clk`` beside the ring node, ``clk`` elsewhere),
+       its data is tied low, its scan enable is on ``scan_en``, and it is
+       stitched into a chain of its clock by location.
+     - ``make scan-sim`` and the chain checks of ``make check-floorplan`` on
+       the spared bases; ``[frozen]`` ``clock_tree`` of both ECO
+       configurations
+     - the release 2.1 run
+   * - E3
+     - The frozen check compares layers exactly. Rewiring 96 pins at the
+       west edge lets the router move neighbouring wires on M5 and above,
+       and a start given as the routed database may not be readable by the
+       sign-off command's tools.
+     - medium
+     - The frozen start is the base's final DEF. The changed nets are routed
+       on M1 to M4 in a session in which every other net is held as special
+       wiring, and spliced into the edited DEF. A changed net keeps its base
+       wiring on M5 and above, and the new wiring reaches it at a V4 via, so
+       M5 to M9 and V4 to V8 are held.
+     - ``[frozen]`` check of ``shader_slice_eco1`` and
+       ``shader_slice_x4_eco1``
+     - the release 2.1 run
+   * - E4
+     - A sign-off goal bounds only figures of the sign-off run, and the
+       simulation of 32 ring stages is the project's own. A master with a
+       register of its own also makes the loop 33 stages long, so the load
+       takes 256 x 33 = 8,448 ring cycles, not 8,192.
+     - medium
+     - The program load is a figure of the project's own ring load
+       simulation, 256 x (32 + m) ring cycles after ECO 1 and 256 x (64 + m)
+       before it, m being the master's register stages, with a miss listed
+       as pending.
+     - ``make ring-load``, base and ECO 1 ring nodes with m = 1;
+       ``make ring-load-selftest``, which holds the base ring node to the
+       ECO 1 bound and must see it fail
+     - the release 2.1 run

@@ -4,36 +4,49 @@ Shader slice integration notes
 The shader array places 32 copies of the shader slice from its abstract. This
 guide gives you the rules for placing the copies, feeding their supplies,
 clocking them, closing the configuration ring and joining their scan chains
-and resets. The figures come from the views of the release run, whose record is in
-``runs/``, and ``make check-views`` checks the rules against those views (see
-`Checking a placement`_). The four-lane slice ``shader_slice_x4`` has the same
-ports and pin groups in a larger die, and `Four-lane slice`_ gives the figures
-in which it differs.
+and resets. The four-lane slice ``shader_slice_x4`` has the same ports and pin
+groups in a larger die, and `Four-lane slice`_ gives the figures in which it
+differs.
+
+From release 2.1 the views of each level come from its ECO 1 database, in
+which a ring flit spends one ring cycle in each slice instead of two (Shader
+slice specification, ECO 1, the single-register ring stage). The base
+databases stay buildable and signed off, but are not handed off. The outline,
+pins and supply straps are those of release 2.0. The insertion delays, ring
+hop slacks, chain lengths and IR drop given below were measured on the views
+of release 2.0 and earlier, before the spare cells and ECO 1, and the release
+record in ``runs/`` gives those of the release 2.1 views. ``make check-views``
+checks the rules against the views (see `Checking a placement`_).
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``, and
-``make views TOP=shader_slice_x4`` those of the four-lane slice into
-``build/x4/views``, with ``shader_slice_x4`` in place of ``shader_slice`` in
-every name.
+``make views`` writes the hand-off views from the ECO 1 database
+(``build/eco1/layout``) into ``build/views``, and ``make views
+TOP=shader_slice_x4`` those of the four-lane slice from ``build/x4/eco1/layout``
+into ``build/x4/views``, with ``shader_slice_x4`` in place of
+``shader_slice`` in every name.
 
 =================================== ==================================================
 File                                Content
 =================================== ==================================================
-``shader_slice.gds``                Layout (from ``build/flow/6_final.gds``)
+``shader_slice.gds``                Layout (from ``build/eco1/layout/6_final.gds``)
 ``shader_slice.lef``                Abstract: outline, signal pins on M4 and M5, supply
                                     pins on the M9 straps, M1 to M7 blocked
 ``shader_slice_ss.lib``,            Timing models at SS and FF, each written in a
 ``shader_slice_ff.lib``             session of its own, functional mode
 ``shader_slice.v``                  Scan-inserted netlist, without taps, fill and decap
-``scan_chains.txt``                 Order of the eight scan chains
+``scan_chains.txt``                 Order of the eight scan chains, which ECO 1
+                                    leaves as in the base
 ``shader_slice.sdc``                Constraints of the functional mode
 ``shader_slice_ss.spef``,           Parasitics (ASAP7 has one set of RC rules, so
 ``shader_slice_ff.spef``            both files are the same)
 ``shader_slice_insertion_ss.rpt``,  Insertion delay of each port group, one corner a
 ``shader_slice_insertion_ff.rpt``   session
 =================================== ==================================================
+
+The netlist holds the spare cells, whose inputs are tied, and the ring
+node's 48 input flip-flops, which after ECO 1 feed only their scan chain.
 
 The timing models carry the functional mode only. Shift mode, in which
 ``scan_en`` is high, is timed by the slice's own sign-off with 5 ns budgets at
@@ -173,10 +186,34 @@ below it and comes down the next west channel, about 300 um. A return from the
 far end of the array, about 1.5 mm, would load each ring output with about
 290 fF against the model's 92 fF limit and needs repeaters.
 
-The ring runs at 200 MHz with 150 ps of uncertainty. At SS the models leave
-a hop's wire and any repeaters up to 4.37 ns. At FF the worst hop keeps
-113.0 ps of hold slack with its wire's load, and the wire's own delay only
-adds to that, so no hop needs delay.
+The ring runs at 200 MHz with 150 ps of uncertainty. On the views of release
+2.0 the models left a hop's wire and any repeaters up to 4.37 ns at SS, and
+at FF the worst hop kept 113.0 ps of hold slack with its wire's load. The
+wire's own delay only adds to that, so no hop needed delay. In the ECO 1 views
+each ``ring_in_*`` pin reaches its registers through the write decode, within
+the same 2.5 ns budget, so read the room of a hop from the release record.
+
+A flit spends one ring cycle in each slice of the ECO 1 database, and two in
+a base database. The interface document defines the figures below (Shader
+slice interface, Ring timing). Slice n is the target of a flit that leaves
+the master with ``hop`` = n, and m is the number of register stages in the
+master. The load time assumes that the master keeps one write outstanding
+for each slice, sends one flit a cycle and has no write refused.
+
+=================================================== ==================== ====================
+Figure                                              ECO 1 (hand-off)     Base
+=================================================== ==================== ====================
+Stage latency, ``ring_in_*`` to ``ring_out_*``      1 ring cycle         2 ring cycles
+Master to slice n                                   n + 1 ring cycles    2n + 2 ring cycles
+Round trip through 32 slices                        32 + m ring cycles   64 + m ring cycles
+Load of 256 words into each of 32 slices            256 x (32 + m) + 31  256 x (64 + m) + 31
+Same, m = 1                                         8,479 ring cycles,   16,671 ring cycles,
+                                                    42.4 us              83.4 us
+=================================================== ==================== ====================
+
+The load time falls by about half because the ring of 32 ECO 1 slices holds
+32 registers, so the master can send every slice a new write every 32 + m
+cycles. Each register stage of the master adds 256 ring cycles to the load.
 
 Scan and resets
 ---------------
@@ -192,6 +229,12 @@ Chain  Clock        Flops  Output after shifting
 6      ``clk``      1808   as shifted in
 7      ``ring_clk`` 145    inverted
 ====== ============ ====== ==========================
+
+These lengths are those of release 2.0. Release 2.1 adds the spare
+flip-flops to the chains of their clocks, 26 to chains 0 to 6 and one to
+chain 7, so take the length and the inversion of each chain from
+``scan_chains.txt``. The ring node's 48 input flip-flops stay in chain 7
+after ECO 1.
 
 The clock tree stage orders each chain by clock leaf, after the tree is
 built, so ``scan_chains.txt`` lists the order that the hand-off netlist holds,
@@ -322,9 +365,10 @@ Four-lane ring, scan and resets
 ``ring_in_*`` runs from 76.1 um to 101.3 um on the west edge and
 ``ring_out_*`` from 101.8 um to 127.0 um. Close the ring in the order of
 `Ring`_. At 259.2 um by 172.8 um a hop to the copy above is about 200 um long
-and a hop along a row about 350 um. At SS the models leave a hop's wire and any
-repeaters up to 4.41 ns, and at FF the worst hop keeps 108.2 ps of hold slack,
-so no hop needs delay.
+and a hop along a row about 350 um. On the views of the record run at 10cf5a1
+the models left a hop's wire and any repeaters up to 4.41 ns at SS, and at FF
+the worst hop kept 108.2 ps of hold slack, so no hop needed delay. The ring
+latency and load time of `Ring`_ hold at four lanes.
 
 The chains and their joining follow `Scan and resets`_, with these lengths:
 
@@ -335,6 +379,9 @@ Chain        Clock        Flops  Output after shifting
 2, 4, 6      ``clk``      2421   inverted
 7            ``ring_clk`` 145    inverted
 ============ ============ ====== ==========================
+
+Release 2.1 adds 32 spare flip-flops to chains 0 to 6 and one to chain 7 of
+the four-lane slice.
 
 The resets and ``scan_en`` enter on the same edges as in the two-lane slice
 and need the same distribution.

@@ -11,6 +11,10 @@ the same for every value of ``LANES``, so the four-lane slice
 in rate, in the issue distance and queue holds that follow from the rate, and
 in the texture latency that they hide (Two levels).
 
+Release 2.1 hands off the ECO 1 database of each level, whose ring stage has
+one register a slice where the base databases have two. The ports are the
+same in both, and only the ring's timing differs (Ring timing).
+
 The data ports run on ``clk`` and use valid and ready. A transfer happens at a
 rising edge of ``clk`` at which valid and ready are both high. Once the slice
 raises a valid output, it holds valid and the payload unchanged until the
@@ -123,6 +127,14 @@ after the budget and the 35 ps setup uncertainty, which is about 525 ps for
 ``exp_ready`` and 715 ps for ``tex_req_ready`` before the setup time of the
 registers. The Liberty models therefore give these two pins a longer setup time
 than the other inputs.
+
+In the ECO 1 databases the ring inputs are a second exception. Each
+``ring_in_*`` bit still goes into its flip-flop, which now serves only scan,
+and also through an inverting gate into the write decode, the word transfer's
+capture registers and the ``ring_out_*`` registers. That path has what is left
+of the 5.0 ns ring period after the 2.5 ns budget and the 150 ps uncertainty,
+about 2.35 ns before the setup time of those registers. ``ring_out_*`` still
+come from flip-flops.
 
 Data layouts
 ------------
@@ -256,13 +268,14 @@ The ring is a daisy chain through the slices on ``ring_clk``, and it
 carries writes only. The ring master starts a flit with ``ack`` clear and
 ``hop`` set to the number of slices between it and the target slice.
 
-Each valid flit that enters on ``ring_in_*`` leaves on ``ring_out_*`` after the
-stage latency, with ``hop`` reduced by one (modulo 32) and ``addr`` and ``data``
-unchanged. A flit whose ``hop`` is zero on arrival is addressed to this slice.
-The slice accepts it only if its transfer into ``clk`` is idle and its
-configuration side is running, and then sets ``ring_out_ack``. Otherwise the
-flit passes with ``ack`` clear and the master retries it. For a flit addressed
-to another slice, ``ring_out_ack`` equals ``ring_in_ack``.
+Each valid flit that enters on ``ring_in_*`` leaves on ``ring_out_*`` after
+the stage latency (Ring timing), with ``hop`` reduced by one (modulo 32) and
+``addr`` and ``data`` unchanged. A flit whose ``hop`` is zero on arrival is
+addressed to this slice. The slice accepts it only if its transfer into
+``clk`` is idle and its configuration side is running, and then sets
+``ring_out_ack``. Otherwise the flit passes with ``ack`` clear and the master
+retries it. For a flit addressed to another slice, ``ring_out_ack`` equals
+``ring_in_ack``.
 
 An accepted write crosses into ``clk`` by a handshaked word transfer and is
 written once into the register that its address selects.
@@ -284,6 +297,55 @@ for the same instruction. Any odd half clears the valid bit, so an odd half
 without a matching even half is ignored and also discards the held half. A
 later even half replaces the held one. Writes to the constants or the program
 start between the two halves leave the held half in place.
+
+Ring timing
+~~~~~~~~~~~
+
+In an ECO 1 database a flit spends one ring cycle in each slice. A flit on
+``ring_in_*`` in ring cycle c leaves on ``ring_out_*`` in cycle c+1. If it is
+a write that the slice accepts, the word transfer takes it at the end of
+cycle c, at the same edge that sets ``ack`` in the forwarded flit. In a base
+database the flit first passes an input register, the write is taken at the
+end of cycle c+1, and the flit leaves in cycle c+2.
+
+The latency to a slice counts ``ring_clk`` edges from the edge at which the
+master's last register launches a write into the first slice to the edge at
+which the target slice takes it and sets ``ack``. Slice n is the target of a
+flit that leaves the master with ``hop`` = n, so n slices lie between them.
+The round trip counts the edges from the edge at which the master's first
+register takes a write to the edge at which it can take the same slice's next
+write, m being the number of register stages in the master. Latencies are in
+ring cycles.
+
+=============================================== ============== ==============
+Figure                                          ECO 1          Base
+=============================================== ============== ==============
+Ring registers in a slice                       1              2
+Stage latency, ``ring_in_*`` to ``ring_out_*``  1              2
+Latency to slice n                              n + 1          2n + 2
+Round trip through 32 slices                    32 + m         64 + m
+=============================================== ============== ==============
+
+Because the master keeps at most one unacknowledged write for each slice,
+each slice takes at most one write a round trip. A program of 256 words
+loaded into each of 32 slices, with the master sending one flit a cycle and
+no write refused, therefore takes 256 x (32 + m) ring cycles after ECO 1 and
+256 x (64 + m) in a base database, plus 31 cycles of fill, because the first
+write to the last slice leaves 31 cycles after the first write to the first.
+The time is counted from the first write sent to the last write acknowledged.
+A refused write costs its slice one more round trip.
+
+================================ ======================== ========================
+Load of 256 words, 32 slices     ECO 1                    Base
+================================ ======================== ========================
+m master registers               256 x (32 + m) + 31      256 x (64 + m) + 31
+m = 1, ring cycles               8,479                    16,671
+m = 1, time at 200 MHz           42.4 us                  83.4 us
+================================ ======================== ========================
+
+The project's own ring load simulation (``make ring-load``, in
+``tests/ring_load/``) runs 32 ring nodes with their word transfers and a
+master of one register, and holds the load less the fill to these bounds.
 
 Shared resources
 ----------------
@@ -406,7 +468,9 @@ The table gives what each reset alone does at the ports.
      - Unchanged
    * - ``ring_out_*``
      - Flits pass, none is accepted
-     - ``ring_out_valid`` low. Flits in the stage are lost.
+     - ``ring_out_valid`` low. Flits that enter while the ring side is in
+       reset are lost, and in a base database also the flit in the input
+       register.
    * - Accepted ring write
      - Completes before the configuration side is reset
      - Completes in the core if its request was raised before the reset
@@ -437,7 +501,7 @@ have no reset, so a write whose request has been raised still lands.
 Latencies and depths
 --------------------
 
-These figures are fixed with the RTL and given in the specification.
+These figures are fixed with the RTL. The table says where each is given.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +510,7 @@ These figures are fixed with the RTL and given in the specification.
    * - Figure
      - Given in
    * - Ring stage latency, ``ring_in_*`` to ``ring_out_*``
-     - Shader slice specification, Configuration ring
+     - Ring timing, above
    * - Accepted ring write to the register written in ``clk``
      - Shader slice specification, Configuration ring
    * - Texture request queue depth
@@ -475,9 +539,11 @@ skew, to balance with the neighbouring slices and the texture unit.
 The insertion delay of the registers behind each port group of the two-lane
 slice, as the views of release 1.1's layout (commit 3de7bba) give it, is
 listed below. The four-lane slice's figures are given in the specification,
-Hand-off of the four-lane slice. Each corner is measured in a session of its
-own. Early is the earliest early arrival, Mean and Late are the mean and the
-latest late arrival, all with the 5% OCV derate, in ps.
+Hand-off of the four-lane slice. Both were measured before release 2.1 added
+the spare cells, and the release record in ``runs/`` gives the figures of the
+release 2.1 views. Each corner is measured in a session of its own. Early is
+the earliest early arrival, Mean and Late are the mean and the latest late
+arrival, all with the 5% OCV derate, in ps.
 
 ================= ========= ======== ======= ======= ======== ======= =======
 Group             Clock     SS early SS mean SS late FF early FF mean FF late
@@ -488,7 +554,7 @@ East export       clk       239.7    286.6   307.3   135.9    162.6   174.3
 Ring              ring_clk  138.6    160.3   161.2   79.0     90.7    91.3
 ================= ========= ======== ======= ======= ======== ======= =======
 
-``make views`` writes these figures for the current layout into
+``make views`` writes these figures for the level's ECO 1 layout into
 ``build/views/shader_slice_insertion_ss.rpt`` and ``_ff.rpt``, and ``make
 views TOP=shader_slice_x4`` into ``build/x4/views/shader_slice_x4_insertion_ss.rpt``
 and ``_ff.rpt``. The integration notes say how the array's tree balances to
@@ -498,8 +564,9 @@ The static IR drop of the slice is held within 3% of each rail, measured from th
 points at which the shader array's grid lands on the slice's M9 straps. The
 drop of the array's grid above those points is in the array's budget.
 
-Each level has its own views, with its own macro name (``shader_slice`` or
-``shader_slice_x4``) in the LEF, GDS, Liberty and netlist.
+Each level has its own views, written from its ECO 1 database, with its own
+macro name (``shader_slice`` or ``shader_slice_x4``) in the LEF, GDS, Liberty
+and netlist.
 
 ============== =================================================================
 View           Content

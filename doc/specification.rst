@@ -329,8 +329,15 @@ Configuration ring
 A ring flit carries valid, hop, addr, data and ack. The slice takes the flit
 whose hop is zero and forwards every flit, with hop reduced by one (modulo 32)
 and ack set if the slice accepted it. A flit for another slice keeps its ack.
-Because every ring input and output has its own flip-flop, a flit on
-``ring_in`` in ring cycle n leaves on ``ring_out`` in cycle n+2.
+
+In the hand-off databases, those of ECO 1 (see ECO 1, the single-register
+ring stage), only ``ring_out`` is registered. The write strobe, address, data
+and next hop are decoded from ``ring_in`` directly, so a flit on ``ring_in``
+in ring cycle n leaves on ``ring_out`` in cycle n+1, one ring cycle a slice.
+In the base databases, built from the RTL as frozen, every ring input also
+has its own flip-flop, the decode reads that register, and the flit leaves in
+cycle n+2. The latency to a slice and the time to load a program are given in
+the interface document (Shader slice interface, Ring timing).
 
 ===================== =====================================================
 Address               Register
@@ -405,6 +412,11 @@ Full scan uses muxed scan flip-flops in eight chains: chains 0 to 6 on ``clk``
 and chain 7 on ``ring_clk``. No chain ends on a synchronizer's first stage.
 Every wave slot and every lane has a clock gate with its test enable tied to
 ``scan_en``.
+
+The scan flip-flop of each spare cell island (Spare cells) is a member of a
+chain of its own clock. At two lanes chains 0 to 6 hold 26 spare flip-flops
+between them and chain 7 holds one, the flip-flop of the island beside the
+ring node.
 
 Synthesis also turns each register enable shared by 8 bits or more into a
 clock gate of the same cell, with at most 64 bits behind one gate. At two
@@ -490,8 +502,13 @@ one side, so the left bank of each pair is mirrored and both face a channel of
 about 17.3 um (at least 15 um) that holds the collector logic. The pairs stand
 back to back, 56 nm apart. The staging memory is placed at the north edge,
 west of the middle, beside the texture pins. The program store sits east of
-the middle, beside the scheduler. The rows stop 1.08 um short of every macro,
-and every cell lies within 25 um of a tap.
+the middle, beside the scheduler. Both stand 5.4 um (20 rows) below the core
+edge. The texture request wires run from the request queue, east of the
+staging memory, to pins over it and west of it, and this channel carries
+them. With the memories at the core edge, as up to release 2.0, the wires
+passed through the 2.16 um margin and over the staging memory on M6, where
+global routing overflowed. The rows stop 1.08 um short of every macro, and
+every cell lies within 25 um of a tap.
 
 ================== ======================================================
 Edge               Pins
@@ -502,7 +519,15 @@ East               ``exp_*``
 South              ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 ================== ======================================================
 
-Signals route on M1 to M7, and the clock tree on M5 to M7.
+Signals route on M1 to M7, and the clock tree on M5 to M7. Global routing
+leaves a reserve of each signal layer to detailed routing, 25% on the layers
+that reach cell pins. M6 carries no cell pins and keeps 10%. M2 keeps 20%,
+because the bank channels and the staging memory's pin edge need more of its
+tracks. In release 2.0 the first global route ended 118 tracks over the
+reserve. The channel above the north memories and the stacks of four rows
+(Power grid) left 22 tracks, 16 of them on M6 over the scalar unit south of
+the north memories and 5 on M2. The 10% reserve on M6 left 2, and with 20% on
+M2 as well the first global route ends with none.
 
 Power grid
 ~~~~~~~~~~
@@ -510,14 +535,78 @@ Power grid
 The grid has M1 and M2 rails, M5 straps (pairs of 0.12 um at a 5.4 um pitch
 over the core and 1.2 um over the memories, whose supply pins are on M4) and a
 mesh of 1.92 um straps on M8 and M9 at a 10.8 um pitch. M8 and M9 are thin
-(0.4 ohm a square), and the stacked vias from M5 to M8 are held to eight rows
-so that their M6 landings stay within the 640 nm width rule, which is why the
-mesh is dense. The block's supply pins are the M9 straps. The shader array's
-grid lands on those straps at one bump of each rail every 43.2 um, each bump
-on a crossing of its own net's M8 and M9 straps, the two rails staggered by
-half that pitch, so there are 15 VDD and 12 VSS feed points. The static drop must stay within 3%
-of each rail, with 2 mW for each two-port memory and 1.5 mW for the program
-store added. The 3% is the slice's own share, measured from those feed points.
+(0.4 ohm a square), and a stacked via from M5 to M8 can have at most eight
+rows of cuts, because its M6 landing may be at most 640 nm tall, which is why
+the mesh is dense. Every stack is built with four rows. Over the banks M6 is
+the only horizontal signal layer, and stacks of eight rows took about a third
+of its tracks there. The block's supply pins are the M9 straps. The shader
+array's grid lands on those straps at one bump of each rail every 43.2 um,
+each bump on a crossing of its own net's M8 and M9 straps, the two rails
+staggered by half that pitch, so there are 15 VDD and 12 VSS feed points. The
+static drop must stay within 3% of each rail, with 2 mW for each two-port
+memory and 1.5 mW for the program store added. The 3% is the slice's own
+share, measured from those feed points.
+
+Spare cells
+~~~~~~~~~~~
+
+Every base layout carries spare cells, so that a late change can be made in
+the metal layers alone. They stand in islands of 19 RVT cells, side by side in
+one row:
+
+=============== ===== =========================================================
+Cell            Count Inputs
+=============== ===== =========================================================
+INVx2           2     Tied high
+INVx4           2     Tied high
+BUFx2           1     Tied high
+BUFx4           1     Tied high
+NAND2x1         2     Tied high
+NOR2x1          2     Tied low
+AOI22x1         1     Tied low
+OAI22x1         1     Tied low
+AO22x1          1     Tied low
+XOR2x1          1     Tied high
+HB1xp67         1     Tied high
+HB4xp67         1     Tied high
+SDFHx1          1     Data tied low, scan enable on ``scan_en``, clock from
+                      the port of its domain, scan input from its chain
+TIEHIx1         1     Drives the island's high tie net
+TIELOx1         1     Drives the island's low tie net
+=============== ===== =========================================================
+
+The islands stand on a regular grid of 6 by 4 over the core, each at the
+middle of its grid cell, with one more beside the ring node and one at the
+middle of each lane. The middle of the ring node and of each lane is taken
+from their cells after the first global placement. The two-lane slice has 27
+islands, 513 cells, about 1.1% of the standard cells at placement.
+
+``flow/spares.tcl`` inserts the islands after the first global placement, each
+in the free stretch of a row nearest its point. They stay locked through the
+timing-driven placement and are then legalized with the rest. The gates and
+the tie nets are dont_touch, so that repair neither resizes nor removes them.
+The flip-flop is left free, because the tree builder must drive its clock pin.
+Each spare flip-flop is clocked from its domain's port before the clock tree
+is built (the ring node's island on ``ring_clk``, the others on ``clk``), so
+the tree is built with it, and a change that uses it later moves only its data
+and output wiring. The scan stitching then puts it in a chain of its clock by
+location.
+
+The floorplan check measures the spares on the placed layout and fails when
+one of these rules is broken:
+
+=================== ============================================================
+Check               Rule
+=================== ============================================================
+spare share         Spare cells are 0.8% to 1.5% of the standard cells
+spare islands       No logic cell is farther than 30 um from a complete island
+                    (19.2 um at most on the two-lane placement), and an
+                    island lies within 10 um of the middle of the ring node
+                    and of each lane
+=================== ============================================================
+
+Its self-test takes the spares out of the placed layout and expects both
+checks to fail.
 
 Clocking
 --------
@@ -538,8 +627,8 @@ buffer earlier than their leaf, up to about 20 ps before the mean arrival
 at FF, to give the input paths hold without padding.
 
 Timing repair may use SLVT cells, which must stay within 25% of all cells.
-The layout bars them outside the routed ECO and repairs setup on the failing
-paths alone. Hold is repaired with an 8 ps margin at SS and FF, and 16 ps on
+The layout bars them outside the repair after routing (the flow's eco stage)
+and repairs setup on the failing paths alone. Hold is repaired with an 8 ps margin at SS and FF, and 16 ps on
 the port paths.
 
 Four-lane slice
@@ -827,6 +916,14 @@ change of the cell area moves the utilization and never the die. The floorplan
 check holds the die and core to these figures and reports the starting
 utilization (53.9% at the freeze).
 
+The spare cell islands stand on a grid of 7 by 4, a column more than in the
+two-lane slice, which keeps their share near 1% of the larger netlist, with
+the island beside the ring node and one at the middle of each of the four
+lanes.
+The four-lane slice has 33 islands, 627 cells, about 1.1% of the standard
+cells at placement. Chains 0 to 6 hold 32 spare flip-flops between them and
+chain 7 holds one.
+
 Power grid of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -838,12 +935,12 @@ two-lane mesh at about 3.7%. Every sixth strap still takes a bump at the
 43.2 um pitch of the shader array's grid, so the feed points keep the two-lane
 slice's pitch. The static drop must stay within 3% of each rail.
 
-Over the memories the stacks from the M5 straps up to M8 have four rows of
-cuts instead of eight. Over the banks M6 is the only horizontal signal layer,
-and with the denser mesh the eight-row stacks took about a third of its
-tracks there, where global routing then ran over. Global routing keeps a
-reserve of 15% of M6 for detailed routing, against 25% on the layers that
-reach cell pins.
+Every stack from the M5 straps up to M8 has four rows of cuts, as in the
+two-lane slice. Global routing keeps a reserve of 15% of M6 for detailed
+routing, where the two-lane slice keeps 10%, and 25% of every other signal
+layer, M2 included. In the four-lane congestion trials a reserve of 10% on
+M6 ended without overflow but left the tightest area at 115% of what detailed
+routing can fill (run record "Four-lane global routing congestion").
 
 Clock plan of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,9 +985,10 @@ Hand-off of the four-lane slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four-lane slice keeps the pins, the pin groups and the chain rules of the
-two-lane slice. Its scan chains 0 to 6 on ``clk`` hold 2,420 or 2,421
-flip-flops each and chain 7 on ``ring_clk`` 145. Its views from the record run
-at 10cf5a1 give these insertion delays of the port groups, in ps with the OCV
+two-lane slice. In the record run at 10cf5a1, before the spare cells, its
+scan chains 0 to 6 on ``clk`` held 2,420 or 2,421 flip-flops each and chain 7
+on ``ring_clk`` 145, and the spare flip-flops add 32 and one. The views of
+that run give these insertion delays of the port groups, in ps with the OCV
 derate:
 
 ================= ========= ======== ======= ======= ======== ======= =======
@@ -915,3 +1013,98 @@ one and fails on a channel narrower than its count. The supply mesh of the
 four-lane slice has a strap of each net every 7.2 um on M8 and M9, so the
 array's mesh over a copy must follow that pitch.
 
+
+ECO 1, the single-register ring stage
+-------------------------------------
+
+Release 2.1 brings the ring to one register a slice with a metal-only change
+on each level's routed base database, ECO 1. The frozen RTL and the layout
+scripts stay as they are, so make still rebuilds each base, and the bases stay
+signed off. The hand-off views of both levels are written from the ECO 1
+databases.
+
+In the base ring node every ring input and output is registered, so a flit
+takes two ring cycles a slice. The ring master keeps one write a slice
+outstanding, which leaves the ring half full and doubles the time to load a
+program. ECO 1 takes the input register out of the ring path, and
+``ring_out_*`` stays registered. The RTL change is the patch ``eco/eco1/ring_node.patch``, which
+make applies to a copy of the RTL (``ECO=eco1``). The patched copy is
+synthesized as the reference for the equivalence of the ECO netlist. A second
+patch sets the bench's ring expectations to one cycle a slice, and the bench
+reports the stage latency that it measures as ``ring_stage_cycles``.
+
+Layout change
+~~~~~~~~~~~~~
+
+The input register has 48 flip-flops (``in_valid``, ``in_hop[4:0]``,
+``in_addr[8:0]``, ``in_data[31:0]`` and ``in_ack``). The kit's flip-flops have
+only an inverting output and synthesis keeps register polarity, so every load
+of the register receives the complement of the flip-flop's data. Each bypass
+therefore needs an inverting gate, and the spare cells provide it. Four
+scripts make the change on the level's routed base:
+
+==================== ==========================================================
+Script               Work
+==================== ==========================================================
+eco/eco1/edit.tcl    Takes the flip-flops from the ring node's middle outward.
+                     For each, it takes the free inverting spare nearest to the
+                     flip-flop and its loads (an inverter, or a NAND2, NOR2,
+                     AOI22 or OAI22 with its inputs joined), connects the
+                     spare's inputs to the flip-flop's data net in place of
+                     their tie, and moves the functional loads to the spare's
+                     output
+eco/eco1/upper.py    Lists the base wiring of each changed net on M5 and above
+                     and one V4 via of each piece of it
+eco/eco1/route.tcl   Reads the edited DEF, holds every other net as special
+                     wiring, and routes the changed nets on M1 to M4, to their
+                     pins and to the M4 pads of those V4 vias
+eco/eco1/splice.py   Replaces the changed nets in the edited DEF with their new
+                     wiring and adds back their base wiring on M5 and above
+==================== ==========================================================
+
+``eco/eco1/final.tcl`` then checks the placement and wiring, extracts the
+parasitics, reports timing at SS and FF and writes the netlist.
+
+The changed nets are the data, output and bypass nets of the 48 flip-flops
+and the tie nets that the spares leave, 154 nets at two lanes and 155 at four.
+They are routed in a session of their own because the router moves the wires
+of neighbouring nets unless they are special wiring. A changed net keeps its
+base wiring on M5 and above as it was, and the new wiring reaches it at a V4
+via. Where a piece of that wiring served a load that moved to a bypass, it can
+stay on its net as a stub. No cell is added, removed or moved, and masks M5 to
+M9 and V4 to V8 are unchanged.
+
+Each of the 48 flip-flops keeps its place and its place in scan chain 7. It
+no longer feeds any function, but it still shifts and captures in scan, so
+the chains and their order are those of the base.
+
+The ring inputs now reach their registers through the port buffer, the
+spare and the decode. The ring port budgets are unchanged, 2.5 ns of the
+5.0 ns ring period on each side.
+
+Databases and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ======================== ==========================
+Item                       ``shader_slice``         ``shader_slice_x4``
+========================== ======================== ==========================
+Base database              ``build/flow``           ``build/x4/flow``
+ECO 1 database             ``build/eco1/layout``    ``build/x4/eco1/layout``
+ECO 1 configuration        ``shader_slice_eco1``    ``shader_slice_x4_eco1``
+Changed nets               154                      155
+========================== ======================== ==========================
+
+Each ECO 1 configuration holds the base level's limits unchanged. Its
+``[frozen]`` table starts from the base's final DEF and keeps the ports, pins,
+pin order, outline, base layers and clock tree, and the layers M5 to M9 and
+V4 to V8. Its own goals hold the cells added, removed and moved to zero and
+the bench's ``ring_stage_cycles`` to exactly 1.
+
+``make signoff`` rebuilds the level's base and its ECO 1 from a clean
+checkout, runs both configurations and the own checks, and runs the ring
+reset and core reset tests (each in mid-traffic, with a flit in the first
+ring cycle after the reset) on the patched RTL and on the ECO's final
+netlist. ``make views`` writes the GDS, LEF, Liberty models, netlist, SPEF,
+SDC and insertion delays from the level's ECO 1 database under the level's
+macro name (``shader_slice`` or ``shader_slice_x4``), and the scan chain file
+from the base, whose chains the ECO keeps.
