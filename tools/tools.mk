@@ -268,7 +268,7 @@ RESET_SIM_BROKEN = $(RESET_SIM_DIR)/selftest/netlist.v
 eco-reset-sim-selftest: $(RTL_FILES) $(RESET_SIM_NETLIST) $(VT_MODELS)
 	@test -n "$(ECO)" || { echo "eco-reset-sim-selftest: name the ECO, such as ECO=eco1"; exit 1; }
 	@mkdir -p $(RESET_SIM_DIR)/selftest
-	sed -E -e 's/^(\s*\.[A-Za-z0-9_]+)\(ring_in_valid\)/\1(ring_in_valid_inverted)/' \
+	sed -E -e 's/(\.[A-Za-z0-9_]+)\(ring_in_valid\)/\1(ring_in_valid_inverted)/g' \
 	  -e 's/^(\s*input ring_in_valid;)$$/\1\n  wire ring_in_valid_inverted;/' \
 	  -e 's/^endmodule$$/  INVx1_ASAP7_75t_R selftest_inverter (.Y(ring_in_valid_inverted), .A(ring_in_valid));\nendmodule/' \
 	  $(RESET_SIM_NETLIST) > $(RESET_SIM_BROKEN)
