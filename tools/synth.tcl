@@ -91,7 +91,16 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64
 # Build the netlist
 # The inner stages and the hints on the gated registers guide the equivalence
 # check (tools/equiv.yaml reads the hints folder, which holds the stages too).
-synthesize -stages $out_dir/stages
+# Build like an earlier synthesis where one is named
+# An ECO's patched RTL is built with the choices of its base, so that its
+# netlist keeps the base's structure wherever the text is the same.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  puts "synthesis: built like $::env(SYNTH_LIKE)"
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/synth_choices.txt
 report_results
 write_hints $out_dir/hints
 set inferred_gates 0
