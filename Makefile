@@ -36,6 +36,17 @@ endif
 LANES     ?= 2
 RTL_FILES ?= $(sort $(filter-out rtl/shader_slice_x4.sv,$(wildcard rtl/*.sv)))
 
+# ECO 1 layout folders
+# The hand-off views come from the ECO's database.
+ifeq ($(TOP),shader_slice_x4)
+ECO1_BASE_DIR ?= build/x4/flow
+ECO1_DIR      ?= build/x4/eco1/layout
+else
+ECO1_BASE_DIR ?= build/flow
+ECO1_DIR      ?= build/eco1/layout
+endif
+VIEW_SOURCE ?= $(ECO1_DIR)
+
 # ECO on a released level
 # ECO = eco1 applies the patches in eco/eco1/ to a copy of the RTL and of the
 # two-lane bench, derives the four-lane bench from the patched one, and gives
@@ -104,18 +115,22 @@ $(ECO_COPY) &: $(ECO_SUM)
 # Read the copy in synthesis and sign-off
 $(FLOW_DIR)/stamps/synth.sum: $(ECO_COPY)
 signoff-function signoff-early: $(ECO_COPY)
-endif
 
-# ECO 1 layout folders
-# The hand-off views come from the ECO's database.
-ifeq ($(TOP),shader_slice_x4)
-ECO1_BASE_DIR ?= build/x4/flow
-ECO1_DIR      ?= build/x4/eco1/layout
+# Build the patched RTL like the base
+# Synthesis takes the base's choices for every operator that the patch leaves
+# alone, so that the ECO's netlist and its layout, which is the base's, can
+# be proved equal. Built apart, the datapaths came out in other forms, and
+# the sign-off proof had not ended after 30 minutes.
+SYNTH_LIKE := $(ECO1_BASE_DIR)/synth_choices.txt
+$(FLOW_DIR)/1_synth.v: $(SYNTH_LIKE)
+$(SYNTH_LIKE):
+	$(MAKE) synth ECO= FLOW_DIR=$(ECO1_BASE_DIR)
 else
-ECO1_BASE_DIR ?= build/flow
-ECO1_DIR      ?= build/eco1/layout
+SYNTH_LIKE :=
+$(FLOW_DIR)/synth_choices.txt: $(FLOW_DIR)/1_synth.v ;
 endif
-VIEW_SOURCE ?= $(ECO1_DIR)
+export SYNTH_LIKE
+
 
 # Flow
 THREADS      ?= 8
