@@ -502,7 +502,7 @@ one side, so the left bank of each pair is mirrored and both face a channel of
 about 17.3 um (at least 15 um) that holds the collector logic. The pairs stand
 back to back, 56 nm apart. The staging memory is placed at the north edge,
 west of the middle, beside the texture pins. The program store sits east of
-the middle, beside the scheduler. Both stand 5.4 um (20 rows) below the core
+the middle, beside the scheduler. Both stand 8.64 um (32 rows) below the core
 edge. The texture request wires run from the request queue, east of the
 staging memory, to pins over it and west of it, and this channel carries
 them. With the memories at the core edge, as up to release 2.0, the wires
@@ -524,10 +524,15 @@ leaves a reserve of each signal layer to detailed routing, 25% on the layers
 that reach cell pins. M6 carries no cell pins and keeps 10%. M2 keeps 20%,
 because the bank channels and the staging memory's pin edge need more of its
 tracks. In release 2.0 the first global route ended 118 tracks over the
-reserve. The channel above the north memories and the stacks of four rows
-(Power grid) left 22 tracks, 16 of them on M6 over the scalar unit south of
-the north memories and 5 on M2. The 10% reserve on M6 left 2, and with 20% on
-M2 as well the first global route ends with none.
+reserve. A channel of 5.4 um above the north memories, as at four lanes, and
+the stacks of four rows (Power grid) left 22 tracks, 16 of them on M6 over the
+scalar unit south of the north memories and 5 on M2. The 10% reserve on M6
+left 2, and with 20% on M2 as well the first global route ended with none.
+That channel, though, is narrower than the M8 mesh of 10.8 um needs, and the
+grid generator filled it over the memories with narrow M8 straps of both nets
+off the mesh tracks, where the array's M8 mesh would short them. Channels of
+6.48, 7.56 and 10.8 um took no such straps but left one track over the reserve
+on one M6 edge. The channel of 8.64 um takes none and leaves no track over.
 
 Power grid
 ~~~~~~~~~~
