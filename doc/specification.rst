@@ -502,7 +502,7 @@ one side, so the left bank of each pair is mirrored and both face a channel of
 about 17.3 um (at least 15 um) that holds the collector logic. The pairs stand
 back to back, 56 nm apart. The staging memory is placed at the north edge,
 west of the middle, beside the texture pins. The program store sits east of
-the middle, beside the scheduler. Both stand 8.64 um (32 rows) below the core
+the middle, beside the scheduler. Both stand 10.8 um (40 rows) below the core
 edge. The texture request wires run from the request queue, east of the
 staging memory, to pins over it and west of it, and this channel carries
 them. With the memories at the core edge, as up to release 2.0, the wires
@@ -528,11 +528,14 @@ reserve. A channel of 5.4 um above the north memories, as at four lanes, and
 the stacks of four rows (Power grid) left 22 tracks, 16 of them on M6 over the
 scalar unit south of the north memories and 5 on M2. The 10% reserve on M6
 left 2, and with 20% on M2 as well the first global route ended with none.
-That channel, though, is narrower than the M8 mesh of 10.8 um needs, and the
-grid generator filled it over the memories with narrow M8 straps of both nets
-off the mesh tracks, where the array's M8 mesh would short them. Channels of
-6.48, 7.56 and 10.8 um took no such straps but left one track over the reserve
-on one M6 edge. The channel of 8.64 um takes none and leaves no track over.
+That channel, though, holds no M8 strap of VSS, whose straps run every
+10.8 um at 6.0 um and 114.0 um, and the grid generator filled it over the
+memories with straps of its own off the mesh tracks, where the array's M8
+mesh would short them. Channels of 6.48 and 8.64 um drew such straps too. A
+channel of one mesh pitch, 10.8 um, holds a strap of each net and draws none,
+and its first global route ends one track over the reserve, on one M6 edge
+over the scalar unit (a capacity of 7 tracks, 8 used), which detailed routing
+takes within the layer's real capacity.
 
 Power grid
 ~~~~~~~~~~

@@ -89,12 +89,12 @@ set mesh_pitch       10.8
 # memory, to pins over it and west of it. With the memory at the core edge
 # they passed through the 2.16 um margin and over the memory on M6, where
 # global routing overflowed (118 tracks at two lanes, 85 at four). A channel
-# above the staging memory and the program store carries them. At two lanes
-# it is 32 rows (8.64 um): with the four-lane 5.4 um the grid generator filled
-# the channel over the memories with narrow M8 straps of both nets off the
-# mesh tracks, which the array's M8 mesh would short, and 6.48, 7.56 and
-# 10.8 um left one track over the reserve.
-set north_macro_channel 8.64
+# above the staging memory and the program store carries them. It must hold an
+# M8 strap of each net, or the grid generator fills it over the memories with
+# straps of its own off the mesh tracks, which the array's M8 mesh would
+# short. At two lanes, with a strap of each net every 10.8 um, that takes one
+# mesh pitch (40 rows).
+set north_macro_channel 10.8
 
 # Power grid stacks
 # The stacks from the M5 straps up to the mesh take M6 tracks with their

@@ -7,8 +7,8 @@ set die_width  196.29
 set die_height 132.3
 
 # North memories
-# The four-lane mesh has a strap of each net every 7.2 um, so a channel of 20
-# rows (5.4 um) takes no extra straps.
+# The four-lane mesh has a strap of each net every 7.2 um, and a channel of 20
+# rows (5.4 um) holds one of each.
 set north_macro_channel 5.4
 
 # Spare cells
