@@ -484,10 +484,11 @@ $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def flow/gds_merge.py
 	  --allow-empty 'fake.*' --report $(ECO1_DIR)/reports/6_final_gds.rpt --out $@ 2>&1 | tee $(ECO1_DIR)/logs/6_final_gds.log
 
 # Continuous integration, the README's test command
-# The function checks and the early sign-off on the placed design run for
-# both levels, the lost-slot check for the four-lane workload, and the other
-# layout checks for the two-lane slice.
-.PHONY: signoff-function-x4 signoff-early-x4
+# The steps run in queues side by side under make -j, each into a log of its
+# own in CI_DIR. A step records its result and time and never stops make, so
+# that every step runs, and the summary at the end fails if any step failed or
+# left no result. CI_CORES is what a step may use (THREADS and SIGNOFF_CORES).
+.PHONY: signoff-function-x4 signoff-early-x4 ci-steps ci-summary
 
 signoff-function-x4:
 	$(MAKE) signoff-function TOP=shader_slice_x4
@@ -495,8 +496,106 @@ signoff-function-x4:
 signoff-early-x4:
 	$(MAKE) signoff-early TOP=shader_slice_x4
 
-ci: test-unit signoff-function signoff-function-x4 lost-slots lost-slots-selftest place check-place check-floorplan \
-    check-floorplan-selftest equiv signoff-early signoff-early-x4
+CI_DIR   ?= build/ci
+CI_CORES ?= 4
+
+# Step commands
+# The ECO's patched copy is made once, ahead of the steps that read it. They
+# take its sum as it stands (--assume-old), because two makes that check it at
+# the same moment can remove each other's new sum file. An early sign-off gets
+# six cores, so that its six mode and corner sessions run at once, and then
+# uses two for most of its time.
+CI_ECO1  = ECO=eco1 --assume-old=build/eco1/stamps/source.sum
+CI_EARLY = SIGNOFF_CORES=6
+
+CI_COMMAND_unit                     = $(MAKE) test-unit
+CI_COMMAND_function                 = $(MAKE) signoff-function
+CI_COMMAND_function-x4              = $(MAKE) signoff-function-x4
+CI_COMMAND_eco1-source              = $(MAKE) eco-source ECO=eco1
+CI_COMMAND_function-eco1            = $(MAKE) signoff-function $(CI_ECO1)
+CI_COMMAND_function-x4-eco1         = $(MAKE) signoff-function $(CI_ECO1) TOP=shader_slice_x4
+CI_COMMAND_lost-slots               = $(MAKE) lost-slots
+CI_COMMAND_lost-slots-selftest      = $(MAKE) lost-slots-selftest
+CI_COMMAND_ring-load                = $(MAKE) ring-load
+CI_COMMAND_ring-load-selftest       = $(MAKE) ring-load-selftest
+CI_COMMAND_place                    = $(MAKE) place
+CI_COMMAND_check-place              = $(MAKE) check-place
+CI_COMMAND_check-floorplan          = $(MAKE) check-floorplan
+CI_COMMAND_check-floorplan-selftest = $(MAKE) check-floorplan-selftest
+CI_COMMAND_equiv                    = $(MAKE) equiv
+CI_COMMAND_early                    = $(MAKE) signoff-early $(CI_EARLY)
+CI_COMMAND_place-x4                 = $(MAKE) place TOP=shader_slice_x4
+CI_COMMAND_early-x4                 = $(MAKE) signoff-early-x4 $(CI_EARLY)
+CI_COMMAND_synth-eco1               = $(MAKE) synth $(CI_ECO1)
+CI_COMMAND_early-eco1               = $(MAKE) signoff-early $(CI_ECO1) $(CI_EARLY)
+CI_COMMAND_synth-x4-eco1            = $(MAKE) synth $(CI_ECO1) TOP=shader_slice_x4
+CI_COMMAND_early-x4-eco1            = $(MAKE) signoff-early $(CI_ECO1) TOP=shader_slice_x4 $(CI_EARLY)
+
+# Queues of steps
+# The steps of a queue run one after the other, and the queues side by side,
+# one make job each. Four queues at four cores fill the CI machine's 15 cores,
+# and they are balanced by the steps' times. The steps that share a flow folder
+# stay in one queue, because every make in that folder rewrites its stage sums.
+CI_QUEUES          = layout-x4 eco1 layout function
+CI_QUEUE_layout-x4 = place-x4 early-x4 synth-eco1 early-eco1 unit
+CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lost-slots ring-load ring-load-selftest
+CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
+                     lost-slots-selftest
+CI_QUEUE_function  = function-x4 function
+CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
+
+# Order the steps of each queue
+ci-chain = $(if $(word 2,$1),$(eval ci-step-$(word 2,$1): | ci-step-$(word 1,$1)) \
+             $(call ci-chain,$(wordlist 2,$(words $1),$1)))
+$(foreach queue,$(CI_QUEUES),$(call ci-chain,$(CI_QUEUE_$(queue))))
+
+# Start the ECO's steps after its copy, and its synthesis after the base's
+# The ECO's synthesis reads the choices of the base's, and would otherwise
+# synthesize the base in the folder that the base's steps are using.
+$(addprefix ci-step-,$(filter %eco1,$(CI_STEPS))): | ci-step-eco1-source
+ci-step-synth-eco1: | ci-step-place
+ci-step-synth-x4-eco1: | ci-step-place-x4
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+# Run one step
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if $(CI_COMMAND_$*) > $(CI_DIR)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_DIR)/$*.result; \
+	printf 'ci: %s %s in %d:%02d\n' $* $$result $$((seconds / 60)) $$((seconds % 60))
+
+# List every step with its time, and print the end of each failed step's log
+ci-summary:
+	@failed=""; \
+	echo "ci: step                      result   time"; \
+	for step in $(CI_STEPS); do \
+	  if [ -r $(CI_DIR)/$$step.result ]; then read -r result seconds < $(CI_DIR)/$$step.result; \
+	  else result="NOT RUN"; seconds=0; fi; \
+	  printf 'ci: %-25s %-8s %d:%02d\n' $$step "$$result" $$((seconds / 60)) $$((seconds % 60)); \
+	  [ "$$result" = passed ] || failed="$$failed $$step"; \
+	done; \
+	for step in $$failed; do \
+	  echo; echo "ci: last lines of $(CI_DIR)/$$step.log"; \
+	  tail -n 40 $(CI_DIR)/$$step.log 2>/dev/null || echo "ci: no log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo; echo "ci: FAIL, failed steps:$$failed"; exit 1; fi; \
+	echo "ci: PASS, all $(words $(CI_STEPS)) steps passed"
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_QUEUES)) queues side by side, $(CI_CORES) cores each, logs in $(CI_DIR)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_QUEUES)) ci-steps THREADS=$(CI_CORES) SIGNOFF_CORES=$(CI_CORES) || true; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf 'ci: all steps ended after %d:%02d\n' $$((seconds / 60)) $$((seconds % 60))
+	@$(MAKE) --no-print-directory ci-summary
 
 # Tool commands and the rules that run them
 include tools/tools.mk
