@@ -158,16 +158,19 @@ set clock_capture_advance_limit {}
 
 # Port registers
 # Input captures later than 4 ps before the mean arrival that the port budgets
-# count from get a leaf buffer of their own, fed from two levels above their
-# leaf, which clocks them about one buffer earlier (30 to 37 ps at SS, about
-# 20 ps at FF), within sign-off's port skew bound of 62.5 ps and far inside
-# the input budgets. Its size follows the count of registers. No delay cells
-# pad the port paths here. Where a level lists them, a capture is padded only
-# while its setup slack at SS stays above the setup margin by the room given.
+# count from get a leaf buffer of their own, fed one level up, beside their
+# own leaf, so that they arrive with the balanced sinks. Its size follows the
+# count of registers. Fed two levels up, as in releases 1.0 to 2.0, they led
+# the earliest balanced sink by 28 ps once the spares and the north channel
+# came in, and the skew over all sinks read 96 ps against 80. The port hold
+# that they lose is padded with RVT delay cells in front of the captures,
+# which give about twice the delay of a BUFx2 for their area. A capture is
+# padded only while its setup slack at SS stays above the setup margin by the
+# room given.
 set port_capture_margin  4
-set port_clock_levels    2
+set port_clock_levels    1
 set port_clock_buffers   {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 32 BUFx8_ASAP7_75t_L 64 BUFx12_ASAP7_75t_L}
-set port_hold_cells      {}
+set port_hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_hold_depth      2
 set port_hold_setup_room 80
 

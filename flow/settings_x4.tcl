@@ -29,16 +29,6 @@ set mesh_pitch   7.2
 set clock_balanced_skew_limit   55
 set clock_capture_advance_limit 20
 
-# Port registers
-# Late input captures get a leaf buffer fed one level up, beside their own
-# leaf, so that they arrive with the balanced sinks. Fed two levels up, as in
-# the two-lane slice, they led the earliest balanced sink by 29 ps at the tree
-# stage. The port hold that they lose is padded with RVT delay cells in front
-# of the captures (15 to 38 ps each at FF), which give about twice the delay
-# of a BUFx2 for their area.
-set port_clock_levels 1
-set port_hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
 # Global routing
 # Four lanes need no lower reserve on M2, and M6 keeps 15%.
 set route_layer_adjustments {M6 0.15}
