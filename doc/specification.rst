@@ -630,9 +630,13 @@ figures over every register and memory clock pin.
 
 The buffers that drive registers are RVT, which costs a few ps of
 insertion delay and saves most of the tree's leakage, and the rest of the
-tree is LVT. Input port captures that drive no output are clocked one
-buffer earlier than their leaf, up to about 20 ps before the mean arrival
-at FF, to give the input paths hold without padding.
+tree is LVT. Input port captures later than 4 ps before the mean arrival
+get a leaf buffer of their own, fed one level above their leaf, so that they
+arrive with the balanced sinks, and the port hold that this leaves is padded
+with RVT delay cells in front of the captures. Up to release 2.0 they were fed
+two levels up, about 20 ps before the mean arrival at FF, without padding;
+with the spare cells and the north channel of release 2.1 that put the skew
+over all sinks at 96 ps.
 
 Timing repair may use SLVT cells, which must stay within 25% of all cells.
 The layout bars them outside the repair after routing (the flow's eco stage)
@@ -978,8 +982,8 @@ The skew limit of 80 ps holds over every register and memory clock pin, the
 input captures clocked early on purpose among them. At four lanes it is split
 into at most 55 ps over the balanced sinks and memory pins and at most 20 ps of
 lead of the early captures ahead of the earliest balanced sink. The early
-captures are therefore fed one level above their leaf (two in the two-lane
-slice), and the port hold that this leaves is padded with RVT delay cells in
+captures are therefore fed one level above their leaf, as in the two-lane
+slice since release 2.1, and the port hold that this leaves is padded with RVT delay cells in
 front of the captures. The clock tree check reports all three figures and
 fails on each.
 
