@@ -532,10 +532,10 @@ That channel, though, holds no M8 strap of VSS, whose straps run every
 10.8 um at 6.0 um and 114.0 um, and the grid generator filled it over the
 memories with straps of its own off the mesh tracks, where the array's M8
 mesh would short them. Channels of 6.48 and 8.64 um drew such straps too. A
-channel of one mesh pitch, 10.8 um, holds a strap of each net and draws none,
-and its first global route ends one track over the reserve, on one M6 edge
-over the scalar unit (a capacity of 7 tracks, 8 used), which detailed routing
-takes within the layer's real capacity.
+channel of one mesh pitch, 10.8 um, holds a strap of each net and draws none.
+Its first global route ends three tracks over the reserve on two edges over
+the scalar unit (M6 with a capacity of 7 tracks and 9 used, M4 with 18 and
+19), which detailed routing takes within the layers' real capacity.
 
 Power grid
 ~~~~~~~~~~

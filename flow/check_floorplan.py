@@ -466,7 +466,10 @@ def check_north_memories(design):
     faults = []
     channel = round(setting(design.settings, "north_macro_channel", float) * layout["units"])
     staging_box = box_of(design, layout, staging[0])
-    if not 0 <= y1 - channel - staging_box[3] < row_height(design, layout):
+    # The memory may stand up to one pin track above the channel's edge,
+    # where placing its pins on track rounded it up.
+    track = round(float(setting(design.settings, "pin_tracks").strip("{}").split()[1]) * layout["units"])
+    if not -track <= y1 - channel - staging_box[3] < row_height(design, layout):
         faults.append(f"staging memory top at {um(staging_box[3], layout):.3f} um, core top at {um(y1, layout):.3f} um "
                       f"less a channel of {um(channel, layout):.3f} um")
     program_box = box_of(design, layout, program[0])
@@ -739,12 +742,16 @@ def check_spare_share(design):
 # Reach of the complete spare islands
 def check_spare_reach(design):
     layout = design.layout
-    wanted = sorted(setting(design.settings, "spare_cells").strip("{}").split())
+    # Timing repair may resize a spare flip-flop, which stays the island's.
+    def kind(master):
+        return re.sub(r"^(SDFH)x\d+", r"\1", master)
+
+    wanted = sorted(kind(master) for master in setting(design.settings, "spare_cells").strip("{}").split())
     reach = setting(design.settings, "spare_reach", float)
     boxes = []
     incomplete = []
     for prefix, cells in sorted(spare_islands(design).items()):
-        if sorted(master for _, master, _ in cells) != wanted:
+        if sorted(kind(master) for _, master, _ in cells) != wanted:
             incomplete.append(prefix)
             continue
         corners = [box_of(design, layout, cell) for cell in cells]
