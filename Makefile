@@ -431,7 +431,7 @@ signoff: flow eco1-synth
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO1_SIGNOFF_DIR)/$(TOP)_eco1 $(SIGNOFF_ARGS) \
 	  || status=1; \
-	$(MAKE) own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) -k own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) eco-reset-sim eco-reset-sim-selftest ECO=eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/6_final.v || status=1; \
 	exit $$status
 
