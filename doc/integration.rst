@@ -12,10 +12,11 @@ From release 2.1 the views of each level come from its ECO 1 database, in
 which a ring flit spends one ring cycle in each slice instead of two (Shader
 slice specification, ECO 1, the single-register ring stage). The base
 databases stay buildable and signed off, but are not handed off. The outline,
-pins and supply straps are those of release 2.0. The insertion delays, ring
-hop slacks, chain lengths and IR drop given below were measured on the views
-of release 2.0 and earlier, before the spare cells and ECO 1, and the release
-record in ``runs/`` gives those of the release 2.1 views. ``make check-views``
+pins and supply straps are those of release 2.0. The insertion delays and
+chain lengths given below are those of the release 2.1 views. The ring hop
+slacks and IR drop were measured on the views of release 2.0 and earlier,
+before the spare cells and ECO 1, and the release record in ``runs/`` gives
+those of the release 2.1 views. ``make check-views``
 checks the rules against the views (see `Checking a placement`_).
 
 Views
@@ -161,13 +162,14 @@ the early arrival; Mean and Latest are late arrivals, with the 5% OCV derate.
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       344     212.1     286.5   309.7   122.3     160.2   173.1
-West attributes   clk       153     217.1     266.8   286.7   123.9     149.1   160.8
-East export       clk       282     239.7     286.6   307.3   135.9     162.6   174.3
-Ring              ring_clk  96      138.6     160.3   161.2   79.0      90.7    91.3
+North texture     clk       344     244.1     296.8   312.9   139.3     168.8   179.0
+West attributes   clk       153     242.9     296.4   301.4   137.6     167.2   171.3
+East export       clk       282     249.1     294.1   312.7   140.7     165.8   176.1
+Ring              ring_clk  138     113.3     136.2   137.7   63.6      75.9    76.8
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
-Times are in ps.
+Times are in ps, from the release 2.1 views. The ring group counts the 48
+input flip-flops that ECO 1 bypasses, which are clocked as before.
 
 Ring
 ----
@@ -222,19 +224,21 @@ The slice has eight scan chains. Each scan flip-flop of the kit has only an
 inverting output, so each flop inverts the data once: a pattern shifted into
 a chain of odd length comes out inverted.
 
-====== ============ ====== ==========================
-Chain  Clock        Flops  Output after shifting
-====== ============ ====== ==========================
-0 to 5 ``clk``      1807   inverted
-6      ``clk``      1808   as shifted in
-7      ``ring_clk`` 145    inverted
-====== ============ ====== ==========================
+====== ============ ====== ====== ==========================
+Chain  Clock        Two    Four   Output after shifting
+                    lanes  lanes
+====== ============ ====== ====== ==========================
+0      ``clk``      1810   2425   as shifted in at two lanes,
+                                  inverted at four
+1 to 6 ``clk``      1811   2425   inverted
+7      ``ring_clk`` 146    146    as shifted in
+====== ============ ====== ====== ==========================
 
-These lengths are those of release 2.0. Release 2.1 adds the spare
-flip-flops to the chains of their clocks, 26 to chains 0 to 6 and one to
-chain 7, so take the length and the inversion of each chain from
-``scan_chains.txt``. The ring node's 48 input flip-flops stay in chain 7
-after ECO 1.
+These lengths are those of the release 2.1 views (the release run at
+84c4145). They count the spare flip-flops, 26 in chains 0 to 6 and one in
+chain 7 at two lanes (32 and one at four), and the ring node's 48 input
+flip-flops, which stay in chain 7 after ECO 1. Take the length and the
+inversion of each chain from ``scan_chains.txt``.
 
 The clock tree stage orders each chain by clock leaf, after the tree is
 built, so ``scan_chains.txt`` lists the order that the hand-off netlist holds,
@@ -351,10 +355,10 @@ Four-lane clocks
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     239.8     304.1   332.5   136.8     170.1   185.5
-West attributes   clk       153     247.3     295.1   300.0   142.9     169.5   172.5
-East export       clk       287     245.9     296.4   315.5   141.9     169.5   180.3
-Ring              ring_clk  96      122.7     144.2   145.3   68.4      79.5    80.2
+North texture     clk       349     258.4     317.0   339.7   143.7     178.7   190.6
+West attributes   clk       153     257.6     305.7   317.1   146.6     173.0   179.8
+East export       clk       287     259.0     307.4   329.5   146.6     172.8   186.4
+Ring              ring_clk  138     118.7     143.5   146.3   66.1      79.8    81.8
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.

@@ -536,22 +536,29 @@ Clocks and hand-off
 tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
 skew, to balance with the neighbouring slices and the texture unit.
 
-The insertion delay of the registers behind each port group of the two-lane
-slice, as the views of release 1.1's layout (commit 3de7bba) give it, is
-listed below. The four-lane slice's figures are given in the specification,
-Hand-off of the four-lane slice. Both were measured before release 2.1 added
-the spare cells, and the release record in ``runs/`` gives the figures of the
-release 2.1 views. Each corner is measured in a session of its own. Early is
-the earliest early arrival, Mean and Late are the mean and the latest late
-arrival, all with the 5% OCV derate, in ps.
+The insertion delay of the registers behind each port group, as the views of
+the ECO 1 databases of release 2.1 give it (the release run at 84c4145), is
+listed below. Each corner is measured in a session of its own. Early is the
+earliest early arrival, Mean and Late are the mean and the latest late
+arrival, all with the 5% OCV derate, in ps. The ring group still counts the 48
+input flops that ECO 1 bypasses, which are clocked as before.
 
 ================= ========= ======== ======= ======= ======== ======= =======
-Group             Clock     SS early SS mean SS late FF early FF mean FF late
+Two lanes         Clock     SS early SS mean SS late FF early FF mean FF late
 ================= ========= ======== ======= ======= ======== ======= =======
-North texture     clk       212.1    286.5   309.7   122.3    160.2   173.1
-West attributes   clk       217.1    266.8   286.7   123.9    149.1   160.8
-East export       clk       239.7    286.6   307.3   135.9    162.6   174.3
-Ring              ring_clk  138.6    160.3   161.2   79.0     90.7    91.3
+North texture     clk       244.1    296.8   312.9   139.3    168.8   179.0
+West attributes   clk       242.9    296.4   301.4   137.6    167.2   171.3
+East export       clk       249.1    294.1   312.7   140.7    165.8   176.1
+Ring              ring_clk  113.3    136.2   137.7   63.6     75.9    76.8
+================= ========= ======== ======= ======= ======== ======= =======
+
+================= ========= ======== ======= ======= ======== ======= =======
+Four lanes        Clock     SS early SS mean SS late FF early FF mean FF late
+================= ========= ======== ======= ======= ======== ======= =======
+North texture     clk       258.4    317.0   339.7   143.7    178.7   190.6
+West attributes   clk       257.6    305.7   317.1   146.6    173.0   179.8
+East export       clk       259.0    307.4   329.5   146.6    172.8   186.4
+Ring              ring_clk  118.7    143.5   146.3   66.1     79.8     81.8
 ================= ========= ======== ======= ======= ======== ======= =======
 
 ``make views`` writes these figures for the level's ECO 1 layout into

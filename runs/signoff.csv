@@ -2,20 +2,38 @@ name,figure,value
 shader_slice,bench_cycles_per_quad,31.75
 shader_slice,bench_dependent_issue_cycles,8
 shader_slice,bench_lanes,2
-shader_slice,cell_area_um2,8659.86
+shader_slice,cell_area_um2,8643.69
 shader_slice,core_area_um2,22143.4
 shader_slice,cycles_per_quad_at_4_lanes,15.875
 shader_slice,die_area_um2,23474.2
 shader_slice,excepted_endpoints,192
 shader_slice,exceptions,7
-shader_slice,hold_slack_ns,0.010349
+shader_slice,hold_slack_ns,0.010021
 shader_slice,max_delays_ns,1.25
 shader_slice,period_ns,1.25
-shader_slice,power_mw,69.905
-shader_slice,setup_slack_ns,0.063594
+shader_slice,power_mw,69.9608
+shader_slice,setup_slack_ns,0.074077
 shader_slice,synth_cells,40721
-shader_slice,timed_endpoints,68626
-shader_slice,wire_length_um,406415
+shader_slice,timed_endpoints,68677
+shader_slice,wire_length_um,401555
+shader_slice_eco1,bench_cycles_per_quad,31.75
+shader_slice_eco1,bench_dependent_issue_cycles,8
+shader_slice_eco1,bench_lanes,2
+shader_slice_eco1,bench_ring_stage_cycles,1
+shader_slice_eco1,cell_area_um2,8643.69
+shader_slice_eco1,core_area_um2,22143.4
+shader_slice_eco1,cycles_per_quad_at_4_lanes,15.875
+shader_slice_eco1,die_area_um2,23474.2
+shader_slice_eco1,excepted_endpoints,192
+shader_slice_eco1,exceptions,7
+shader_slice_eco1,hold_slack_ns,0.010021
+shader_slice_eco1,max_delays_ns,1.25
+shader_slice_eco1,period_ns,1.25
+shader_slice_eco1,power_mw,69.9716
+shader_slice_eco1,setup_slack_ns,0.074077
+shader_slice_eco1,synth_cells,40504
+shader_slice_eco1,timed_endpoints,68677
+shader_slice_eco1,wire_length_um,404335
 shader_slice_x4,bench_cycles_per_quad,15.81
 shader_slice_x4,bench_dependent_issue_cycles,7
 shader_slice_x4,bench_lanes,4
