@@ -37,17 +37,35 @@ shader_slice_eco1,wire_length_um,404335
 shader_slice_x4,bench_cycles_per_quad,15.81
 shader_slice_x4,bench_dependent_issue_cycles,7
 shader_slice_x4,bench_lanes,4
-shader_slice_x4,cell_area_um2,11475.9
+shader_slice_x4,cell_area_um2,11628.3
 shader_slice_x4,core_area_um2,24568.3
 shader_slice_x4,cycles_per_quad_at_4_lanes,15.81
 shader_slice_x4,die_area_um2,25969.2
 shader_slice_x4,excepted_endpoints,192
 shader_slice_x4,exceptions,7
-shader_slice_x4,hold_slack_ns,0.009777
+shader_slice_x4,hold_slack_ns,0.010012
 shader_slice_x4,max_delays_ns,1.25
 shader_slice_x4,period_ns,1.25
-shader_slice_x4,power_mw,76.0256
-shader_slice_x4,setup_slack_ns,0.078864
+shader_slice_x4,power_mw,76.4561
+shader_slice_x4,setup_slack_ns,0.082782
 shader_slice_x4,synth_cells,55403
-shader_slice_x4,timed_endpoints,90226
-shader_slice_x4,wire_length_um,526006
+shader_slice_x4,timed_endpoints,90328
+shader_slice_x4,wire_length_um,533120
+shader_slice_x4_eco1,bench_cycles_per_quad,15.81
+shader_slice_x4_eco1,bench_dependent_issue_cycles,7
+shader_slice_x4_eco1,bench_lanes,4
+shader_slice_x4_eco1,bench_ring_stage_cycles,1
+shader_slice_x4_eco1,cell_area_um2,11628.3
+shader_slice_x4_eco1,core_area_um2,24568.3
+shader_slice_x4_eco1,cycles_per_quad_at_4_lanes,15.81
+shader_slice_x4_eco1,die_area_um2,25969.2
+shader_slice_x4_eco1,excepted_endpoints,192
+shader_slice_x4_eco1,exceptions,7
+shader_slice_x4_eco1,hold_slack_ns,0.010012
+shader_slice_x4_eco1,max_delays_ns,1.25
+shader_slice_x4_eco1,period_ns,1.25
+shader_slice_x4_eco1,power_mw,76.4699
+shader_slice_x4_eco1,setup_slack_ns,0.082782
+shader_slice_x4_eco1,synth_cells,55333
+shader_slice_x4_eco1,timed_endpoints,90328
+shader_slice_x4_eco1,wire_length_um,535834
