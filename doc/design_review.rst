@@ -19,8 +19,8 @@ argument. Both levels run the same twelve bench runs, the two-lane slice on its
 locked bench and the four-lane slice on its own. The status says whether that
 test or run has passed, and where. "Both levels" means the two-lane slice in
 release 1.1's run at 3de7bba and the four-lane slice in its record run at
-cb85ce5. The tests of rows E1 to E4 run in the release 2.1 run, which their
-status names.
+cb85ce5. The tests of rows E1 to E4 ran in the release 2.1 run at 84c4145
+(``runs/release_2_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ status names.
        and ``gatesim`` of ``shader_slice_eco1`` and
        ``shader_slice_x4_eco1``); equivalence of the ECO netlist with the
        patched RTL (sign-off ``equiv``)
-     - the release 2.1 run
+     - passed, both levels, release 2.1 run
    * - E2
      - The stitcher takes every scan flip-flop and stops at one whose clock
        traces to a tie cell. Spare flip-flops inserted after stitching stand
@@ -379,7 +379,7 @@ status names.
      - ``make scan-sim`` and the chain checks of ``make check-floorplan`` on
        the spared bases; ``[frozen]`` ``clock_tree`` of both ECO
        configurations
-     - the release 2.1 run
+     - passed, both levels, release 2.1 run
    * - E3
      - The frozen check compares layers exactly. Rewiring 96 pins at the
        west edge lets the router move neighbouring wires on M5 and above,
@@ -393,7 +393,7 @@ status names.
        M5 to M9 and V4 to V8 are held.
      - ``[frozen]`` check of ``shader_slice_eco1`` and
        ``shader_slice_x4_eco1``
-     - the release 2.1 run
+     - passed, both levels, release 2.1 run
    * - E4
      - A sign-off goal bounds only figures of the sign-off run, and the
        simulation of 32 ring stages is the project's own. A master with a
@@ -407,4 +407,4 @@ status names.
      - ``make ring-load``, base and ECO 1 ring nodes with m = 1;
        ``make ring-load-selftest``, which holds the base ring node to the
        ECO 1 bound and must see it fail
-     - the release 2.1 run
+     - passed, both levels, release 2.1 run

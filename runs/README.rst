@@ -45,6 +45,17 @@ x4 stacks of four rows  4       grt     +58   0   +10  1                      10
 x4 record 2.0, signoff  4       signoff +79   0   +10  1        0    11476    10cf5a1 `four_lane_congestion.rst`_
 Release 2.0, signoff    2       signoff +64   0   +10  0        0    8660     f8bebac `release_2_0.rst`_
 Release 2.0, x4 signoff 4       signoff +79   0   +10  1        0    11476    f8bebac `release_2_0.rst`_
+Spares, channel 5.4 um  2       grt     +47   0   +8   0                      e517e76 `spare_cells.rst`_
+x4 spares, first pass   4       final   +72   0   +8   3        0    11613    e517e76 `spare_cells.rst`_
+ECO 1, routed anew      2       final   +46   0   +10                         577ea55 `eco1.rst`_
+x4 ECO 1, routed anew   4       final   +72   0   +9                          577ea55 `eco1.rst`_
+ECO 1, upper kept       2       final   +46   0   +10                         23edebd `eco1.rst`_
+Channel 10.8 um         2       final   +66   0   +9   1        0             fc61dfb `spare_cells.rst`_
+Captures one level up   2       final   +66   0   +10  3        0    8629     84c4145 `spare_cells.rst`_
+Release 2.1, signoff    2       signoff +74   0   +10  3        0    8644     84c4145 `release_2_1.rst`_
+Release 2.1, ECO 1      2       signoff +74   0   +10  3        0    8644     84c4145 `eco1.rst`_
+Release 2.1, x4 signoff 4       signoff +83   0   +10  3        0    11628    84c4145 `release_2_1.rst`_
+Release 2.1, x4 ECO 1   4       signoff +83   0   +10  3        0    11628    84c4145 `eco1.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -56,7 +67,10 @@ with the derivative in the tree, and its final DEF is byte-equal to release
 router figures of the first two gated runs were not kept. The power baseline
 of release 1.0, split by group on the workload and idle, is
 `power_baseline.rst`_. The figures that the README gave for releases 1.0 and
-1.1 and for the four-lane first pass are kept in `release_history.rst`_.
+1.1 and for the four-lane first pass are kept in `release_history.rst`_, and
+those of release 2.0 in `release_2_0.rst`_. The ECO rows give the ECO
+layout's own timing, and their overflow is the base's. The four-lane ECO 1
+release row did not sign off: its slew at SS is 9 pins over the limit.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
@@ -74,3 +88,6 @@ of release 1.0, split by group on the workload and idle, is
 .. _four_lane_first_pass.rst: four_lane_first_pass.rst
 .. _release_history.rst: release_history.rst
 .. _release_2_0.rst: release_2_0.rst
+.. _spare_cells.rst: spare_cells.rst
+.. _eco1.rst: eco1.rst
+.. _release_2_1.rst: release_2_1.rst

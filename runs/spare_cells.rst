@@ -5,7 +5,10 @@ Release 2.1 puts spare cells into both base layouts, so that a late change
 can be made in metal, and clears the two-lane global route at its staging
 memory. This record gives the islands as built, the two-lane floorplan trials
 and the bases before and after. The after figures come from the release 2.1
-run at commit 84c4145.
+run at commit 84c4145. The placed cells fell at two lanes although the spares
+came in, because the repair after the tree needed fewer hold buffers (2,157
+against 3,236) once the port captures were fed one level up and padded with
+265 delay cells.
 
 Islands
 -------
@@ -28,8 +31,8 @@ Islands                        Two lanes      Four lanes
 Grid                           6 x 4          7 x 4
 Islands (grid, ring, lanes)    27 (24, 1, 2)  33 (28, 1, 4)
 Spare cells                    513            627
-Spare share, final layout      TBD            TBD
-Farthest logic cell, final     TBD            TBD
+Spare share, final layout      1.03%          0.93%
+Farthest logic cell, final     19.6 um        27.9 um
 Spare flip-flops in chains     26 + 1         32 + 1
 ============================== ============== ==============
 
@@ -96,13 +99,13 @@ Before and after
 Figure                       Two lanes    Two lanes    Four lanes   Four lanes
                              2.0          2.1          2.0          2.1
 ============================ ============ ============ ============ ============
-Placed cells (sign-off)      49,804       TBD          65,592       TBD
-Utilization, final           52.4%        TBD          58.7%        TBD
-Setup at SS (sign-off)       +63.6 ps     TBD          +78.9 ps     TBD
-Hold at FF (sign-off)        +10.3 ps     TBD          +9.8 ps      TBD
-First global route overflow  118          TBD          1            TBD
-Clock skew, all sinks        79.0 ps      TBD          52.2 ps      TBD
-Static drop, VDD and VSS     2.10, 2.63%  TBD          1.86, 2.69%  TBD
+Placed cells (sign-off)      49,804       49,582       65,592       67,117
+Utilization, final           52.4%        52.4%        58.7%        59.4%
+Setup at SS (sign-off)       +63.6 ps     +74.1 ps     +78.9 ps     +82.8 ps
+Hold at FF (sign-off)        +10.3 ps     +10.0 ps     +9.8 ps      +10.0 ps
+First global route overflow  118          3            1            3
+Clock skew, all sinks        79.0 ps      70.6 ps      52.2 ps      46.2 ps
+Static drop, VDD and VSS     2.10, 2.63%  2.37, 2.84%  1.86, 2.69%  1.86, 2.69%
 ============================ ============ ============ ============ ============
 
 Not checked
