@@ -51,16 +51,39 @@ set flops [lsort -command {apply {{first second} {
   expr {[distance [center $first] $::middle] - [distance [center $second] $::middle]}
 }}} $flops]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Bypass each flop through an inverting spare
 # Its functional loads move to the spare's output, and the spare's inputs
-# leave the tie for the flop's data net. The scan input of the next flop in
+# leave the tie for the flop's data side. The scan input of the next flop in
 # the chain stays on the flop's output, so the flop keeps shifting.
+#
+# The data side is the flop's data net, unless a hold delay cell (HB) drives
+# it: a delay cell drives too weakly for the wire out to a spare (at four
+# lanes one drove 58 um to a spare with 334 ps of slew at SS, against 320),
+# so the spare then takes the delay cell's input net, and the delay cell
+# goes on feeding the flop's data pin alone. The new path loses the delay
+# cell's hold delay; runs/eco1.rst gives the hold of these paths before and
+# after.
 set touched [dict create]
 set report [open $::env(ECO_DIR)/eco1_bypasses.txt w]
-puts $report "# flop, data net, spare, bypass net, loads moved"
+puts $report "# flop, data side net, spare, bypass net, loads moved"
 set index 0
 foreach flop $flops {
   set data_net [[$flop findITerm D] getNet]
+  set tap_net $data_net
+  set driver [driver_of $data_net]
+  if {$driver ne "" && [string match {HB*} [[[$driver getInst] getMaster] getName]]} {
+    set tap_net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $tap_net]
+  }
   set output_net [[$flop findITerm QN] getNet]
   set loads {}
   foreach iterm [$output_net getITerms] {
@@ -75,8 +98,12 @@ foreach flop $flops {
     error "eco1: [$flop getName] feeds no function"
   }
 
-  # Take the nearest free spare
-  set target [center $flop]
+  # Take the free spare nearest to both the data side's driver and the loads
+  if {$driver ne ""} {
+    set target [center [$driver getInst]]
+  } else {
+    set target [center $flop]
+  }
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
@@ -108,7 +135,7 @@ foreach flop $flops {
       dict set touched [[$iterm getNet] getName] 1
       [$iterm getNet] setDoNotTouch 0
       $iterm disconnect
-      $iterm connect $data_net
+      $iterm connect $tap_net
     }
   }
   set bypass_net [odb::dbNet_create $block "eco1_bypass_$index"]
@@ -118,10 +145,10 @@ foreach flop $flops {
     $iterm connect $bypass_net
   }
   $best setDoNotTouch 1
-  foreach net [list $data_net $output_net $bypass_net] {
+  foreach net [list $tap_net $output_net $bypass_net] {
     dict set touched [$net getName] 1
   }
-  puts $report "[$flop getName] [$data_net getName] [$best getName] [$bypass_net getName] [llength $loads]"
+  puts $report "[$flop getName] [$tap_net getName] [$best getName] [$bypass_net getName] [llength $loads]"
   puts "eco1: [$flop getName] bypassed through [$best getName], [llength $loads] loads, [format %.1f [expr {double($best_cost) / $dbu}]] um of Manhattan distance"
   incr index
 }

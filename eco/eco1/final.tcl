@@ -38,6 +38,7 @@ foreach corner {ss ff} {
 }
 puts $summary ""
 puts $summary "Times in ps, extracted parasitics, 5% OCV."
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts $summary "Limit violations: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout."
 close $summary
 
@@ -55,3 +56,12 @@ foreach inst [$block getInsts] {
   }
 }
 write_verilog -remove_cells [lsort -unique $physical] $eco_dir/6_final.v
+
+# Stop on a limit violation
+# The ECO's wires are new, so slew and capacitance are judged here before the
+# layout goes to sign-off; the database is taken away, so that make does not
+# take the layout as built.
+if {$limit_violations > 0} {
+  file delete $eco_dir/6_final.odb
+  error "eco1 final: $limit_violations slew, capacitance or fanout violations, see $eco_dir/reports/6_final_electrical.rpt"
+}
