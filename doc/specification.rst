@@ -1059,12 +1059,15 @@ scripts make the change on the level's routed base:
 Script               Work
 ==================== ==========================================================
 eco/eco1/edit.tcl    Takes the flip-flops from the ring node's middle outward.
-                     For each, it takes the free inverting spare nearest to the
-                     flip-flop and its loads (an inverter, or a NAND2, NOR2,
-                     AOI22 or OAI22 with its inputs joined), connects the
-                     spare's inputs to the flip-flop's data net in place of
-                     their tie, and moves the functional loads to the spare's
-                     output
+                     For each, it takes the flip-flop's data side: its data
+                     net, or, where a hold delay cell drives that net, the
+                     delay cell's input net, since a delay cell drives too
+                     weakly for the wire out to a spare. It takes the free
+                     inverting spare nearest to that net's driver and the
+                     loads (an inverter, or a NAND2, NOR2, AOI22 or OAI22
+                     with its inputs joined), connects the spare's inputs to
+                     the data side in place of their tie, and moves the
+                     functional loads to the spare's output
 eco/eco1/upper.py    Lists the base wiring of each changed net on M5 and above
                      and one V4 via of each piece of it
 eco/eco1/route.tcl   Reads the edited DEF, holds every other net as special
@@ -1075,9 +1078,10 @@ eco/eco1/splice.py   Replaces the changed nets in the edited DEF with their new
 ==================== ==========================================================
 
 ``eco/eco1/final.tcl`` then checks the placement and wiring, extracts the
-parasitics, reports timing at SS and FF and writes the netlist.
+parasitics, reports timing at SS and FF and writes the netlist, and fails on
+any slew, capacitance or fanout violation.
 
-The changed nets are the data, output and bypass nets of the 48 flip-flops
+The changed nets are the data side, output and bypass nets of the 48 flip-flops
 and the tie nets that the spares leave, 154 nets at two lanes and 155 at four.
 They are routed in a session of their own because the router moves the wires
 of neighbouring nets unless they are special wiring. A changed net keeps its
@@ -1091,7 +1095,10 @@ no longer feeds any function, but it still shifts and captures in scan, so
 the chains and their order are those of the base.
 
 The ring inputs now reach their registers through the port buffer, the
-spare and the decode. The ring port budgets are unchanged, 2.5 ns of the
+spare and the decode; where the spare takes the net ahead of a port-hold
+delay cell (17 bits at two lanes, 47 at four), the new path leaves that delay
+cell out, which the hold of the ring input paths at FF allows (the ECO 1
+record gives the figures). The ring port budgets are unchanged, 2.5 ns of the
 5.0 ns ring period on each side.
 
 Databases and sign-off

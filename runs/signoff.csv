@@ -29,11 +29,11 @@ shader_slice_eco1,exceptions,7
 shader_slice_eco1,hold_slack_ns,0.010021
 shader_slice_eco1,max_delays_ns,1.25
 shader_slice_eco1,period_ns,1.25
-shader_slice_eco1,power_mw,69.9716
+shader_slice_eco1,power_mw,69.9714
 shader_slice_eco1,setup_slack_ns,0.074077
 shader_slice_eco1,synth_cells,40504
 shader_slice_eco1,timed_endpoints,68677
-shader_slice_eco1,wire_length_um,404335
+shader_slice_eco1,wire_length_um,404300
 shader_slice_x4,bench_cycles_per_quad,15.81
 shader_slice_x4,bench_dependent_issue_cycles,7
 shader_slice_x4,bench_lanes,4
@@ -64,8 +64,8 @@ shader_slice_x4_eco1,exceptions,7
 shader_slice_x4_eco1,hold_slack_ns,0.010012
 shader_slice_x4_eco1,max_delays_ns,1.25
 shader_slice_x4_eco1,period_ns,1.25
-shader_slice_x4_eco1,power_mw,76.4699
+shader_slice_x4_eco1,power_mw,76.4696
 shader_slice_x4_eco1,setup_slack_ns,0.082782
 shader_slice_x4_eco1,synth_cells,55333
 shader_slice_x4_eco1,timed_endpoints,90328
-shader_slice_x4_eco1,wire_length_um,535834
+shader_slice_x4_eco1,wire_length_um,535824
