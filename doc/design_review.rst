@@ -19,8 +19,9 @@ argument. Both levels run the same twelve bench runs, the two-lane slice on its
 locked bench and the four-lane slice on its own. The status says whether that
 test or run has passed, and where. "Both levels" means the two-lane slice in
 release 1.1's run at 3de7bba and the four-lane slice in its record run at
-cb85ce5. The tests of rows E1 to E4 ran in the release 2.1 run at 84c4145
-(``runs/release_2_1.rst``).
+cb85ce5. The tests of rows E1 to E4 ran in both release 2.1 runs, at 84c4145
+and at 3e4255c (``runs/release_2_1.rst``); their status names the second,
+in which all four configurations were signed off.
 
 .. list-table::
    :header-rows: 1

@@ -163,9 +163,9 @@ the early arrival; Mean and Latest are late arrivals, with the 5% OCV derate.
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 North texture     clk       344     244.1     296.8   312.9   139.3     168.8   179.0
-West attributes   clk       153     242.9     296.4   301.4   137.6     167.2   171.3
+West attributes   clk       153     242.9     296.3   301.4   137.6     167.2   171.3
 East export       clk       282     249.1     294.1   312.7   140.7     165.8   176.1
-Ring              ring_clk  138     113.3     136.2   137.7   63.6      75.9    76.8
+Ring              ring_clk  138     113.4     136.2   137.6   63.7      75.9    76.8
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, from the release 2.1 views. The ring group counts the 48
@@ -235,7 +235,7 @@ Chain  Clock        Two    Four   Output after shifting
 ====== ============ ====== ====== ==========================
 
 These lengths are those of the release 2.1 views (the release run at
-84c4145). They count the spare flip-flops, 26 in chains 0 to 6 and one in
+3e4255c). They count the spare flip-flops, 26 in chains 0 to 6 and one in
 chain 7 at two lanes (32 and one at four), and the ring node's 48 input
 flip-flops, which stay in chain 7 after ECO 1. Take the length and the
 inversion of each chain from ``scan_chains.txt``.
@@ -358,7 +358,7 @@ Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean 
 North texture     clk       349     258.4     317.0   339.7   143.7     178.7   190.6
 West attributes   clk       153     257.6     305.7   317.1   146.6     173.0   179.8
 East export       clk       287     259.0     307.4   329.5   146.6     172.8   186.4
-Ring              ring_clk  138     118.7     143.5   146.3   66.1      79.8    81.8
+Ring              ring_clk  138     118.7     143.5   146.0   66.1      79.8    81.7
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.

@@ -537,7 +537,7 @@ tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
 skew, to balance with the neighbouring slices and the texture unit.
 
 The insertion delay of the registers behind each port group, as the views of
-the ECO 1 databases of release 2.1 give it (the release run at 84c4145), is
+the ECO 1 databases of release 2.1 give it (the release run at 3e4255c), is
 listed below. Each corner is measured in a session of its own. Early is the
 earliest early arrival, Mean and Late are the mean and the latest late
 arrival, all with the 5% OCV derate, in ps. The ring group still counts the 48
@@ -547,9 +547,9 @@ input flops that ECO 1 bypasses, which are clocked as before.
 Two lanes         Clock     SS early SS mean SS late FF early FF mean FF late
 ================= ========= ======== ======= ======= ======== ======= =======
 North texture     clk       244.1    296.8   312.9   139.3    168.8   179.0
-West attributes   clk       242.9    296.4   301.4   137.6    167.2   171.3
+West attributes   clk       242.9    296.3   301.4   137.6    167.2   171.3
 East export       clk       249.1    294.1   312.7   140.7    165.8   176.1
-Ring              ring_clk  113.3    136.2   137.7   63.6     75.9    76.8
+Ring              ring_clk  113.4    136.2   137.6   63.7     75.9    76.8
 ================= ========= ======== ======= ======= ======== ======= =======
 
 ================= ========= ======== ======= ======= ======== ======= =======
@@ -558,7 +558,7 @@ Four lanes        Clock     SS early SS mean SS late FF early FF mean FF late
 North texture     clk       258.4    317.0   339.7   143.7    178.7   190.6
 West attributes   clk       257.6    305.7   317.1   146.6    173.0   179.8
 East export       clk       259.0    307.4   329.5   146.6    172.8   186.4
-Ring              ring_clk  118.7    143.5   146.3   66.1     79.8     81.8
+Ring              ring_clk  118.7    143.5   146.0   66.1     79.8     81.7
 ================= ========= ======== ======= ======= ======== ======= =======
 
 ``make views`` writes these figures for the level's ECO 1 layout into

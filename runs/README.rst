@@ -52,10 +52,16 @@ x4 ECO 1, routed anew   4       final   +72   0   +9                          57
 ECO 1, upper kept       2       final   +46   0   +10                         23edebd `eco1.rst`_
 Channel 10.8 um         2       final   +66   0   +9   1        0             fc61dfb `spare_cells.rst`_
 Captures one level up   2       final   +66   0   +10  3        0    8629     84c4145 `spare_cells.rst`_
-Release 2.1, signoff    2       signoff +74   0   +10  3        0    8644     84c4145 `release_2_1.rst`_
-Release 2.1, ECO 1      2       signoff +74   0   +10  3        0    8644     84c4145 `eco1.rst`_
-Release 2.1, x4 signoff 4       signoff +83   0   +10  3        0    11628    84c4145 `release_2_1.rst`_
-Release 2.1, x4 ECO 1   4       signoff +83   0   +10  3        0    11628    84c4145 `eco1.rst`_
+2.1 first run, signoff  2       signoff +74   0   +10  3        0    8644     84c4145 `release_2_1.rst`_
+2.1 first run, ECO 1    2       signoff +74   0   +10  3        0    8644     84c4145 `eco1.rst`_
+2.1 first, x4 signoff   4       signoff +83   0   +10  3        0    11628    84c4145 `release_2_1.rst`_
+2.1 first, x4 ECO 1     4       signoff +83   0   +10  3        0    11628    84c4145 `eco1.rst`_
+ECO 1, data side        2       final   +66   0   +10                         245becc `eco1.rst`_
+x4 ECO 1, data side     4       final   +72   0   +10                         245becc `eco1.rst`_
+Release 2.1, signoff    2       signoff +74   0   +10  3        0    8644     3e4255c `release_2_1.rst`_
+Release 2.1, ECO 1      2       signoff +74   0   +10  3        0    8644     3e4255c `eco1.rst`_
+Release 2.1, x4 signoff 4       signoff +83   0   +10  3        0    11628    3e4255c `release_2_1.rst`_
+Release 2.1, x4 ECO 1   4       signoff +83   0   +10  3        0    11628    3e4255c `eco1.rst`_
 ======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -70,7 +76,10 @@ of release 1.0, split by group on the workload and idle, is
 1.1 and for the four-lane first pass are kept in `release_history.rst`_, and
 those of release 2.0 in `release_2_0.rst`_. The ECO rows give the ECO
 layout's own timing, and their overflow is the base's. The four-lane ECO 1
-release row did not sign off: its slew at SS is 9 pins over the limit.
+row of the first 2.1 run did not sign off: its slew at SS was 9 pins over the
+limit. The data-side rows rebuilt only the ECO layouts, on the first run's
+bases; the second release run rebuilt everything and gave the same final
+DEFs.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
