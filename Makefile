@@ -90,11 +90,13 @@ EARLY_INPUT     = $(FLOW_DIR)/1_synth.v
 eco-source: $(ECO_COPY)
 
 # Hash the copy's inputs
-# As for a stage, the sum file moves only when their content changes.
+# As for a stage, the sum file moves only when their content changes. Both
+# levels share the copy, so the new sum goes to a file of this shell's own,
+# and two makes that hash it at once do not take each other's file away.
 $(ECO_SUM): FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO) has new sources or patches"; fi
+	@new=$@.new.$$$$; sha256sum $(ECO_INPUTS) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(ECO) has new sources or patches"; fi
 
 # Patch a copy of the sources
 # A patch must apply exactly. If one does not, the copy is removed, so that no
