@@ -187,9 +187,11 @@ Lost issue cycles, 32 seeds                     --                       none (2
 
 The scan shift of the bases' own final netlists is not part of ``make
 signoff``, whose scan shift runs the hand-off netlist, which is ECO 1's. It
-was run by hand in the first release run (8 of 8 at both levels), on
-netlists written from the bases' final databases; the bases of this run are
-byte-equal to those, and it was not run again.
+was run by hand on this build after the run, as in the first release run, on
+netlists written from the bases' final databases (``write_verilog`` without
+taps, fill and decap cells), with ``make scan-sim SCAN_NETLIST=...
+SCAN_CHAINS=build/flow/scan_chains.txt`` (``build/x4/flow`` at four lanes):
+8 of 8 chains shifted at both levels.
 
 ``make eco1-ring-timing`` and the project's ``make equiv`` of the ECOs'
 final netlists are not part of ``make signoff``; their runs on this build
