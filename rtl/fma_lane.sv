@@ -1,7 +1,10 @@
 // FP32 fused multiply-add lane
 
 module fma_lane #(
-    parameter int TAG_WIDTH = 8
+    parameter int TAG_WIDTH = 8,
+    /* verilator lint_off UNUSEDPARAM */
+    parameter bit GRADE_1GHZ = 1'b0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic                 clk,
     input  logic                 reset,

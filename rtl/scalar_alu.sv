@@ -1,5 +1,9 @@
 // Scalar ALU and scalar registers
-module scalar_alu (
+module scalar_alu #(
+    /* verilator lint_off UNUSEDPARAM */
+    parameter bit GRADE_1GHZ = 1'b0
+    /* verilator lint_on UNUSEDPARAM */
+) (
     input  logic         clk,
     input  logic         reset,
     input  logic         scan_en,

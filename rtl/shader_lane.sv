@@ -3,7 +3,8 @@ module shader_lane #(
     parameter int LANES = 4,
     parameter bit LEAD = 1'b0,
     parameter int INDEX_WIDTH = $clog2(16 / LANES),
-    parameter int BANKS = 8 / LANES
+    parameter int BANKS = 8 / LANES,
+    parameter bit GRADE_1GHZ = 1'b0
 ) (
     input  logic                   clk,
     input  logic                   reset,
@@ -161,7 +162,8 @@ module shader_lane #(
     // Multiply-add
     // The gated clock already stops every stage, and advance is tied high.
     fma_lane #(
-        .TAG_WIDTH (TAG_WIDTH)
+        .TAG_WIDTH  (TAG_WIDTH),
+        .GRADE_1GHZ (GRADE_1GHZ)
     ) u_fma (
         .clk        (lane_clk),
         .reset      (reset),

@@ -1,6 +1,8 @@
 // Shader slice
 module shader_slice #(
-    parameter int LANES = 2
+    parameter int LANES = 2,
+    // 1 selects the structures of the 1 GHz grade; 0 keeps the released ones
+    parameter bit GRADE_1GHZ = 1'b0
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -199,7 +201,8 @@ module shader_slice #(
     assign hold_next = export_overflow || request_overflow;
 
     wave_scheduler #(
-        .LANES (LANES)
+        .LANES      (LANES),
+        .GRADE_1GHZ (GRADE_1GHZ)
     ) u_scheduler (
         .clk                     (clk),
         .reset                   (core_reset),
@@ -241,7 +244,9 @@ module shader_slice #(
         .issue_word_count        (issue_word_count)
     );
 
-    scalar_alu u_scalar (
+    scalar_alu #(
+        .GRADE_1GHZ (GRADE_1GHZ)
+    ) u_scalar (
         .clk               (clk),
         .reset             (core_reset),
         .scan_en           (scan_en),
@@ -262,8 +267,9 @@ module shader_slice #(
     // Lanes
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         shader_lane #(
-            .LANES (LANES),
-            .LEAD  (l == 0)
+            .LANES      (LANES),
+            .LEAD       (l == 0),
+            .GRADE_1GHZ (GRADE_1GHZ)
         ) u_lane (
             .clk                     (clk),
             .reset                   (core_reset),
@@ -311,7 +317,8 @@ module shader_slice #(
     end
 
     texture_unit #(
-        .LANES (LANES)
+        .LANES      (LANES),
+        .GRADE_1GHZ (GRADE_1GHZ)
     ) u_texture (
         .clk             (clk),
         .reset           (core_reset),

@@ -1,7 +1,10 @@
 // Texture request, return and drain
 module texture_unit #(
     parameter int LANES = 4,
-    parameter int INDEX_WIDTH = $clog2(16 / LANES)
+    parameter int INDEX_WIDTH = $clog2(16 / LANES),
+    /* verilator lint_off UNUSEDPARAM */
+    parameter bit GRADE_1GHZ = 1'b0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic                         clk,
     input  logic                         reset,

@@ -1,6 +1,9 @@
 // Wave scheduler
 module wave_scheduler #(
-    parameter int LANES = 4
+    parameter int LANES = 4,
+    /* verilator lint_off UNUSEDPARAM */
+    parameter bit GRADE_1GHZ = 1'b0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic        clk,
     input  logic        reset,
