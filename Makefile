@@ -30,6 +30,34 @@ LEVEL_SETTINGS   = flow/settings_x4.tcl
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 endif
 
+# 1 GHz grade of the four-lane slice
+# TOP = shader_slice_x4_1ghz builds from the RTL copy that ECO 1's patches
+# make, with the grade's own top beside it, and reads the four-lane settings,
+# then its own. Its bench is the patched four-lane bench under the grade's
+# names.
+ifeq ($(TOP),shader_slice_x4_1ghz)
+ifneq ($(origin LANES),command line)
+LANES := 4
+endif
+ifneq ($(origin FLOW_DIR),command line)
+FLOW_DIR := build/x4_1ghz/flow
+endif
+ifneq ($(origin VIEW_DIR),command line)
+VIEW_DIR := build/x4_1ghz/views
+endif
+ifneq ($(origin SDC_FILE),command line)
+SDC_FILE := constraints/shader_slice_x4_1ghz.sdc
+endif
+SIGNOFF_DIR     ?= build/x4_1ghz/signoff
+DOC_PICTURE_DIR ?= doc/x4_1ghz
+LEVEL_SETTINGS   = flow/settings_x4.tcl flow/settings_x4_1ghz.tcl
+GRADE_SRC        = build/eco1/src
+GRADE_BENCH      = build/x4_1ghz/src/tb/shader_slice_x4_1ghz_tb.sv
+RTL_FILES       ?= $(addprefix $(GRADE_SRC)/,$(filter-out rtl/shader_slice_x4.sv,$(sort $(wildcard rtl/*.sv)))) \
+                   $(sort $(wildcard rtl/x4_1ghz/*.sv))
+VIEW_SOURCE     ?= $(FLOW_DIR)
+endif
+
 # Two-lane slice
 # The derivative's top is left out, so that the slice reads the RTL it was
 # released with.
@@ -134,6 +162,23 @@ endif
 export SYNTH_LIKE
 
 
+# Sources of the 1 GHz grade
+# The patched copy is made by a make of ECO 1, and the grade's bench is the
+# patched four-lane bench with its module and design names changed.
+ifeq ($(TOP),shader_slice_x4_1ghz)
+.PHONY: grade-source
+grade-source: $(GRADE_BENCH)
+
+$(GRADE_BENCH): FORCE
+	$(MAKE) --no-print-directory eco-source ECO=eco1
+	@mkdir -p $(@D)
+	python3 tests/x4_1ghz/rename_bench.py --source $(GRADE_SRC)/tb/x4/shader_slice_x4_tb.sv --target $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/stamps/synth.sum: $(GRADE_BENCH)
+signoff-function signoff-early: $(GRADE_BENCH)
+endif
+
 # Flow
 THREADS      ?= 8
 FLOW_DIR     ?= build/flow
@@ -168,7 +213,11 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(PICTURES)
 picture: $(PICTURES)
 hold_buffers: $(REPORT_DIR)/hold_buffers.rpt
+ifeq ($(TOP),shader_slice_x4_1ghz)
+flow: final clock_tree views hold_buffers
+else
 flow: final eco1-layout clock_tree views hold_buffers
+endif
 
 VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds _ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef _insertion_ss.rpt \
            _insertion_ff.rpt) $(VIEW_DIR)/scan_chains.txt
@@ -297,6 +346,11 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
 
 check-slvt: $(CHECK_DEF)
 	python3 flow/check_floorplan.py --cells --def $(CHECK_DEF)
+
+# Failing path classes at placement
+TRIAL_PERIOD_PS ?= $(if $(filter shader_slice_x4_1ghz,$(TOP)),1000,1250)
+
+.PHONY: trial-paths
 
 # Tests
 .PHONY: test-unit bench

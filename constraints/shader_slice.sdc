@@ -9,12 +9,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode func
 }
 
+# Functional clock and port budgets
+# A speed grade sets its own before it reads this file.
+foreach {name value} {core_func_period 1250 north_budget 500 west_budget 560 east_budget 690 scan_budget 625} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 # Clocks
 if {$mode eq "shift"} {
   set core_period 10000
   set ring_period 10000
 } else {
-  set core_period 1250
+  set core_period $core_func_period
   set ring_period 5000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -70,21 +78,21 @@ set ring_outside [at_mean_arrival ring_clk]
 
 if {$mode eq "func"} {
   # North edge, texture unit abutting
-  set_input_delay {*}$core_outside -max 500 $north_in
+  set_input_delay {*}$core_outside -max $north_budget $north_in
   set_input_delay {*}$core_outside -min 0 $north_in
-  set_output_delay {*}$core_outside -max 500 $north_out
+  set_output_delay {*}$core_outside -max $north_budget $north_out
   set_output_delay {*}$core_outside -min 0 $north_out
 
   # West edge, attribute source
-  set_input_delay {*}$core_outside -max 560 $west_in
+  set_input_delay {*}$core_outside -max $west_budget $west_in
   set_input_delay {*}$core_outside -min 0 $west_in
-  set_output_delay {*}$core_outside -max 560 $west_out
+  set_output_delay {*}$core_outside -max $west_budget $west_out
   set_output_delay {*}$core_outside -min 0 $west_out
 
   # East edge, render back end across the array
-  set_input_delay {*}$core_outside -max 690 $east_in
+  set_input_delay {*}$core_outside -max $east_budget $east_in
   set_input_delay {*}$core_outside -min 0 $east_in
-  set_output_delay {*}$core_outside -max 690 $east_out
+  set_output_delay {*}$core_outside -max $east_budget $east_out
   set_output_delay {*}$core_outside -min 0 $east_out
 
   # Ring on its own clock
@@ -94,17 +102,17 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -min 0 $ring_out
 
   # Scan ports in functional mode
-  # Each chain's first scan input gets 625 ps, half a core cycle.
-  set_input_delay {*}$core_outside -max 625 $core_scan_in
+  # Each chain's first scan input gets half a core cycle.
+  set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
-  set_input_delay {*}$ring_outside -max 625 $ring_scan_in
+  set_input_delay {*}$ring_outside -max $scan_budget $ring_scan_in
   set_input_delay {*}$ring_outside -min 0 $ring_scan_in
 
   # Scan outputs in functional mode
-  # The last flip-flop of each chain also serves the function, so its path to scan_out is timed at 625 ps.
-  set_output_delay {*}$core_outside -max 625 $core_scan_out
+  # The last flip-flop of each chain also serves the function, so its path to scan_out is timed at half a core cycle.
+  set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
-  set_output_delay {*}$ring_outside -max 625 $ring_scan_out
+  set_output_delay {*}$ring_outside -max $scan_budget $ring_scan_out
   set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 } else {
   # Every port in shift mode, at half the 10 ns period
@@ -124,12 +132,13 @@ if {$mode eq "func"} {
 # Each reset pin feeds only its own two-flop synchronizer, so it is bounded to one core period and has no hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] ;# reset pins to their synchronizers
+set_max_delay $core_func_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] ;# reset pins to their synchronizers
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# asynchronous pins have no hold check
 
 # Ring to core word transfer
 # Request and acknowledge cross through synchronizers, and address and data are held stable for the whole handshake,
-# so every register-to-register crossing is bounded to one core period and has no hold check. The bounds start at
+# so every register-to-register crossing is bounded to 1.25 ns and has no hold check. The 1 GHz grade keeps this
+# bound, since the synchronized request reaches the core two core cycles after the data at the earliest. The bounds start at
 # registers, so that scan_en, which reaches both domains from one pin, keeps its own port timing in shift mode.
 set ring_registers [all_registers -clock ring_clk]
 set core_registers [all_registers -clock clk]

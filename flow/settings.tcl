@@ -214,8 +214,12 @@ foreach vt {R L SL} {
   }
 }
 
-# Four-lane derivative
-# Its own settings override the ones above.
-if {$::env(TOP) eq "shader_slice_x4"} {
+# Four-lane derivative and its 1 GHz grade
+# Their own settings override the ones above, and the grade's those of the
+# four-lane slice.
+if {$::env(TOP) in {shader_slice_x4 shader_slice_x4_1ghz}} {
   source flow/settings_x4.tcl
+}
+if {$::env(TOP) eq "shader_slice_x4_1ghz"} {
+  source flow/settings_x4_1ghz.tcl
 }
