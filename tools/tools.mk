@@ -109,6 +109,12 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc &: $(VIEW_SOU
                                                        $(STAMP_DIR)/views.sum
 	FLOW_DIR=$(VIEW_SOURCE) $(PNR) -log $(LOG_DIR)/views_abstract.log flow/abstract.tcl
 
+# Failing path classes of a placed trial
+trial-paths: $(FLOW_DIR)/3_place.odb
+	$(PNR) -log $(LOG_DIR)/path_classes.log flow/path_classes.tcl > /dev/null
+	python3 flow/path_classes.py $(REPORT_DIR)/3_place_failing_paths.tsv --period $(TRIAL_PERIOD_PS) \
+	  | tee $(REPORT_DIR)/3_place_path_classes.txt
+
 # Placed design checks, one session a mode
 # A name in the SDC that matches nothing is only a warning while reading, so
 # the log is searched for it.
