@@ -286,11 +286,17 @@ source flow/scan_reorder.tcl
 repair_design
 
 # Repair setup at SS
-# SLVT stays barred, since the few failing paths close without it. Without
-# -few_cells the repair sizes every cell for slack and area before detailed
-# routing, on paths that met too, which swapped thousands of cells to another
-# threshold voltage for a few failing ends.
+# SLVT stays barred unless the level's settings free it for repair, and the
+# tree never has it. Without -few_cells the repair sizes every cell for slack
+# and area before detailed routing, on paths that met too, which swapped
+# thousands of cells to another threshold voltage for a few failing ends.
+if {$repair_slvt} {
+  unset_dont_use $slvt_cells
+}
 repair_timing -setup -setup_margin $setup_margin -few_cells
+if {$repair_slvt} {
+  set_dont_use $slvt_cells
+}
 
 # Give spare slack back as leakage
 # Cells off the critical paths move from LVT to RVT or shrink, down to the

@@ -59,10 +59,16 @@ foreach corner {ss ff} {
 }
 
 # Repair on the routes
-# SLVT stays barred, as after the tree.
+# SLVT is barred or freed for setup repair as after the tree.
 global_route -start_incremental
 repair_design
+if {$repair_slvt} {
+  unset_dont_use $slvt_cells
+}
 repair_timing -setup -setup_margin $setup_margin -few_cells
+if {$repair_slvt} {
+  set_dont_use $slvt_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement

@@ -184,6 +184,7 @@ set setup_margin    55
 set hold_margin     8
 set port_hold_extra 8
 set slvt_limit      0.25
+set repair_slvt     0
 
 # Routed ECO
 # The ECO mends only setup misses, since each change reroutes nets.

@@ -4,3 +4,8 @@
 # Clock tree
 # The four-lane tree plan holds at 1 GHz: insertion at most 350 ps at SS,
 # planned at 320 ps at the tree stage.
+
+# Timing repair
+# Setup repair may use SLVT cells, up to the 25% of the cells that the
+# project allows. Synthesis, the clock tree and the spare islands take none.
+set repair_slvt 1
