@@ -176,7 +176,7 @@ $(GRADE_BENCH): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/stamps/synth.sum: $(GRADE_BENCH)
-signoff-function signoff-early: $(GRADE_BENCH)
+signoff-function signoff-early xcheck xcheck-selftest: $(GRADE_BENCH)
 endif
 
 # Flow
@@ -382,13 +382,17 @@ signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # Run the project's own checks, which the sign-off command does not make
-# The four-lane slice adds the lost issue slots of its workload.
-LEVEL_CHECKS =
+# The four-lane slice and its grade add the lost issue slots of the workload.
+# The grade's views come with its hand-off, and their check with them.
+LEVEL_CHECKS = check-views check-views-selftest
 ifeq ($(TOP),shader_slice_x4)
+LEVEL_CHECKS += lost-slots lost-slots-selftest
+endif
+ifeq ($(TOP),shader_slice_x4_1ghz)
 LEVEL_CHECKS = lost-slots lost-slots-selftest
 endif
 
-own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim check-views check-views-selftest \
+own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim \
             stall-paths stall-paths-selftest clock-tree-selftest ring-load ring-load-selftest $(LEVEL_CHECKS)
 
 # Lost vector issue slots of the four-lane workload
@@ -396,11 +400,20 @@ own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim ch
 # may not, so the seeds run in a build of their own.
 .PHONY: lost-slots lost-slots-selftest
 
+ifeq ($(TOP),shader_slice_x4_1ghz)
+LOST_SLOTS = bash tests/x4/lost_slots.sh --level shader_slice_x4_1ghz
+LOST_SLOTS_DIR = build/x4_1ghz/checks
+lost-slots lost-slots-selftest: $(GRADE_BENCH)
+else
+LOST_SLOTS = bash tests/x4/lost_slots.sh
+LOST_SLOTS_DIR = build/x4/checks
+endif
+
 lost-slots:
-	bash tests/x4/lost_slots.sh build/x4/checks/lost_slots
+	$(LOST_SLOTS) $(LOST_SLOTS_DIR)/lost_slots
 
 lost-slots-selftest:
-	bash tests/x4/lost_slots.sh --selftest build/x4/checks/lost_slots_selftest
+	$(LOST_SLOTS) --selftest $(LOST_SLOTS_DIR)/lost_slots_selftest
 
 # Program load over 32 ring stages
 # Each run loads 256 words into every stage and holds the load to

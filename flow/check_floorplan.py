@@ -12,6 +12,7 @@ import sys
 FROZEN_OUTLINES = {
     "shader_slice": ((186.57, 125.82), (182.25, 121.5)),
     "shader_slice_x4": ((196.29, 132.3), (191.97, 127.98)),
+    "shader_slice_x4_1ghz": ((196.29, 132.3), (191.97, 127.98)),
 }
 ASPECT_RATIO = 1.5
 TARGET_UTIL = 54.0
@@ -37,7 +38,10 @@ PIN_SIDES = [
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 # Settings that a level reads after the common ones
-LEVEL_SETTINGS = {"shader_slice_x4": "flow/settings_x4.tcl"}
+LEVEL_SETTINGS = {
+    "shader_slice_x4": ["flow/settings_x4.tcl"],
+    "shader_slice_x4_1ghz": ["flow/settings_x4.tcl", "flow/settings_x4_1ghz.tcl"],
+}
 
 MIRRORED = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
@@ -843,7 +847,7 @@ def main():
     if not arguments.settings:
         arguments.settings = ["flow/settings.tcl"]
         if arguments.top in LEVEL_SETTINGS:
-            arguments.settings.append(LEVEL_SETTINGS[arguments.top])
+            arguments.settings.extend(LEVEL_SETTINGS[arguments.top])
 
     design = Design(arguments)
     checks = CELL_CHECKS if arguments.cells else FLOORPLAN_CHECKS

@@ -1,6 +1,11 @@
 // Vector issue slot monitor
 `timescale 1ns / 1ps
 
+// Bench of the level
+`ifndef BENCH_TOP
+`define BENCH_TOP shader_slice_x4_tb
+`endif
+
 module issue_monitor;
 
     localparam int WAVES = 8;
@@ -21,28 +26,28 @@ module issue_monitor;
     logic [WAVES-1:0] slot_wait;
     logic [3:0]       head_opcode [WAVES];
 
-    assign clk = shader_slice_x4_tb.clk;
-    assign rst_n = shader_slice_x4_tb.rst_n;
-    assign pipe_hold = shader_slice_x4_tb.dut.u_slice.u_scheduler.pipe_hold;
-    assign slot_ended = shader_slice_x4_tb.dut.u_slice.u_scheduler.slot_ended;
-    assign any_vector = shader_slice_x4_tb.dut.u_slice.u_scheduler.any_vector;
-    assign slots_available = shader_slice_x4_tb.dut.u_slice.u_scheduler.slots_available;
-    assign ready_vector = shader_slice_x4_tb.dut.u_slice.u_scheduler.ready_vector;
+    assign clk = `BENCH_TOP.clk;
+    assign rst_n = `BENCH_TOP.rst_n;
+    assign pipe_hold = `BENCH_TOP.dut.u_slice.u_scheduler.pipe_hold;
+    assign slot_ended = `BENCH_TOP.dut.u_slice.u_scheduler.slot_ended;
+    assign any_vector = `BENCH_TOP.dut.u_slice.u_scheduler.any_vector;
+    assign slots_available = `BENCH_TOP.dut.u_slice.u_scheduler.slots_available;
+    assign ready_vector = `BENCH_TOP.dut.u_slice.u_scheduler.ready_vector;
 
     // Find the waves with a vector instruction at their head
     // A wave that has issued its end EXPORT can keep a stale word in its
     // buffer, so it is left out.
     for (genvar w = 0; w < WAVES; w++) begin : g_wave
-        assign vector_head[w] = shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.running
-                                && shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.entry_count != 2'd0
-                                && shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_vector
-                                && !shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.end_issued;
-        assign phase_wait[w] = shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_phase
-                               && shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.outstanding != 5'd0;
-        assign distance_wait[w] = shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.vector_wait != 5'd0
-                                  || shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.scalar_wait;
-        assign slot_wait[w] = shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_fetch && !slots_available;
-        assign head_opcode[w] = shader_slice_x4_tb.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_opcode;
+        assign vector_head[w] = `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.running
+                                && `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.entry_count != 2'd0
+                                && `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_vector
+                                && !`BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.end_issued;
+        assign phase_wait[w] = `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_phase
+                               && `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.outstanding != 5'd0;
+        assign distance_wait[w] = `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.vector_wait != 5'd0
+                                  || `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.scalar_wait;
+        assign slot_wait[w] = `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_fetch && !slots_available;
+        assign head_opcode[w] = `BENCH_TOP.dut.u_slice.u_scheduler.g_slot[w].u_slot.head_opcode;
     end
 
     // Cycle records
@@ -87,7 +92,7 @@ module issue_monitor;
     // holds a vector instruction at its head, ready or not.
     always @(negedge clk) begin
         longint cycle;
-        cycle = shader_slice_x4_tb.cycle;
+        cycle = `BENCH_TOP.cycle;
         if (rst_n === 1'b1) begin
             if (any_vector === 1'b1) begin
                 issue_cycles.push_back(cycle);
@@ -104,7 +109,7 @@ module issue_monitor;
                 end
             end
         end
-        if (shader_slice_x4_tb.window_closed && !reported) begin
+        if (`BENCH_TOP.window_closed && !reported) begin
             reported = 1'b1;
             report();
         end
@@ -123,8 +128,8 @@ module issue_monitor;
         string state;
         string message;
 
-        first = shader_slice_x4_tb.window_first_cycle;
-        last = shader_slice_x4_tb.window_last_cycle;
+        first = `BENCH_TOP.window_first_cycle;
+        last = `BENCH_TOP.window_last_cycle;
         lost = 0;
         held = 0;
         starved = 0;
@@ -170,7 +175,7 @@ module issue_monitor;
         end else begin
             return;
         end
-        $display("%0.3f ns, cycle %0d: %s", $realtime, shader_slice_x4_tb.cycle, message);
+        $display("%0.3f ns, cycle %0d: %s", $realtime, `BENCH_TOP.cycle, message);
         $display("BENCH FAIL");
         $error("%s", message);
         $finish(0);
@@ -178,4 +183,4 @@ module issue_monitor;
 
 endmodule
 
-bind shader_slice_x4_tb issue_monitor u_issue_monitor ();
+bind `BENCH_TOP issue_monitor u_issue_monitor ();

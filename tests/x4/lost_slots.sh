@@ -5,12 +5,46 @@ set -u
 cd "$(dirname "$0")/../.."
 
 selftest=0
-if [ "${1:-}" = "--selftest" ]; then
-    selftest=1
-    shift
-fi
+level=shader_slice_x4
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --selftest) selftest=1; shift ;;
+        --level) level="${2:-}"; shift 2 ;;
+        *) break ;;
+    esac
+done
 build="${1:-build/lost_slots}"
-bench_top=shader_slice_x4_tb
+
+# Pick the level
+# The 1 GHz grade reads the RTL copy that ECO 1's patches make, its own top
+# and its renamed bench, at its own period.
+case "$level" in
+    shader_slice_x4)
+        bench_top=shader_slice_x4_tb
+        bench_file=tb/x4/shader_slice_x4_tb.sv
+        rtl_dir=rtl
+        level_rtl=()
+        period_ns=1.25
+        ;;
+    shader_slice_x4_1ghz)
+        bench_top=shader_slice_x4_1ghz_tb
+        bench_file=build/x4_1ghz/src/tb/shader_slice_x4_1ghz_tb.sv
+        rtl_dir=build/eco1/src/rtl
+        level_rtl=(rtl/x4_1ghz/*.sv)
+        period_ns=1.0
+        ;;
+    *)
+        echo "lost_slots: unknown level '$level': use shader_slice_x4 or shader_slice_x4_1ghz"
+        exit 1
+        ;;
+esac
+for file in "$bench_file" "$rtl_dir/wave_scheduler.sv"; do
+    if [ ! -r "$file" ]; then
+        echo "lost_slots: $file is missing; make the level's sources first"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
 
 # Build the bench with the monitor bound in, from a given scheduler source
 build_bench() {
@@ -19,16 +53,17 @@ build_bench() {
     {
         ls rtl/macros/*.v
         ls tb/cells/*.v
-        ls rtl/*.sv | grep -v '^rtl/wave_scheduler\.sv$'
+        ls "$rtl_dir"/*.sv | grep -v "^$rtl_dir/wave_scheduler\\.sv\$"
+        printf '%s\n' "${level_rtl[@]}"
         echo "$scheduler"
         echo tb/ready_pattern.sv
         echo tb/texture_responder.sv
-        echo tb/x4/shader_slice_x4_tb.sv
+        echo "$bench_file"
         echo tests/x4/issue_monitor.sv
         echo +incdir+tb/x4
     } > "$folder/files.f"
     echo "building $bench_top with the issue monitor in $folder"
-    if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DBENCH_TOP="$bench_top" \
             --top-module "$bench_top" -Mdir "$folder/obj" -o "$bench_top" \
             -f "$folder/files.f" > "$folder/logs/build.log" 2>&1; then
         tail -n 30 "$folder/logs/build.log"
@@ -103,7 +138,7 @@ rate_check_alone() {
 run_seed() {
     local folder=$1 seed=$2
     local log="$folder/logs/workload_seed$seed.log"
-    timeout 300 "$folder/obj/$bench_top" +test=workload +seed="$seed" +period_ns=1.25 > "$log" 2>&1
+    timeout 300 "$folder/obj/$bench_top" +test=workload +seed="$seed" +period_ns="$period_ns" > "$log" 2>&1
     judge_log "$log" $? "$seed"
 }
 
@@ -119,10 +154,10 @@ if [ "$selftest" -eq 1 ]; then
     mkdir -p "$folder"
     scheduler="$folder/wave_scheduler.sv"
     sed 's/^\(        assign issue_grant = any_vector ? \)turn_vector\( : oldest_scalar;\)$/\1oldest_vector\2/' \
-        rtl/wave_scheduler.sv > "$scheduler"
-    changed=$(diff rtl/wave_scheduler.sv "$scheduler" | grep -c '^>')
+        "$rtl_dir/wave_scheduler.sv" > "$scheduler"
+    changed=$(diff "$rtl_dir/wave_scheduler.sv" "$scheduler" | grep -c '^>')
     if [ "$changed" -ne 1 ] || grep -q 'turn_vector : oldest_scalar' "$scheduler"; then
-        echo "lost_slots: the turn grant was not found in rtl/wave_scheduler.sv"
+        echo "lost_slots: the turn grant was not found in $rtl_dir/wave_scheduler.sv"
         echo "0 passed, 1 failed"
         exit 1
     fi
@@ -207,7 +242,7 @@ if [ "$selftest" -eq 1 ]; then
     exit
 fi
 
-build_bench "$build" rtl/wave_scheduler.sv || { echo "0 passed, 1 failed"; exit 1; }
+build_bench "$build" "$rtl_dir/wave_scheduler.sv" || { echo "0 passed, 1 failed"; exit 1; }
 
 # Run each texture-latency seed
 # A seed whose only failure is the rate check is counted apart and does not
