@@ -203,16 +203,21 @@ $(CHECK_DIR)/cells/%_SL.v: $(KIT_MODEL_DIR)/%.v
 SIM_THREADS    ?= 4
 MACRO_MODELS    = $(wildcard rtl/macros/*.v)
 TB_DIR         ?= tb
+BENCH_PERIOD_NS = 1.25
 ifeq ($(TOP),shader_slice_x4)
 BENCH_TOP       = shader_slice_x4_tb
 BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 \
                   $(TB_DIR)/x4/shader_slice_x4_tb.sv
+else ifeq ($(TOP),shader_slice_x4_1ghz)
+BENCH_TOP       = shader_slice_x4_1ghz_tb
+BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 $(GRADE_BENCH)
+BENCH_PERIOD_NS = 1.0
 else
 BENCH_TOP       = shader_slice_tb
 BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv $(TB_DIR)/shader_slice_tb.sv
 endif
 XCHECK_NETLIST ?= $(FLOW_DIR)/1_synth.v
-XCHECK_RUN      = $(SIM) --top $(BENCH_TOP) --threads $(SIM_THREADS) +test=workload +period_ns=1.25 -DSLICE_TOP=$(TOP) \
+XCHECK_RUN      = $(SIM) --top $(BENCH_TOP) --threads $(SIM_THREADS) +test=workload +period_ns=$(BENCH_PERIOD_NS) -DSLICE_TOP=$(TOP) \
                   $(MACRO_MODELS) $(BENCH_FILES) tests/xcheck/xcheck_monitor.sv tests/xcheck/xcheck_bind.sv
 
 xcheck: $(XCHECK_NETLIST) $(VT_MODELS)
