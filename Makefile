@@ -495,14 +495,28 @@ ECO1_SIGNOFF_DIR = $(if $(filter shader_slice_x4,$(TOP)),build/x4/eco1/signoff,b
 eco1-synth:
 	$(MAKE) synth ECO=eco1
 
+# The base's own final netlist also gets the scan shift, in a check folder of
+# its own, since the hand-off netlist is the ECO's.
+BASE_SCAN_DIR = $(CHECK_DIR)/base_scan
+
+ifeq ($(TOP),shader_slice_x4_1ghz)
+signoff: flow
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
+	exit $$status
+else
 signoff: flow eco1-synth
 	status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES) --out $(ECO1_SIGNOFF_DIR)/$(TOP)_eco1 $(SIGNOFF_ARGS) \
 	  || status=1; \
 	$(MAKE) -k own-checks CHECK_DEF=$(FLOW_DIR)/6_final.def CHECK_CHAINS=$(VIEW_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	  CHECK_DIR=$(BASE_SCAN_DIR) || status=1; \
 	$(MAKE) eco-reset-sim eco-reset-sim-selftest ECO=eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/6_final.v || status=1; \
 	exit $$status
+endif
 
 # ECO 1 layout
 # The ECO starts from the level's routed base and writes its own folder. The
