@@ -132,6 +132,10 @@ check-place: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb flow/write_netlist.tcl
 	$(PNR) -log $(LOG_DIR)/3_place_netlist.log flow/write_netlist.tcl
 
+# Final netlist of the level's own layout
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb flow/write_netlist.tcl
+	NETLIST_STAGE=6_final $(PNR) -log $(LOG_DIR)/6_final_netlist.log flow/write_netlist.tcl
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through a link and inputs in its working folder,
 # so it runs in the real flow folder, with the reference and the netlist in
