@@ -75,6 +75,17 @@ module fma_lane #(
     logic [TAG_WIDTH-1:0]   x4_tag;
     logic [31:0]            x4_result;
 
+    // 1 GHz grade values for the shared registers
+    logic [47:0]            grade_product;
+    logic [FIELD_WIDTH-1:0] grade_addend;
+    logic                   grade_addend_sticky;
+    logic [FIELD_WIDTH-1:0] grade_magnitude;
+    logic                   grade_reverse;
+    logic [22:0]            grade_fraction;
+    logic                   grade_guard;
+    logic                   grade_sticky;
+    logic signed [9:0]      grade_exponent;
+
     // X1 stage: multiply and align
 
     // Unpack the operands
@@ -143,7 +154,7 @@ module fma_lane #(
     assign a_significand = {1'b1, in_a[22:0]};
     assign b_significand = {1'b1, in_b[22:0]};
     assign c_significand = c_zero ? 24'd0 : {1'b1, in_c[22:0]};
-    assign product = a_significand * b_significand;
+    assign product = GRADE_1GHZ ? grade_product : a_significand * b_significand;
 
     // Compute the alignment shift
     // The exponent carried down the pipe is the biased exponent that a
@@ -189,8 +200,8 @@ module fma_lane #(
         if (advance) begin
             x1_product <= product;
             x1_product_zero <= a_zero | b_zero;
-            x1_addend <= aligned[ALIGN_WIDTH-1:24];
-            x1_addend_sticky <= aligned[23:0] != 24'd0;
+            x1_addend <= GRADE_1GHZ ? grade_addend : aligned[ALIGN_WIDTH-1:24];
+            x1_addend_sticky <= GRADE_1GHZ ? grade_addend_sticky : aligned[23:0] != 24'd0;
             x1_subtract <= subtract;
             x1_product_sign <= product_sign;
             x1_addend_sign <= addend_sign;
@@ -234,9 +245,9 @@ module fma_lane #(
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            x2_magnitude <= reverse ? reverse_difference : forward_sum[FIELD_WIDTH-1:0];
+            x2_magnitude <= GRADE_1GHZ ? grade_magnitude : reverse ? reverse_difference : forward_sum[FIELD_WIDTH-1:0];
             x2_sticky <= x1_addend_sticky;
-            x2_sign <= reverse ? x1_addend_sign : x1_product_sign;
+            x2_sign <= (GRADE_1GHZ ? grade_reverse : reverse) ? x1_addend_sign : x1_product_sign;
             x2_zero_sign <= x1_product_sign & ~x1_subtract;
             x2_exponent <= x1_exponent;
             x2_special <= x1_special;
@@ -277,13 +288,13 @@ module fma_lane #(
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            x3_fraction <= normalized[FIELD_WIDTH-2:FIELD_WIDTH-24];
-            x3_guard <= normalized[FIELD_WIDTH-25];
-            x3_sticky <= x2_sticky | (normalized[FIELD_WIDTH-26:0] != '0);
+            x3_fraction <= GRADE_1GHZ ? grade_fraction : normalized[FIELD_WIDTH-2:FIELD_WIDTH-24];
+            x3_guard <= GRADE_1GHZ ? grade_guard : normalized[FIELD_WIDTH-25];
+            x3_sticky <= GRADE_1GHZ ? grade_sticky : x2_sticky | (normalized[FIELD_WIDTH-26:0] != '0);
             x3_zero <= ~x2_sticky & (x2_magnitude == '0);
             x3_sign <= x2_sign;
             x3_zero_sign <= x2_zero_sign;
-            x3_exponent <= normalized_exponent;
+            x3_exponent <= GRADE_1GHZ ? grade_exponent : normalized_exponent;
             x3_special <= x2_special;
             x3_special_nan <= x2_special_nan;
             x3_special_sign <= x2_special_sign;
@@ -333,6 +344,223 @@ module fma_lane #(
         if (advance) begin
             x4_result <= result;
         end
+    end
+
+    // 1 GHz grade: carry-save product, anticipated normalization
+    if (GRADE_1GHZ) begin : g_grade
+
+        // X1: partial products of the significands
+        // A zero or denormal factor is still cleared at X2.
+        localparam int PARTIALS = 24;
+        localparam int TREE_LEVELS = 7;
+        // Rows at each carry-save level
+        localparam int TREE_ROWS [TREE_LEVELS + 1] = '{24, 16, 11, 8, 6, 4, 3, 2};
+
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [47:0] tree [TREE_LEVELS + 1][PARTIALS] /* verilator split_var */;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        for (genvar row = 0; row < PARTIALS; row++) begin : g_partial
+            assign tree[0][row] = b_significand[row] ? 48'(a_significand) << row : 48'd0;
+        end
+
+        // Reduce three rows to two at each level
+        // The rows stay non-negative and sum to the product, so no carry can
+        // leave bit 47 and the two rows out of the tree add to it exactly.
+        for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_level
+            localparam int ROWS = TREE_ROWS[level];
+            localparam int GROUPS = ROWS / 3;
+            localparam int NEXT_ROWS = TREE_ROWS[level + 1];
+
+            for (genvar group = 0; group < GROUPS; group++) begin : g_group
+                logic [47:0] first;
+                logic [47:0] second;
+                logic [47:0] third;
+                logic [46:0] majority;
+                assign first = tree[level][3 * group];
+                assign second = tree[level][3 * group + 1];
+                assign third = tree[level][3 * group + 2];
+                assign majority = (first[46:0] & second[46:0]) | (first[46:0] & third[46:0]) | (second[46:0] & third[46:0]);
+                assign tree[level + 1][2 * group] = first ^ second ^ third;
+                assign tree[level + 1][2 * group + 1] = {majority, 1'b0};
+            end
+
+            for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : g_pass
+                assign tree[level + 1][row - GROUPS] = tree[level][row];
+            end
+
+            for (genvar row = NEXT_ROWS; row < PARTIALS; row++) begin : g_unused
+                assign tree[level + 1][row] = 48'd0;
+            end
+        end
+
+        assign grade_product = tree[TREE_LEVELS][0];
+
+        // X1: align the addend
+        // The shift comes straight from the exponent difference, and the
+        // dominant and out-of-range cases are chosen after the shifter.
+        logic                   beyond;
+        logic [FIELD_WIDTH-1:0] shifted;
+        logic [23:0]            sticky_mask;
+        assign beyond = ~addend_dominant & (shift_raw > MAX_SHIFT);
+        assign shifted = {c_significand, 50'd0} >> shift_raw[6:0];
+        assign grade_addend = addend_dominant ? {c_significand, 50'd0}
+                            : beyond ? {FIELD_WIDTH{1'b0}}
+                            : shifted;
+
+        // Form the addend sticky bit from the shift and the significand
+        // Bit i of the significand drops below the field at a shift of 51 + i.
+        for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_sticky_mask
+            assign sticky_mask[bit_index] = shift_raw[6:0] >= 7'(51 + bit_index);
+        end
+        assign grade_addend_sticky = ~addend_dominant & (beyond ? ~c_zero : (c_significand & sticky_mask) != 24'd0);
+
+        // Load the carry row into X1
+        logic [47:0] x1_product_carry;
+        always_ff @(posedge clk) begin
+            if (advance) begin
+                x1_product_carry <= tree[TREE_LEVELS][1];
+            end
+        end
+
+        // X2: merge the product rows with the addend
+        // The sum is signed in 76 bits, the addend taken as its one's
+        // complement when subtracting, so that ~total is the reverse difference.
+        logic [75:0] product_sum;
+        logic [75:0] product_carry;
+        logic [75:0] addend_signed;
+        logic [75:0] merge_sum;
+        logic [74:0] merge_majority;
+        logic [75:0] merge_carry;
+        assign product_sum = {28'd0, x1_product_zero ? 48'd0 : x1_product};
+        assign product_carry = {28'd0, x1_product_zero ? 48'd0 : x1_product_carry};
+        assign addend_signed = x1_subtract ? {2'b11, ~x1_addend} : {2'b00, x1_addend};
+        assign merge_sum = product_sum ^ product_carry ^ addend_signed;
+        assign merge_majority = (product_sum[74:0] & product_carry[74:0]) | (product_sum[74:0] & addend_signed[74:0])
+                              | (product_carry[74:0] & addend_signed[74:0]);
+        assign merge_carry = {merge_majority, 1'b0};
+
+        // X2: add, with and without the borrow
+        logic        borrow;
+        logic [73:0] total;
+        logic [74:0] total_borrow;
+        assign borrow = x1_subtract & ~x1_addend_sticky;
+        assign total = merge_sum[73:0] + merge_carry[73:0];
+        assign total_borrow = merge_sum[74:0] + merge_carry[74:0] + 75'(borrow);
+        assign grade_reverse = x1_subtract & total_borrow[74];
+        assign grade_magnitude = grade_reverse ? ~total : total_borrow[FIELD_WIDTH-1:0];
+
+        // X2: anticipate the leading one
+        // The indicator marks the leading digit of the signed sum or the bit
+        // above it. Only bits 1 and 0 see the borrow, which enters the sum only
+        // when the result is not reversed.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [75:0] propagate;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [74:0] generate_bits;
+        logic [74:0] kill;
+        logic [74:0] indicator;
+        logic [1:0]  indicator_low_borrow;
+        assign propagate = merge_sum ^ merge_carry;
+        assign generate_bits = merge_sum[74:0] & merge_carry[74:0];
+        assign kill = ~merge_sum[74:0] & ~merge_carry[74:0];
+        for (genvar bit_index = 2; bit_index < 75; bit_index++) begin : g_indicator
+            assign indicator[bit_index] = propagate[bit_index + 1]
+                ? (generate_bits[bit_index] & ~kill[bit_index - 1]) | (kill[bit_index] & ~generate_bits[bit_index - 1])
+                : (kill[bit_index] & ~kill[bit_index - 1]) | (generate_bits[bit_index] & ~generate_bits[bit_index - 1]);
+        end
+        assign indicator[1] = propagate[2]
+            ? (generate_bits[1] & ~kill[0]) | (kill[1] & ~generate_bits[0])
+            : (kill[1] & ~kill[0]) | (generate_bits[1] & ~generate_bits[0]);
+        assign indicator[0] = ~propagate[0];
+
+        // Bits 1 and 0 again with the borrow in bit 0 of the carry row
+        // The carry row has a zero there, so a borrow turns its kill into a
+        // propagate.
+        logic propagate_low;
+        logic generate_low;
+        logic kill_low;
+        assign propagate_low = merge_sum[0] ^ borrow;
+        assign generate_low = merge_sum[0] & borrow;
+        assign kill_low = ~merge_sum[0] & ~borrow;
+        assign indicator_low_borrow[1] = propagate[2]
+            ? (generate_bits[1] & ~kill_low) | (kill[1] & ~generate_low)
+            : (kill[1] & ~kill_low) | (generate_bits[1] & ~generate_low);
+        assign indicator_low_borrow[0] = ~propagate_low;
+
+        // X2: count the indicator's leading zeros in a tree
+        // Node n has children 2n and 2n + 1, the leaves hold the indicator
+        // from its top bit down, and a one below them stops an empty count at 75.
+        logic [127:0] leaves;
+        logic [127:0] leaves_borrow;
+        logic [6:0]   count [256] /* verilator split_var */;
+        logic         found [256] /* verilator split_var */;
+        logic [6:0]   count_borrow [256] /* verilator split_var */;
+        logic         found_borrow [256] /* verilator split_var */;
+        assign leaves = {indicator, 1'b1, 52'd0};
+        assign leaves_borrow = {indicator[74:2], indicator_low_borrow, 1'b1, 52'd0};
+        assign count[0] = 7'd0;
+        assign found[0] = 1'b0;
+        assign count_borrow[0] = 7'd0;
+        assign found_borrow[0] = 1'b0;
+
+        for (genvar node = 128; node < 256; node++) begin : g_leaf
+            assign found[node] = leaves[255 - node];
+            assign count[node] = 7'd0;
+            assign found_borrow[node] = leaves_borrow[255 - node];
+            assign count_borrow[node] = 7'd0;
+        end
+
+        for (genvar node = 1; node < 128; node++) begin : g_node
+            localparam logic [6:0] HALF = 7'(64 >> ($clog2(node + 1) - 1));
+            assign found[node] = found[2 * node] | found[2 * node + 1];
+            assign count[node] = found[2 * node] ? count[2 * node] : HALF | count[2 * node + 1];
+            assign found_borrow[node] = found_borrow[2 * node] | found_borrow[2 * node + 1];
+            assign count_borrow[node] = found_borrow[2 * node] ? count_borrow[2 * node] : HALF | count_borrow[2 * node + 1];
+        end
+
+        // Load the count into X2
+        logic [6:0] x2_shift;
+        always_ff @(posedge clk) begin
+            if (advance) begin
+                x2_shift <= grade_reverse ? count[1] : count_borrow[1];
+            end
+        end
+
+        // X3: shift by the anticipated count
+        // The count puts the leading one at bit 74 or one place lower, where
+        // one more shift corrects it.
+        logic [FIELD_WIDTH:0] normalized_rough;
+        logic                 correct;
+        assign normalized_rough = {1'b0, x2_magnitude} << x2_shift;
+        assign correct = ~normalized_rough[FIELD_WIDTH];
+        assign grade_fraction = correct ? normalized_rough[72:50] : normalized_rough[73:51];
+        assign grade_guard = correct ? normalized_rough[49] : normalized_rough[50];
+
+        // X3: form the sticky bit beside the shifter
+        // Magnitude bit i lands below bit 49 when i + shift is 48 or less.
+        logic [48:0] low_mask;
+        for (genvar bit_index = 0; bit_index < 49; bit_index++) begin : g_low_mask
+            assign low_mask[bit_index] = x2_shift <= 7'(48 - bit_index);
+        end
+        assign grade_sticky = x2_sticky | ((x2_magnitude[48:0] & low_mask) != 49'd0)
+                            | (~correct & normalized_rough[49]);
+
+        // X3: adjust the exponent by the count and the correction
+        logic signed [9:0] exponent_rough;
+        assign exponent_rough = x2_exponent + 10'sd1 - $signed({3'b000, x2_shift});
+        assign grade_exponent = correct ? exponent_rough - 10'sd1 : exponent_rough;
+
+    end else begin : g_release
+        assign grade_product = 48'd0;
+        assign grade_addend = {FIELD_WIDTH{1'b0}};
+        assign grade_addend_sticky = 1'b0;
+        assign grade_magnitude = {FIELD_WIDTH{1'b0}};
+        assign grade_reverse = 1'b0;
+        assign grade_fraction = 23'd0;
+        assign grade_guard = 1'b0;
+        assign grade_sticky = 1'b0;
+        assign grade_exponent = 10'sd0;
     end
 
     assign out_valid = x4_valid;

@@ -1,6 +1,8 @@
 // FMA lane and FP16 converter testbench
 
-module fma_lane_tb;
+module fma_lane_tb #(
+    parameter bit GRADE_1GHZ = 1'b0
+);
 
     localparam int TAG_WIDTH = 20;
     localparam int MAX_VECTORS = 1 << 18;
@@ -26,7 +28,8 @@ module fma_lane_tb;
     logic [31:0]          single_out;
 
     fma_lane #(
-        .TAG_WIDTH(TAG_WIDTH)
+        .TAG_WIDTH(TAG_WIDTH),
+        .GRADE_1GHZ(GRADE_1GHZ)
     ) dut (
         .clk(clk),
         .reset(reset),
@@ -146,8 +149,8 @@ module fma_lane_tb;
         if (fma_count > MAX_VECTORS || half_count > MAX_VECTORS || single_count > MAX_VECTORS) begin
             $fatal(1, "more than %0d vectors in a file", MAX_VECTORS);
         end
-        $display("fma_lane_tb: %0d FMA, %0d FP32 to FP16 and %0d FP16 to FP32 vectors", fma_count, half_count,
-                 single_count);
+        $display("fma_lane_tb: GRADE_1GHZ = %0d, %0d FMA, %0d FP32 to FP16 and %0d FP16 to FP32 vectors", GRADE_1GHZ,
+                 fma_count, half_count, single_count);
 
         // Start in reset with noise on the inputs
         passed = 0;

@@ -3,7 +3,12 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/unit_fma}
+grade=${GRADE_1GHZ:-0}
+if [ "$grade" = 0 ]; then
+    build=${BUILD_DIR:-$root/build/unit_fma}
+else
+    build=${BUILD_DIR:-$root/build/unit_fma_1ghz}
+fi
 seed=${SEED:-1}
 mkdir -p "$build"
 
@@ -12,8 +17,8 @@ echo "run_fma: writing vectors into $build"
 python3 "$root/tests/unit/fma_vectors.py" "$build/vectors" --seed "$seed"
 
 # Build the testbench
-echo "run_fma: building the testbench"
-verilator --binary --timing -j 4 -Wall \
+echo "run_fma: building the testbench with GRADE_1GHZ = $grade"
+verilator --binary --timing -j 4 -Wall -GGRADE_1GHZ="$grade" \
     --top-module fma_lane_tb -Mdir "$build/obj" \
     "$root/rtl/fma_lane.sv" \
     "$root/rtl/fp32_to_fp16.sv" \
