@@ -45,6 +45,7 @@ module texture_unit #(
 );
 
     localparam int SLOTS = 16;
+    localparam bit GRADE_PICK = GRADE_1GHZ && (LANES == 4);
 
     logic [SLOTS-1:0] outstanding;
     logic [2:0]       slot_wave [SLOTS];
@@ -80,6 +81,9 @@ module texture_unit #(
     logic [1:0]       inflight_quad;
     logic [63:0]      staged_texel;
     logic [127:0]     converted;
+    logic [63:0]      grade_first;
+    logic [5:0]       grade_start;
+    logic [1:0]       grade_quad;
 
     // Two-entry drain queue in front of each bank
     logic [1:0]       queue_count [8];
@@ -234,12 +238,142 @@ module texture_unit #(
             candidates[inflight_index] = 1'b0;
     end
 
-    // Pick the oldest FETCH's texels first at four lanes
-    // One FMA result fills a bank of every pair for a whole slot here, and a
-    // rotating pick that passes over a texel whose pair has no room can leave
-    // it for a whole turn while its quad slot stays busy. Taken by age, the
-    // quad slots free in the order they were reserved.
-    if (LANES == 4) begin : g_oldest_first
+    // Pick from registered state at 1 GHz
+    // The pick is the oldest-first pick below, cycle for cycle. The room of
+    // each pair is registered a cycle ahead with the new pick counted, and a
+    // picked texel's waiting bit is cleared at once, so no decode of the last
+    // pick stands in front of the next one.
+    if (GRADE_PICK) begin : g_grade_pick
+        logic [1:0]  slot_age [SLOTS];
+        logic [3:0]  pair_room;
+        logic [3:0]  pair_room_next;
+        logic [3:0]  quad_hit;
+        logic [63:0] ready;
+        logic [SLOTS-1:0] slot_ready;
+        logic [3:0]  age_found;
+        logic [SLOTS-1:0] older_found;
+        logic [63:0] oldest;
+        logic [63:0] start_mask;
+        logic [63:0] upper;
+        logic [63:0] upper_seen;
+        logic [63:0] oldest_seen;
+        logic [63:0] first_upper;
+        logic [63:0] first_oldest;
+        logic [63:0] first_after;
+
+        // Count the FETCHes reserved after each quad slot's own
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                for (int s = 0; s < SLOTS; s++)
+                    slot_age[s] <= '0;
+            end else if (reserve_valid) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (slot_age[s] != 2'd3)
+                        slot_age[s] <= slot_age[s] + 2'd1;
+                end
+                for (int q = 0; q < 4; q++)
+                    slot_age[reserve_slots[4*q +: 4]] <= 2'd0;
+            end
+        end
+
+        // Mask the waiting texels by the room of their pair
+        always_comb begin
+            for (int s = 0; s < SLOTS; s++) begin
+                ready[4*s +: 4] = pair_room[slot_quad[s]] ? waiting[s] : 4'b0000;
+                slot_ready[s] = (ready[4*s +: 4] != 4'b0000);
+            end
+        end
+
+        // Keep the texels of the oldest FETCH that has one
+        always_comb begin
+            age_found = '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (slot_ready[s])
+                    age_found[slot_age[s]] = 1'b1;
+            end
+            for (int s = 0; s < SLOTS; s++) begin
+                case (slot_age[s])
+                    2'd0: older_found[s] = (age_found[3:1] != 3'b000);
+                    2'd1: older_found[s] = (age_found[3:2] != 2'b00);
+                    2'd2: older_found[s] = age_found[3];
+                    default: older_found[s] = 1'b0;
+                endcase
+                oldest[4*s +: 4] = older_found[s] ? 4'b0000 : ready[4*s +: 4];
+            end
+        end
+
+        // Find the first texel at or after the start, and the first of all
+        // Both searches run side by side as prefix ORs, and the choice
+        // between them is made last.
+        always_comb begin
+            for (int i = 0; i < 64; i++)
+                start_mask[i] = (6'(i) >= pick_start);
+            upper = oldest & start_mask;
+            upper_seen = upper;
+            oldest_seen = oldest;
+            for (int d = 1; d < 64; d = 2 * d) begin
+                upper_seen = upper_seen | (upper_seen << d);
+                oldest_seen = oldest_seen | (oldest_seen << d);
+            end
+            first_upper = upper & ~(upper_seen << 1);
+            first_oldest = oldest & ~(oldest_seen << 1);
+            grade_first = upper_seen[63] ? first_upper : first_oldest;
+            pick_valid = oldest_seen[63];
+        end
+
+        // Encode the pick and the start after it
+        always_comb begin
+            first_after = {grade_first[62:0], grade_first[63]};
+            pick_index = '0;
+            grade_start = '0;
+            for (int i = 0; i < 64; i++) begin
+                if (grade_first[i])
+                    pick_index = pick_index | 6'(i);
+                if (first_after[i])
+                    grade_start = grade_start | 6'(i);
+            end
+        end
+
+        // Find the pair of the picked texel
+        always_comb begin
+            quad_hit = '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (grade_first[4*s +: 4] != 4'b0000)
+                    quad_hit[slot_quad[s]] = 1'b1;
+            end
+            grade_quad = {quad_hit[3] || quad_hit[2], quad_hit[3] || quad_hit[1]};
+        end
+
+        // Register the room of each pair for the next pick
+        // A pair has room when both of its queues will be empty, or when both
+        // will hold at most one texel and the pick does not go to the pair.
+        always_comb begin
+            logic [7:0] empty_next;
+            logic [7:0] single_next;
+            for (int b = 0; b < 8; b++) begin
+                logic [1:0] count_next;
+                count_next = queue_count[b] - {1'b0, (queue_count[b] != 2'd0) && drain_grant[b]}
+                           + {1'b0, inflight_valid && (inflight_quad == 2'(b / 2))};
+                empty_next[b] = (count_next == 2'd0);
+                single_next[b] = (count_next <= 2'd1);
+            end
+            for (int q = 0; q < 4; q++)
+                pair_room_next[q] = (empty_next[2*q] && empty_next[2*q + 1])
+                                  || (!quad_hit[q] && single_next[2*q] && single_next[2*q + 1]);
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset)
+                pair_room <= '1;
+            else
+                pair_room <= pair_room_next;
+        end
+    end else if (LANES == 4) begin : g_oldest_first
+        // Pick the oldest FETCH's texels first at four lanes
+        // One FMA result fills a bank of every pair for a whole slot here, and a
+        // rotating pick that passes over a texel whose pair has no room can leave
+        // it for a whole turn while its quad slot stays busy. Taken by age, the
+        // quad slots free in the order they were reserved.
         logic [1:0]  slot_age [SLOTS];
         logic [3:0]  age_found;
         logic [1:0]  oldest_age;
@@ -313,11 +447,17 @@ module texture_unit #(
         end
     end
 
+    if (!GRADE_PICK) begin : g_released_pick
+        assign grade_first = '0;
+        assign grade_start = '0;
+        assign grade_quad = '0;
+    end
+
     always_ff @(posedge clk) begin
         if (reset)
             pick_start <= '0;
         else if (pick_valid)
-            pick_start <= pick_index + 6'd1;
+            pick_start <= GRADE_PICK ? grade_start : pick_index + 6'd1;
     end
 
     always_ff @(posedge clk) begin
@@ -329,7 +469,7 @@ module texture_unit #(
 
     always_ff @(posedge clk) begin
         inflight_index <= pick_index;
-        inflight_quad <= slot_quad[pick_index[5:2]];
+        inflight_quad <= GRADE_PICK ? grade_quad : slot_quad[pick_index[5:2]];
     end
 
     // Convert the texel to FP32
@@ -403,6 +543,14 @@ module texture_unit #(
                 waiting[response_tag_port[5:2]][response_tag_port[1:0]] <= 1'b1;
             if (inflight_valid)
                 waiting[inflight_index[5:2]][inflight_index[1:0]] <= 1'b0;
+            if (GRADE_PICK) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    for (int t = 0; t < 4; t++) begin
+                        if (grade_first[4*s + t])
+                            waiting[s][t] <= 1'b0;
+                    end
+                end
+            end
             for (int s = 0; s < SLOTS; s++) begin
                 half_written[s] <= written_next[s];
                 if (slot_drained[s])
