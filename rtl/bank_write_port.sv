@@ -1,6 +1,7 @@
 // Bank write port
 module bank_write_port (
     input  logic        fma_valid,
+    input  logic        fma_select,
     input  logic [6:0]  fma_address,
     input  logic [63:0] fma_data,
     input  logic [63:0] fma_mask,
@@ -27,10 +28,12 @@ module bank_write_port (
     assign attribute_grant = attribute_valid && !fma_valid && !drain_valid;
 
     // Drive the macro write pins
-    assign write_enable = fma_valid || drain_valid || attribute_valid;
+    // fma_select equals fma_valid. The 1 GHz grade drives it from a register
+    // copy of its own, which keeps the wide select off the grant nets.
+    assign write_enable = fma_select || drain_valid || attribute_valid;
 
     always_comb begin
-        if (fma_valid) begin
+        if (fma_select) begin
             write_address = fma_address;
             write_data = fma_data;
             write_mask = fma_mask;

@@ -90,7 +90,8 @@ module shader_lane #(
     logic [BANKS-1:0]       write_back_bank;
     logic [6:0]             write_back_address;
     logic [63:0]            write_back_mask;
-
+    logic [BANKS-1:0]       write_select_bank;
+    logic [BANKS-1:0]       write_claim_bank;
 
     // Register the hold
     always_ff @(posedge clk) begin
@@ -198,6 +199,51 @@ module shader_lane #(
         end
     end
 
+    // Decode the write-back bank ahead of X4 at 1 GHz
+    // The bank of each result follows the multiply-add through X1 to X3 in
+    // the lane's own registers, and X4 has two copies of the decode: one
+    // selects the bank's write pins, the other goes to the grants of the
+    // drain and the attribute loader across the die.
+    if (GRADE_1GHZ) begin : g_write_decode
+        logic [BANKS-1:0] collect_bank;
+        logic [BANKS-1:0] x1_bank;
+        logic [BANKS-1:0] x2_bank;
+        logic [BANKS-1:0] x3_bank;
+        logic [BANKS-1:0] select_bank;
+        logic [BANKS-1:0] claim_bank;
+
+        always_comb begin
+            for (int b = 0; b < BANKS; b++) begin
+                if (LANES == 2)
+                    collect_bank[b] = collect_valid && (b == int'({collect_index[INDEX_WIDTH-1], collect_destination[1]}));
+                else
+                    collect_bank[b] = collect_valid && (b == int'(collect_destination[1]));
+            end
+        end
+
+        always_ff @(posedge lane_clk) begin
+            if (reset) begin
+                x1_bank <= '0;
+                x2_bank <= '0;
+                x3_bank <= '0;
+                select_bank <= '0;
+                claim_bank <= '0;
+            end else begin
+                x1_bank <= collect_bank;
+                x2_bank <= x1_bank;
+                x3_bank <= x2_bank;
+                select_bank <= x3_bank;
+                claim_bank <= x3_bank;
+            end
+        end
+
+        assign write_select_bank = pipe_hold_lane ? '0 : select_bank;
+        assign write_claim_bank = pipe_hold_lane ? '0 : claim_bank;
+    end else begin : g_write_bank
+        assign write_select_bank = write_back_bank;
+        assign write_claim_bank = write_back_bank;
+    end
+
     // Banks and their write ports
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         logic        write_enable;
@@ -206,7 +252,8 @@ module shader_lane #(
         logic [63:0] write_mask;
 
         bank_write_port u_write_port (
-            .fma_valid         (write_back_bank[b]),
+            .fma_valid         (write_claim_bank[b]),
+            .fma_select        (write_select_bank[b]),
             .fma_address       (write_back_address),
             .fma_data          ({result, result}),
             .fma_mask          (write_back_mask),
