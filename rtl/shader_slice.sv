@@ -76,6 +76,7 @@ module shader_slice #(
     logic                         export_overflow;
     logic                         request_overflow;
     logic                         pipe_hold;
+    logic                         scalar_hold;
 
     logic                         allocate_valid;
     logic [2:0]                   allocate_wave;
@@ -200,6 +201,22 @@ module shader_slice #(
     // Combine the queues' hold requests
     assign hold_next = export_overflow || request_overflow;
 
+    // Give the scalar unit its own copy of the hold at 1 GHz
+    if (GRADE_1GHZ) begin : g_scalar_hold
+        logic pipe_hold_scalar;
+
+        always_ff @(posedge clk) begin
+            if (core_reset)
+                pipe_hold_scalar <= 1'b0;
+            else
+                pipe_hold_scalar <= hold_next;
+        end
+
+        assign scalar_hold = pipe_hold_scalar;
+    end else begin : g_shared_hold
+        assign scalar_hold = pipe_hold;
+    end
+
     wave_scheduler #(
         .LANES      (LANES),
         .GRADE_1GHZ (GRADE_1GHZ)
@@ -250,7 +267,7 @@ module shader_slice #(
         .clk               (clk),
         .reset             (core_reset),
         .scan_en           (scan_en),
-        .pipe_hold         (pipe_hold),
+        .pipe_hold         (scalar_hold),
         .issue_valid       (issue_valid),
         .issue_wave        (issue_wave),
         .issue_instruction (issue_instruction),

@@ -1,9 +1,7 @@
 // Wave scheduler
 module wave_scheduler #(
     parameter int LANES = 4,
-    /* verilator lint_off UNUSEDPARAM */
     parameter bit GRADE_1GHZ = 1'b0
-    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -98,9 +96,28 @@ module wave_scheduler #(
     // Wave slots
     for (genvar w = 0; w < WAVES; w++) begin : g_slot
         logic [1:0] exit_count;
+        logic       slot_hold;
 
         // Count the wave's exits from the pipe
         assign exit_count = {1'b0, fma_exit_valid && (fma_exit_wave == 3'(w))} + {1'b0, queue_exit_valid && (queue_exit_wave == 3'(w))};
+
+        // Give each slot its own copy of the hold at 1 GHz
+        // One register for every slot and the scalar unit reaches the slots'
+        // gates too late for their early clock at 1 GHz.
+        if (GRADE_1GHZ) begin : g_hold
+            logic pipe_hold_slot;
+
+            always_ff @(posedge clk) begin
+                if (reset)
+                    pipe_hold_slot <= 1'b0;
+                else
+                    pipe_hold_slot <= hold_next;
+            end
+
+            assign slot_hold = pipe_hold_slot;
+        end else begin : g_shared_hold
+            assign slot_hold = pipe_hold;
+        end
 
         wave_slot #(
             .LANES (LANES)
@@ -108,7 +125,7 @@ module wave_scheduler #(
             .clk               (clk),
             .reset             (reset),
             .scan_en           (scan_en),
-            .pipe_hold         (pipe_hold),
+            .pipe_hold         (slot_hold),
             .program_start     (program_start),
             .allocate          (allocate_valid && (allocate_wave == 3'(w))),
             .launch            (launch_valid && (launch_wave == 3'(w))),
