@@ -86,7 +86,15 @@ unset_path_exceptions -hold -from $core_registers -to [get_clocks ring_clk]
 # floorplan stage connects it to scan_en (flow/clock_gate_test.tcl).
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 # -min_bits 8: enable sets are 3 to 7 bits (71 sets, 366 bits) or 16 and up at two lanes, so no gate drives ten registers or fewer; -max_bits 64 keeps a 64-bit word under one gate.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64
+# At 1 GHz the output registers of both quad queues keep their multiplexers
+# (-except), so that exp_ready and tex_req_ready end at registers on the leaf
+# clock and not at gate enables, whose clock comes early.
+if {$top eq "shader_slice_x4_1ghz"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64 \
+    -except {u_slice/u_exporter/u_queue/out_* u_slice/u_texture/u_request_queue/out_*}
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64
+}
 
 # Build the netlist
 # The inner stages and the hints on the gated registers guide the equivalence
