@@ -75,14 +75,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the M9 feed points into the sign-off configuration.")
     parser.add_argument("def_file")
     parser.add_argument("config")
+    parser.add_argument("--bump-pitch", type=float, default=BUMP_PITCH_TARGET,
+                        help=f"bump pitch of each rail in um, taken to the nearest whole number of straps (default {BUMP_PITCH_TARGET})")
     args = parser.parse_args()
+    if args.bump_pitch <= 0:
+        sys.exit(f"ir sources: bump pitch {args.bump_pitch} um is not positive")
 
     die, straps, rails = read_straps(args.def_file)
     strap_pitch = round(straps["VDD"][1][0] - straps["VDD"][0][0], 3)
     rail_pitch = round(rails["VDD"][1][0] - rails["VDD"][0][0], 3)
     if rail_pitch != strap_pitch:
         sys.exit(f"ir sources: {LAYER} pitch {strap_pitch} um and {ROW_LAYER} pitch {rail_pitch} um differ")
-    step = max(1, round(BUMP_PITCH_TARGET / strap_pitch))
+    step = max(1, round(args.bump_pitch / strap_pitch))
     pitch = round(step * strap_pitch, 3)
     center_x = (die[0] + die[2]) / 2
     center_y = (die[1] + die[3]) / 2
