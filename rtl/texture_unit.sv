@@ -239,14 +239,14 @@ module texture_unit #(
     end
 
     // Pick from registered state at 1 GHz
-    // The pick is the oldest-first pick below, cycle for cycle. The room of
-    // each pair is registered a cycle ahead with the new pick counted, and a
-    // picked texel's waiting bit is cleared at once, so no decode of the last
-    // pick stands in front of the next one.
+    // The pick is the oldest-first pick below, cycle for cycle. The texels
+    // that can drain are registered a cycle ahead, with the new pick counted
+    // in the room of its pair and its waiting bit cleared, so no decode of
+    // the last pick stands in front of the next one.
     if (GRADE_PICK) begin : g_grade_pick
         logic [1:0]  slot_age [SLOTS];
-        logic [3:0]  pair_room;
         logic [3:0]  pair_room_next;
+        logic [63:0] waiting_next;
         logic [3:0]  quad_hit;
         logic [63:0] ready;
         logic [SLOTS-1:0] slot_ready;
@@ -273,14 +273,6 @@ module texture_unit #(
                 end
                 for (int q = 0; q < 4; q++)
                     slot_age[reserve_slots[4*q +: 4]] <= 2'd0;
-            end
-        end
-
-        // Mask the waiting texels by the room of their pair
-        always_comb begin
-            for (int s = 0; s < SLOTS; s++) begin
-                ready[4*s +: 4] = pair_room[slot_quad[s]] ? waiting[s] : 4'b0000;
-                slot_ready[s] = (ready[4*s +: 4] != 4'b0000);
             end
         end
 
@@ -344,7 +336,7 @@ module texture_unit #(
             grade_quad = {quad_hit[3] || quad_hit[2], quad_hit[3] || quad_hit[1]};
         end
 
-        // Register the room of each pair for the next pick
+        // Find the room of each pair for the next pick
         // A pair has room when both of its queues will be empty, or when both
         // will hold at most one texel and the pick does not go to the pair.
         always_comb begin
@@ -362,11 +354,35 @@ module texture_unit #(
                                   || (!quad_hit[q] && single_next[2*q] && single_next[2*q + 1]);
         end
 
+        // Follow the waiting bits into the next cycle
+        // This is the update of the quad slots below, with the pick cleared.
+        always_comb begin
+            for (int s = 0; s < SLOTS; s++)
+                waiting_next[4*s +: 4] = waiting[s];
+            if (response_store)
+                waiting_next[response_tag_port] = 1'b1;
+            if (inflight_valid)
+                waiting_next[inflight_index] = 1'b0;
+            waiting_next = waiting_next & ~grade_first;
+            if (reserve_valid) begin
+                for (int q = 0; q < 4; q++)
+                    waiting_next[4*reserve_slots[4*q +: 4] +: 4] = 4'b0000;
+            end
+        end
+
+        // Register the texels that can drain in the next cycle
+        // A slot reserved now is looked up by its old slot_quad, which is
+        // harmless because the reservation clears its waiting bits.
         always_ff @(posedge clk) begin
-            if (reset)
-                pair_room <= '1;
-            else
-                pair_room <= pair_room_next;
+            if (reset) begin
+                ready <= '0;
+                slot_ready <= '0;
+            end else begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    ready[4*s +: 4] <= pair_room_next[slot_quad[s]] ? waiting_next[4*s +: 4] : 4'b0000;
+                    slot_ready[s] <= pair_room_next[slot_quad[s]] && (waiting_next[4*s +: 4] != 4'b0000);
+                end
+            end
         end
     end else if (LANES == 4) begin : g_oldest_first
         // Pick the oldest FETCH's texels first at four lanes
