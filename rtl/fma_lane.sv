@@ -349,24 +349,54 @@ module fma_lane #(
     // 1 GHz grade: carry-save product, anticipated normalization
     if (GRADE_1GHZ) begin : g_grade
 
-        // X1: partial products of the significands
-        // A zero or denormal factor is still cleared at X2.
-        localparam int PARTIALS = 24;
-        localparam int TREE_LEVELS = 7;
-        // Rows at each carry-save level
-        localparam int TREE_ROWS [TREE_LEVELS + 1] = '{24, 16, 11, 8, 6, 4, 3, 2};
+        // X1: Booth digits of the multiplier
+        // Each pair of multiplier bits and the bit below it select 0, 1 or 2
+        // times the multiplicand, negated for the upper half of the patterns.
+        localparam int DIGITS = 13;
+        localparam int TREE_LEVELS = 5;
+        localparam int TREE_ROWS [TREE_LEVELS + 1] = '{13, 9, 6, 4, 3, 2};
+        logic [26:0]         multiplier;
+        logic [DIGITS - 1:0] digit_one;
+        logic [DIGITS - 1:0] digit_two;
+        logic [DIGITS - 1:0] digit_negative;
+        logic [24:0]         partial [DIGITS];
+        assign multiplier = {2'b00, b_significand, 1'b0};
 
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [47:0] tree [TREE_LEVELS + 1][PARTIALS] /* verilator split_var */;
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        for (genvar row = 0; row < PARTIALS; row++) begin : g_partial
-            assign tree[0][row] = b_significand[row] ? 48'(a_significand) << row : 48'd0;
+        for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+            logic high;
+            logic middle;
+            logic low;
+            assign high = multiplier[2 * digit + 2];
+            assign middle = multiplier[2 * digit + 1];
+            assign low = multiplier[2 * digit];
+            assign digit_one[digit] = middle ^ low;
+            assign digit_two[digit] = (high & ~middle & ~low) | (~high & middle & low);
+            assign digit_negative[digit] = high & ~(middle & low);
+            assign partial[digit] = (({25{digit_one[digit]}} & {1'b0, a_significand})
+                                   | ({25{digit_two[digit]}} & {a_significand, 1'b0}))
+                                  ^ {25{digit_negative[digit]}};
         end
 
+        // X1: place the partial products as rows
+        // The sign of each row is folded into its top two bits with constant
+        // ones, and the one that completes a negated row sits in the gap below
+        // the next row. The rows then add to the product modulo 2^48.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [47:0] tree [TREE_LEVELS + 1][DIGITS] /* verilator split_var */;
+        /* verilator lint_on UNUSEDSIGNAL */
+        assign tree[0][0] = 48'({~digit_negative[0], digit_negative[0], digit_negative[0], partial[0]});
+
+        for (genvar digit = 1; digit < DIGITS - 1; digit++) begin : g_row
+            assign tree[0][digit] = 48'({1'b1, ~digit_negative[digit], partial[digit], 1'b0,
+                                         digit_negative[digit - 1]}) << (2 * digit - 2);
+        end
+
+        assign tree[0][DIGITS - 1] = 48'({partial[DIGITS - 1], 1'b0, digit_negative[DIGITS - 2]}) << (2 * DIGITS - 4);
+
         // Reduce three rows to two at each level
-        // The rows stay non-negative and sum to the product, so no carry can
-        // leave bit 47 and the two rows out of the tree add to it exactly.
+        // The constant ones make the rows add to the product plus 2^48, and
+        // the tree always drops that carry past bit 47, so the two rows out of
+        // it add to the product itself.
         for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_level
             localparam int ROWS = TREE_ROWS[level];
             localparam int GROUPS = ROWS / 3;
@@ -389,7 +419,7 @@ module fma_lane #(
                 assign tree[level + 1][row - GROUPS] = tree[level][row];
             end
 
-            for (genvar row = NEXT_ROWS; row < PARTIALS; row++) begin : g_unused
+            for (genvar row = NEXT_ROWS; row < DIGITS; row++) begin : g_unused
                 assign tree[level + 1][row] = 48'd0;
             end
         end
@@ -398,15 +428,19 @@ module fma_lane #(
 
         // X1: align the addend
         // The shift comes straight from the exponent difference, and the
-        // dominant and out-of-range cases are chosen after the shifter.
+        // dominant and out-of-range cases are chosen after the shifter. X1
+        // holds the addend inverted when subtracting, which keeps the wide
+        // fan-out of the subtract bit out of X2.
         logic                   beyond;
         logic [FIELD_WIDTH-1:0] shifted;
+        logic [FIELD_WIDTH-1:0] addend_aligned;
         logic [23:0]            sticky_mask;
         assign beyond = ~addend_dominant & (shift_raw > MAX_SHIFT);
         assign shifted = {c_significand, 50'd0} >> shift_raw[6:0];
-        assign grade_addend = addend_dominant ? {c_significand, 50'd0}
-                            : beyond ? {FIELD_WIDTH{1'b0}}
-                            : shifted;
+        assign addend_aligned = addend_dominant ? {c_significand, 50'd0}
+                              : beyond ? {FIELD_WIDTH{1'b0}}
+                              : shifted;
+        assign grade_addend = subtract ? ~addend_aligned : addend_aligned;
 
         // Form the addend sticky bit from the shift and the significand
         // Bit i of the significand drops below the field at a shift of 51 + i.
@@ -424,7 +458,7 @@ module fma_lane #(
         end
 
         // X2: merge the product rows with the addend
-        // The sum is signed in 76 bits, the addend taken as its one's
+        // The sum is signed in 76 bits. X1 holds the addend as its one's
         // complement when subtracting, so that ~total is the reverse difference.
         logic [75:0] product_sum;
         logic [75:0] product_carry;
@@ -434,19 +468,47 @@ module fma_lane #(
         logic [75:0] merge_carry;
         assign product_sum = {28'd0, x1_product_zero ? 48'd0 : x1_product};
         assign product_carry = {28'd0, x1_product_zero ? 48'd0 : x1_product_carry};
-        assign addend_signed = x1_subtract ? {2'b11, ~x1_addend} : {2'b00, x1_addend};
+        assign addend_signed = {x1_subtract, x1_subtract, x1_addend};
         assign merge_sum = product_sum ^ product_carry ^ addend_signed;
         assign merge_majority = (product_sum[74:0] & product_carry[74:0]) | (product_sum[74:0] & addend_signed[74:0])
                               | (product_carry[74:0] & addend_signed[74:0]);
         assign merge_carry = {merge_majority, 1'b0};
 
         // X2: add, with and without the borrow
+        // Both sums share one parallel-prefix carry tree of seven levels.
+        localparam int PREFIX_LEVELS = 7;
         logic        borrow;
+        logic [74:0] carry_generate [PREFIX_LEVELS + 1] /* verilator split_var */;
+        logic [74:0] carry_propagate [PREFIX_LEVELS + 1] /* verilator split_var */;
+        logic [73:0] carry;
+        logic [74:0] carry_borrow;
         logic [73:0] total;
         logic [74:0] total_borrow;
         assign borrow = x1_subtract & ~x1_addend_sticky;
-        assign total = merge_sum[73:0] + merge_carry[73:0];
-        assign total_borrow = merge_sum[74:0] + merge_carry[74:0] + 75'(borrow);
+        assign carry_generate[0] = merge_sum[74:0] & merge_carry[74:0];
+        assign carry_propagate[0] = merge_sum[74:0] ^ merge_carry[74:0];
+
+        for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_prefix
+            localparam int SPAN = 1 << level;
+            for (genvar bit_index = 0; bit_index < 75; bit_index++) begin : g_bit
+                if (bit_index < SPAN) begin : g_done
+                    assign carry_generate[level + 1][bit_index] = carry_generate[level][bit_index];
+                    assign carry_propagate[level + 1][bit_index] = carry_propagate[level][bit_index];
+                end else begin : g_merge
+                    assign carry_generate[level + 1][bit_index] = carry_generate[level][bit_index]
+                        | (carry_propagate[level][bit_index] & carry_generate[level][bit_index - SPAN]);
+                    assign carry_propagate[level + 1][bit_index] = carry_propagate[level][bit_index]
+                        & carry_propagate[level][bit_index - SPAN];
+                end
+            end
+        end
+
+        // Carry into each bit, without and with the borrow
+        assign carry = {carry_generate[PREFIX_LEVELS][72:0], 1'b0};
+        assign carry_borrow = {carry_generate[PREFIX_LEVELS][73:0] | (carry_propagate[PREFIX_LEVELS][73:0] & {74{borrow}}),
+                               borrow};
+        assign total = carry_propagate[0][73:0] ^ carry;
+        assign total_borrow = carry_propagate[0] ^ carry_borrow;
         assign grade_reverse = x1_subtract & total_borrow[74];
         assign grade_magnitude = grade_reverse ? ~total : total_borrow[FIELD_WIDTH-1:0];
 
@@ -547,9 +609,13 @@ module fma_lane #(
                             | (~correct & normalized_rough[49]);
 
         // X3: adjust the exponent by the count and the correction
+        // Both exponents are formed from the registers, so that the correction
+        // only selects one.
         logic signed [9:0] exponent_rough;
+        logic signed [9:0] exponent_corrected;
         assign exponent_rough = x2_exponent + 10'sd1 - $signed({3'b000, x2_shift});
-        assign grade_exponent = correct ? exponent_rough - 10'sd1 : exponent_rough;
+        assign exponent_corrected = x2_exponent - $signed({3'b000, x2_shift});
+        assign grade_exponent = correct ? exponent_corrected : exponent_rough;
 
     end else begin : g_release
         assign grade_product = 48'd0;

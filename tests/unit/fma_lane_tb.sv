@@ -83,6 +83,8 @@ module fma_lane_tb #(
     int half_failed;
     int single_passed;
     int single_failed;
+    int corrected;
+    int anticipated;
 
     // Compare the lane outputs with the reference copy
     task automatic check_outputs();
@@ -112,6 +114,24 @@ module fma_lane_tb #(
             vector_failed[index] = 1'b1;
         end
     endtask
+
+    // Count the grade's normalizations by whether the count fell one short
+    if (GRADE_1GHZ) begin : g_anticipation
+        always @(posedge clk) begin
+            if (advance && !reset && dut.x2_valid && !dut.x2_special && dut.x2_magnitude != '0) begin
+                if (dut.g_grade.correct) begin
+                    corrected <= corrected + 1;
+                end else begin
+                    anticipated <= anticipated + 1;
+                end
+            end
+        end
+    end else begin : g_no_anticipation
+        initial begin
+            corrected = 0;
+            anticipated = 0;
+        end
+    end
 
     // Fill the operand inputs with noise
     task automatic drive_noise();
@@ -238,6 +258,16 @@ module fma_lane_tb #(
         $display("fma_lane_tb: %0d cycles with a wrong out_valid", control_errors);
         passed += fma_passed;
         failed += fma_failed + control_errors;
+
+        // Require both outcomes of the anticipated count
+        if (GRADE_1GHZ) begin
+            $display("fma_lane_tb: %0d normalizations by the anticipated count, %0d corrected by one place", anticipated,
+                     corrected);
+            if (anticipated == 0 || corrected == 0) begin
+                $display("ERROR: the vectors did not reach both outcomes of the anticipated count");
+                failed++;
+            end
+        end
 
         // Check the FP32 to FP16 conversion
         begin

@@ -299,11 +299,74 @@ def directed_fma_vectors():
     return vectors
 
 
+def anticipation_vectors(generator, count):
+    """Cancellation, power-of-two differences and sticky boundaries."""
+    draw = generator.random
+    vectors = []
+    for _ in range(count):
+        pick = draw.randrange(4)
+        neg_ab = draw.getrandbits(1)
+        if pick == 0:
+            # Subtract a value a few units from the rounded product
+            a, b, _ = generator.product_addend(0, draw.randint(2, 252))
+            product = fma_reference(a, b, 0, 0, 0)[0]
+            if product & 0x7F800000 in (0, 0x7F800000):
+                continue
+            c = product + draw.randint(-6, 6)
+            if draw.randrange(4) == 0:
+                c += draw.choice((-1, 1)) << 23
+            vectors.append((a, b, c & 0xFFFFFFFF, neg_ab, neg_ab ^ 1))
+        elif pick == 1:
+            # Leave a power of two, or one either side of it
+            width = draw.randint(1, 12)
+            a = pack32(0, draw.randint(100, 150), draw.getrandbits(width) << (23 - width))
+            b = pack32(0, draw.randint(100, 150), draw.getrandbits(24 - width) << (width - 1))
+            product = fma_reference(a, b, 0, 0, 0)[0]
+            if product & 0x7F800000 in (0, 0x7F800000):
+                continue
+            _, exponent, fraction = fields32(product)
+            significand = ((1 << 23) | fraction) << 8
+            difference = (1 << draw.randint(0, 31)) + draw.randint(-1, 1)
+            significand += draw.choice((-1, 1)) * difference
+            if significand <= 0:
+                continue
+            shift = significand.bit_length() - 24
+            if shift < 0 or significand & ((1 << shift) - 1):
+                continue
+            c_exponent = exponent - 8 + shift
+            if not 1 <= c_exponent <= 254:
+                continue
+            c = pack32(0, c_exponent, (significand >> shift) & 0x7FFFFF)
+            vectors.append((a, b, c, neg_ab, neg_ab ^ 1))
+        elif pick == 2:
+            # Addend beside the product with a random significand
+            a, b, _ = generator.product_addend(0, draw.randint(2, 252))
+            _, exponent, _ = fields32(fma_reference(a, b, 0, 0, 0)[0])
+            if not 2 <= exponent <= 253:
+                continue
+            c = pack32(0, exponent + draw.randint(-1, 1), draw.getrandbits(23))
+            vectors.append((a, b, c, neg_ab, draw.getrandbits(1)))
+        else:
+            # Addend shifted to either side of the sticky boundary
+            a, b, _ = generator.product_addend(0, draw.randint(60, 200))
+            trailing = draw.randint(0, 23)
+            shift = 51 + trailing + draw.randint(-2, 2)
+            c_exponent = ((a >> 23) & 0xFF) + ((b >> 23) & 0xFF) - 100 - shift
+            if not 1 <= c_exponent <= 254:
+                continue
+            fraction = (draw.getrandbits(23) | 1) << trailing if trailing < 23 else 0
+            c = pack32(draw.getrandbits(1), c_exponent, fraction & 0x7FFFFF)
+            vectors.append((a, b, c, neg_ab, draw.getrandbits(1)))
+    return vectors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the FMA lane and converter test vectors.")
     parser.add_argument("build", type=pathlib.Path, help="folder for the vector files")
     parser.add_argument("--seed", type=int, default=1, help="random seed")
     parser.add_argument("--count", type=int, default=100000, help="random FMA vectors")
+    parser.add_argument("--anticipation", type=int, default=40000,
+                        help="random vectors near cancellation and the sticky boundary")
     arguments = parser.parse_args()
     arguments.build.mkdir(parents=True, exist_ok=True)
     generator = Generator(arguments.seed)
@@ -312,6 +375,9 @@ def main():
     vectors = directed_fma_vectors()
     print(f"fma_vectors: {len(vectors)} directed FMA vectors, {arguments.count} random, seed {arguments.seed}")
     vectors += [generator.random_vector() for _ in range(arguments.count)]
+    anticipation = anticipation_vectors(generator, arguments.anticipation)
+    print(f"fma_vectors: {len(anticipation)} random vectors near cancellation and the sticky boundary")
+    vectors += anticipation
     hits = collections.Counter()
     lines = [f"{len(vectors):034x}"]
     for a, b, c, neg_ab, neg_c in vectors:
