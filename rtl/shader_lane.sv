@@ -92,6 +92,7 @@ module shader_lane #(
     logic [63:0]            write_back_mask;
     logic [BANKS-1:0]       write_select_bank;
     logic [BANKS-1:0]       write_claim_bank;
+    logic                   claim_hold;
 
     // Register the hold
     always_ff @(posedge clk) begin
@@ -99,6 +100,26 @@ module shader_lane #(
             pipe_hold_lane <= 1'b0;
         else
             pipe_hold_lane <= hold_next;
+    end
+
+    // Give the bank claims a copy of the hold at 1 GHz
+    // The claims set the grants of the texel drain and the attribute loader
+    // across the die, about 500 register and gate inputs. A copy of their own
+    // lets the layout place the lane's copy by the lane gate and this one
+    // towards the grants.
+    if (GRADE_1GHZ) begin : g_claim_hold
+        logic pipe_hold_claim;
+
+        always_ff @(posedge clk) begin
+            if (reset)
+                pipe_hold_claim <= 1'b0;
+            else
+                pipe_hold_claim <= hold_next;
+        end
+
+        assign claim_hold = pipe_hold_claim;
+    end else begin : g_lane_hold
+        assign claim_hold = pipe_hold_lane;
     end
 
     // Stop the lane clock during a hold
@@ -238,7 +259,7 @@ module shader_lane #(
         end
 
         assign write_select_bank = pipe_hold_lane ? '0 : select_bank;
-        assign write_claim_bank = pipe_hold_lane ? '0 : claim_bank;
+        assign write_claim_bank = claim_hold ? '0 : claim_bank;
     end else begin : g_write_bank
         assign write_select_bank = write_back_bank;
         assign write_claim_bank = write_back_bank;
