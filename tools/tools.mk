@@ -92,11 +92,15 @@ $(REPORT_DIR)/hold_buffers.rpt: $(FLOW_DIR)/6_final.odb flow/hold_buffers.tcl
 	$(PNR) -log $(LOG_DIR)/hold_buffers.log flow/hold_buffers.tcl
 
 # Stall paths from the ready ports to the clock gates
-stall-paths: $(FLOW_DIR)/6_final.odb
+# STALL_STAGE can name an earlier database with a clock tree, such as 4_cts.
+STALL_STAGE ?= 6_final
+export STALL_STAGE
+
+stall-paths: $(FLOW_DIR)/$(STALL_STAGE).odb
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	REPORT_DIR=$(REPORT_DIR) $(PNR) -log $(LOG_DIR)/stall_paths.log flow/stall_paths.tcl
 
-stall-paths-selftest: $(FLOW_DIR)/6_final.odb
+stall-paths-selftest: $(FLOW_DIR)/$(STALL_STAGE).odb
 	@mkdir -p $(CHECK_DIR)
 	PNR="$(PNR)" bash tests/stall/selftest.sh $(CHECK_DIR)/stall_selftest
 
