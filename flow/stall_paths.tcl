@@ -18,6 +18,12 @@ if {[info exists ::env(STALL_READY_PORTS)] && $::env(STALL_READY_PORTS) ne ""} {
 if {[info exists ::env(STALL_COPY_PATTERN)] && $::env(STALL_COPY_PATTERN) ne ""} {
   set copy_pattern $::env(STALL_COPY_PATTERN)
 }
+if {![info exists stall_ready_gate_free]} {
+  set stall_ready_gate_free 0
+}
+if {[info exists ::env(STALL_READY_GATE_FREE)] && $::env(STALL_READY_GATE_FREE) ne ""} {
+  set stall_ready_gate_free $::env(STALL_READY_GATE_FREE)
+}
 
 set failures {}
 proc fail {message} {
@@ -27,10 +33,20 @@ proc fail {message} {
 
 # Read the layout at SS
 # Only the slow libraries are read, so every slack below is the SS one.
+# STALL_STAGE can name an earlier database with a clock tree, such as 4_cts,
+# to see the stall paths on a trial tree before routing.
+set stage 6_final
+if {[info exists ::env(STALL_STAGE)] && $::env(STALL_STAGE) ne ""} {
+  set stage $::env(STALL_STAGE)
+}
+if {$stage ni {4_cts 5_1_grt 5_2_route 5_3_eco 6_final}} {
+  puts "stall paths: FAIL $stage has no clock tree"
+  exit 1
+}
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/$stage.odb
 set ::clock_tree_built 1
 
 # Read the functional constraints alone
@@ -42,15 +58,26 @@ if {[info exists ::env(STALL_EXTRA_SDC)] && $::env(STALL_EXTRA_SDC) ne ""} {
   read_sdc $::env(STALL_EXTRA_SDC)
   puts "stall paths: extra constraints from $::env(STALL_EXTRA_SDC)"
 }
-set spef $flow_dir/6_final.spef
-if {![file exists $spef]} {
+
+# Read the parasitics
+# The final stage must have extracted ones. An earlier stage without them
+# gets wires estimated from placement, with the layout's own clock wire layer.
+set spef $flow_dir/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted parasitics"
+} elseif {$stage eq "6_final"} {
   puts "stall paths: FAIL no parasitics at $spef"
   exit 1
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
 }
-read_spef $spef
 set clock [get_clocks clk]
 set period [format %.1f [get_property $clock period]]
-puts "stall paths: 6_final at SS, func mode, clk period $period ps"
+puts "stall paths: $stage at SS, func mode, clk period $period ps, $parasitics"
 
 # Collect the stopping cells
 set stop_cells {}
@@ -398,6 +425,15 @@ foreach exception $::stall_sdc::exceptions {
 }
 puts "stall paths: [llength $::stall_sdc::exceptions] exceptions read, [llength $exception_rows] on the stall paths"
 
+# Fail on ready ports that reach a clock gate
+# A level that sets stall_ready_gate_free loads its output registers by a
+# multiplexer, so that each ready port ends at registers on the leaf clock.
+if {$stall_ready_gate_free} {
+  foreach row [lsearch -all -inline -index 3 $part3 gate] {
+    fail "[lindex $row 0] drives the clock gate enable [lindex $row 1]"
+  }
+}
+
 # Fail on negative slack
 foreach row [concat $part1 $part2 $part3] {
   if {[lindex $row 2] < 0} {
@@ -427,7 +463,7 @@ proc worst {rows} {
   return [format %.1f [lindex [lsort -real -index 2 $rows] 0 2]]
 }
 set report [open $report_dir/stall_paths.rpt w]
-puts $report "Stall paths of clk at SS, func mode, 6_final with extracted parasitics"
+puts $report "Stall paths of clk at SS, func mode, $stage with $parasitics"
 puts $report "Setup slack in ps, clock period $period ps. Clock gate enables are checked"
 puts $report "against the clock at the gate."
 puts $report ""
