@@ -81,7 +81,6 @@ module texture_unit #(
     logic [1:0]       inflight_quad;
     logic [63:0]      staged_texel;
     logic [127:0]     converted;
-    logic [63:0]      grade_first;
     logic [5:0]       grade_start;
     logic [1:0]       grade_quad;
 
@@ -250,6 +249,7 @@ module texture_unit #(
         logic [3:0]  quad_hit;
         logic [63:0] ready;
         logic [SLOTS-1:0] slot_ready;
+        logic [63:0] grade_first;
         logic [3:0]  age_found;
         logic [SLOTS-1:0] older_found;
         logic [63:0] oldest;
@@ -464,7 +464,6 @@ module texture_unit #(
     end
 
     if (!GRADE_PICK) begin : g_released_pick
-        assign grade_first = '0;
         assign grade_start = '0;
         assign grade_quad = '0;
     end
@@ -559,14 +558,6 @@ module texture_unit #(
                 waiting[response_tag_port[5:2]][response_tag_port[1:0]] <= 1'b1;
             if (inflight_valid)
                 waiting[inflight_index[5:2]][inflight_index[1:0]] <= 1'b0;
-            if (GRADE_PICK) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    for (int t = 0; t < 4; t++) begin
-                        if (grade_first[4*s + t])
-                            waiting[s][t] <= 1'b0;
-                    end
-                end
-            end
             for (int s = 0; s < SLOTS; s++) begin
                 half_written[s] <= written_next[s];
                 if (slot_drained[s])
