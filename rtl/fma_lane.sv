@@ -514,15 +514,15 @@ module fma_lane #(
 
         // X2: anticipate the leading one
         // The indicator marks the leading digit of the signed sum or the bit
-        // above it. Only bits 1 and 0 see the borrow, which enters the sum only
-        // when the result is not reversed.
+        // above it. The same count serves the sum with the borrow, because
+        // with bit 0 of the carry row clear the borrow never moves the leading
+        // one past the place that X3 corrects.
         /* verilator lint_off UNUSEDSIGNAL */
         logic [75:0] propagate;
         /* verilator lint_on UNUSEDSIGNAL */
         logic [74:0] generate_bits;
         logic [74:0] kill;
         logic [74:0] indicator;
-        logic [1:0]  indicator_low_borrow;
         assign propagate = merge_sum ^ merge_carry;
         assign generate_bits = merge_sum[74:0] & merge_carry[74:0];
         assign kill = ~merge_sum[74:0] & ~merge_carry[74:0];
@@ -536,56 +536,32 @@ module fma_lane #(
             : (kill[1] & ~kill[0]) | (generate_bits[1] & ~generate_bits[0]);
         assign indicator[0] = ~propagate[0];
 
-        // Bits 1 and 0 again with the borrow in bit 0 of the carry row
-        // The carry row has a zero there, so a borrow turns its kill into a
-        // propagate.
-        logic propagate_low;
-        logic generate_low;
-        logic kill_low;
-        assign propagate_low = merge_sum[0] ^ borrow;
-        assign generate_low = merge_sum[0] & borrow;
-        assign kill_low = ~merge_sum[0] & ~borrow;
-        assign indicator_low_borrow[1] = propagate[2]
-            ? (generate_bits[1] & ~kill_low) | (kill[1] & ~generate_low)
-            : (kill[1] & ~kill_low) | (generate_bits[1] & ~generate_low);
-        assign indicator_low_borrow[0] = ~propagate_low;
-
         // X2: count the indicator's leading zeros in a tree
         // Node n has children 2n and 2n + 1, the leaves hold the indicator
         // from its top bit down, and a one below them stops an empty count at 75.
         logic [127:0] leaves;
-        logic [127:0] leaves_borrow;
         logic [6:0]   count [256] /* verilator split_var */;
         logic         found [256] /* verilator split_var */;
-        logic [6:0]   count_borrow [256] /* verilator split_var */;
-        logic         found_borrow [256] /* verilator split_var */;
         assign leaves = {indicator, 1'b1, 52'd0};
-        assign leaves_borrow = {indicator[74:2], indicator_low_borrow, 1'b1, 52'd0};
         assign count[0] = 7'd0;
         assign found[0] = 1'b0;
-        assign count_borrow[0] = 7'd0;
-        assign found_borrow[0] = 1'b0;
 
         for (genvar node = 128; node < 256; node++) begin : g_leaf
             assign found[node] = leaves[255 - node];
             assign count[node] = 7'd0;
-            assign found_borrow[node] = leaves_borrow[255 - node];
-            assign count_borrow[node] = 7'd0;
         end
 
         for (genvar node = 1; node < 128; node++) begin : g_node
             localparam logic [6:0] HALF = 7'(64 >> ($clog2(node + 1) - 1));
             assign found[node] = found[2 * node] | found[2 * node + 1];
             assign count[node] = found[2 * node] ? count[2 * node] : HALF | count[2 * node + 1];
-            assign found_borrow[node] = found_borrow[2 * node] | found_borrow[2 * node + 1];
-            assign count_borrow[node] = found_borrow[2 * node] ? count_borrow[2 * node] : HALF | count_borrow[2 * node + 1];
         end
 
         // Load the count into X2
         logic [6:0] x2_shift;
         always_ff @(posedge clk) begin
             if (advance) begin
-                x2_shift <= grade_reverse ? count[1] : count_borrow[1];
+                x2_shift <= count[1];
             end
         end
 

@@ -304,7 +304,7 @@ def anticipation_vectors(generator, count):
     draw = generator.random
     vectors = []
     for _ in range(count):
-        pick = draw.randrange(4)
+        pick = draw.randrange(5)
         neg_ab = draw.getrandbits(1)
         if pick == 0:
             # Subtract a value a few units from the rounded product
@@ -346,6 +346,24 @@ def anticipation_vectors(generator, count):
                 continue
             c = pack32(0, exponent + draw.randint(-1, 1), draw.getrandbits(23))
             vectors.append((a, b, c, neg_ab, draw.getrandbits(1)))
+        elif pick == 3:
+            # Leave only the last one to three units of the exact product
+            remainder = draw.randint(1, 3)
+            a_significand = (1 << 23) | draw.getrandbits(23) | 1
+            b_significand = remainder * pow(a_significand, -1, 1 << 24) % (1 << 24)
+            if b_significand < 1 << 23:
+                continue
+            product = a_significand * b_significand
+            scale = product.bit_length() - 24
+            a_exponent = draw.randint(90, 160)
+            b_exponent = draw.randint(90, 160)
+            c_exponent = a_exponent + b_exponent - 150 + scale
+            if not 1 <= c_exponent <= 254:
+                continue
+            a = pack32(0, a_exponent, a_significand & 0x7FFFFF)
+            b = pack32(draw.getrandbits(1), b_exponent, b_significand & 0x7FFFFF)
+            c = pack32(b >> 31, c_exponent, ((product - remainder) >> scale) & 0x7FFFFF)
+            vectors.append((a, b, c, neg_ab, neg_ab ^ 1))
         else:
             # Addend shifted to either side of the sticky boundary
             a, b, _ = generator.product_addend(0, draw.randint(60, 200))
