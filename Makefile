@@ -358,6 +358,7 @@ TRIAL_PERIOD_PS ?= $(if $(filter shader_slice_x4_1ghz,$(TOP)),1000,1250)
 test-unit:
 	python3 model/test_model.py
 	tests/unit/run_fma.sh
+	GRADE_1GHZ=1 tests/unit/run_fma.sh
 	tests/unit/run_config.sh
 	tests/unit/run_queue.sh
 
