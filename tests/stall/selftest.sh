@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 
 scratch=${1:-build/flow/checks/stall_selftest}
 : "${PNR:?give the layout command in PNR}"
+echo "selftest: stall paths on ${STALL_STAGE:-6_final} of ${TOP:-shader_slice}"
 rm -rf "$scratch"
 mkdir -p "$scratch"
 passed=0
@@ -39,9 +40,9 @@ expect_failure() {
 expect_failure tight_clock 23 "misses by" STALL_EXTRA_SDC=tests/cases/stall_bad/tight_clock.sdc
 
 # Set three exceptions on the stall paths
-# The four-lane slice's names sit below its u_slice instance.
+# The four-lane slice's and the grade's names sit below their u_slice instance.
 exceptions=tests/cases/stall_bad/exceptions.sdc
-if [ "${TOP:-shader_slice}" = shader_slice_x4 ]; then
+if [ "${TOP:-shader_slice}" != shader_slice ]; then
     exceptions=tests/cases/stall_bad/exceptions_x4.sdc
 fi
 expect_failure exceptions 3 "touches the stall paths" STALL_EXTRA_SDC=$exceptions
@@ -54,6 +55,11 @@ expect_failure ready_port 1 "ready port tex_req_rdy matches nothing" STALL_READY
 
 # Take the port flops for the copies, which reach no clock gate
 expect_failure unreached_gates 18 "no copy reaches" STALL_COPY_PATTERN="*ready_port*"
+
+# Ask for gate-free ready ports and take ring_in_valid for one
+# The ring node's clock gate takes its enable from that pin.
+expect_failure gated_ready 1 "ring_in_valid drives the clock gate enable" \
+    STALL_READY_PORTS="exp_ready tex_req_ready ring_in_valid" STALL_READY_GATE_FREE=1
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
