@@ -76,7 +76,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("--bump-pitch", type=float, default=BUMP_PITCH_TARGET,
-                        help=f"bump pitch of each rail in um, taken to the nearest whole number of straps (default {BUMP_PITCH_TARGET})")
+                        help=f"bump pitch of each rail in um, a whole fraction of {BUMP_PITCH_TARGET} um; a denser grid keeps "
+                             f"the {BUMP_PITCH_TARGET} um points and adds those between them")
     args = parser.parse_args()
     if args.bump_pitch <= 0:
         sys.exit(f"ir sources: bump pitch {args.bump_pitch} um is not positive")
@@ -86,7 +87,10 @@ def main():
     rail_pitch = round(rails["VDD"][1][0] - rails["VDD"][0][0], 3)
     if rail_pitch != strap_pitch:
         sys.exit(f"ir sources: {LAYER} pitch {strap_pitch} um and {ROW_LAYER} pitch {rail_pitch} um differ")
+    base_step = max(1, round(BUMP_PITCH_TARGET / strap_pitch))
     step = max(1, round(args.bump_pitch / strap_pitch))
+    if base_step % step:
+        sys.exit(f"ir sources: a bump every {step} straps does not divide the {base_step} straps of the {BUMP_PITCH_TARGET} um grid")
     pitch = round(step * strap_pitch, 3)
     center_x = (die[0] + die[2]) / 2
     center_y = (die[1] + die[3]) / 2
@@ -96,21 +100,36 @@ def main():
     # Each bump lands where an M9 strap crosses an M8 strap of the same net,
     # over the via array between them. A point between arrays was joined to
     # only one side of its strap by the solver, which read 134 mV on VSS.
-    vdd_columns = pick_columns(straps["VDD"], step, center_x)
-    vss_target = sum(strap[0] for strap in vdd_columns) / len(vdd_columns) + pitch / 2
-    vss_columns = pick_columns(straps["VSS"], step, vss_target, vdd_columns, pitch)
-    vdd_rows = pick_columns(rails["VDD"], step, center_y)
-    vss_target = sum(rail[0] for rail in vdd_rows) / len(vdd_rows) + pitch / 2
-    vss_rows = pick_columns(rails["VSS"], step, vss_target, vdd_rows, pitch)
+    base_pitch = round(base_step * strap_pitch, 3)
+    vdd_columns = pick_columns(straps["VDD"], base_step, center_x)
+    vss_target = sum(strap[0] for strap in vdd_columns) / len(vdd_columns) + base_pitch / 2
+    vss_columns = pick_columns(straps["VSS"], base_step, vss_target, vdd_columns, base_pitch)
+    vdd_rows = pick_columns(rails["VDD"], base_step, center_y)
+    vss_target = sum(rail[0] for rail in vdd_rows) / len(vdd_rows) + base_pitch / 2
+    vss_rows = pick_columns(rails["VSS"], base_step, vss_target, vdd_rows, base_pitch)
+
+    # Add the points between those of the coarse grid
+    # The array then feeds a denser grade from the same points and more.
+    if step != base_step:
+        def densify(lines, chosen):
+            return lines[lines.index(chosen[0]) % step::step]
+        vdd_columns = densify(straps["VDD"], vdd_columns)
+        vss_columns = densify(straps["VSS"], vss_columns)
+        vdd_rows = densify(rails["VDD"], vdd_rows)
+        vss_rows = densify(rails["VSS"], vss_rows)
     points = {}
     for name, columns, net_rows in (("VDD", vdd_columns, vdd_rows), ("VSS", vss_columns, vss_rows)):
         points[name] = [(round(x, 3), round(y, 3)) for x, _, _ in columns for y, _, _ in net_rows]
         print(f"ir sources: {name}, {len(points[name])} points on {len(columns)} straps")
 
     # Replace the block in the [power] table
+    if step == base_step:
+        spacing = f"# one bump of each rail every {pitch} um, the rails staggered by half a pitch."
+    else:
+        spacing = f"# one bump of each rail every {pitch} um, those of the {base_pitch} um grid and the ones between."
     block = [
         f"{MARKER} on the {LAYER} straps,",
-        f"# one bump of each rail every {pitch} um, the rails staggered by half a pitch.",
+        spacing,
         f"# Written by flow/ir_sources.py from {args.def_file}.",
     ]
     for name in ("VDD", "VSS"):
