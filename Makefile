@@ -51,6 +51,7 @@ endif
 SIGNOFF_DIR     ?= build/x4_1ghz/signoff
 DOC_PICTURE_DIR ?= doc/x4_1ghz
 LEVEL_SETTINGS   = flow/settings_x4.tcl flow/settings_x4_1ghz.tcl
+IR_SOURCES_OPTIONS = --bump-pitch 21.6
 GRADE_SRC        = build/eco1/src
 GRADE_BENCH      = build/x4_1ghz/src/tb/shader_slice_x4_1ghz_tb.sv
 RTL_FILES       ?= $(addprefix $(GRADE_SRC)/,$(filter-out rtl/shader_slice_x4.sv,$(sort $(wildcard rtl/*.sv)))) \
@@ -323,8 +324,11 @@ $(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/6_final.odb
 	cp $(FLOW_DIR)/scan_chains.txt $@
 
 # Feed points for the IR-drop analysis
+# The 1 GHz grade needs a bump of each rail every 21.6 um.
+IR_SOURCES_OPTIONS ?=
+
 ir_sources: $(FLOW_DIR)/6_final.def
-	$(PYTHON_EXE) flow/ir_sources.py $< signoff/$(TOP).toml
+	$(PYTHON_EXE) flow/ir_sources.py $(IR_SOURCES_OPTIONS) $< signoff/$(TOP).toml
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -581,7 +585,7 @@ signoff-early-x4:
 	$(MAKE) signoff-early TOP=shader_slice_x4
 
 CI_DIR   ?= build/ci
-CI_CORES ?= 4
+CI_CORES ?= 3
 
 # Step commands
 # The ECO's patched copy is made once, ahead of the steps that read it. They
@@ -614,18 +618,26 @@ CI_COMMAND_synth-eco1               = $(MAKE) synth $(CI_ECO1)
 CI_COMMAND_early-eco1               = $(MAKE) signoff-early $(CI_ECO1) $(CI_EARLY)
 CI_COMMAND_synth-x4-eco1            = $(MAKE) synth $(CI_ECO1) TOP=shader_slice_x4
 CI_COMMAND_early-x4-eco1            = $(MAKE) signoff-early $(CI_ECO1) TOP=shader_slice_x4 $(CI_EARLY)
+CI_GRADE = TOP=shader_slice_x4_1ghz
+CI_COMMAND_place-grade              = $(MAKE) place $(CI_GRADE)
+CI_COMMAND_check-floorplan-grade    = $(MAKE) check-floorplan $(CI_GRADE)
+CI_COMMAND_early-grade              = $(MAKE) signoff-early $(CI_GRADE) $(CI_EARLY)
+CI_COMMAND_function-grade           = $(MAKE) signoff-function $(CI_GRADE)
+CI_COMMAND_lost-slots-grade         = $(MAKE) lost-slots $(CI_GRADE)
 
 # Queues of steps
 # The steps of a queue run one after the other, and the queues side by side,
-# one make job each. Four queues at four cores fill the CI machine's 15 cores,
+# one make job each. Five queues at three cores fill the CI machine's 15 cores,
 # and they are balanced by the steps' times. The steps that share a flow folder
 # stay in one queue, because every make in that folder rewrites its stage sums.
-CI_QUEUES          = layout-x4 eco1 layout function
+CI_QUEUES          = layout-x4 eco1 layout function grade
 CI_QUEUE_layout-x4 = place-x4 early-x4 synth-eco1 early-eco1 unit
-CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lost-slots ring-load ring-load-selftest
+CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lost-slots ring-load ring-load-selftest \
+                     lost-slots-grade
 CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
                      lost-slots-selftest
 CI_QUEUE_function  = function-x4 function
+CI_QUEUE_grade     = place-grade check-floorplan-grade early-grade function-grade
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
 
 # Order the steps of each queue
@@ -633,10 +645,11 @@ ci-chain = $(if $(word 2,$1),$(eval ci-step-$(word 2,$1): | ci-step-$(word 1,$1)
              $(call ci-chain,$(wordlist 2,$(words $1),$1)))
 $(foreach queue,$(CI_QUEUES),$(call ci-chain,$(CI_QUEUE_$(queue))))
 
-# Start the ECO's steps after its copy, and its synthesis after the base's
+# Start the ECO's and the grade's steps after the patched copy, and the ECO's
+# synthesis after the base's
 # The ECO's synthesis reads the choices of the base's, and would otherwise
 # synthesize the base in the folder that the base's steps are using.
-$(addprefix ci-step-,$(filter %eco1,$(CI_STEPS))): | ci-step-eco1-source
+$(addprefix ci-step-,$(filter %eco1 %grade,$(CI_STEPS))): | ci-step-eco1-source
 ci-step-synth-eco1: | ci-step-place
 ci-step-synth-x4-eco1: | ci-step-place-x4
 

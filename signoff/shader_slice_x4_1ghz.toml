@@ -45,43 +45,114 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 [power]
 workload = "test=workload"
 # Feed points of the shader array's grid on the M9 straps,
-# one bump of each rail every 43.2 um, the rails staggered by half a pitch.
-# Written by flow/ir_sources.py from build/x4/flow/6_final.def, the four-lane
-# slice's points, until the grade's grid is designed.
+# one bump of each rail every 21.6 um, those of the 43.2 um grid and the ones between.
+# Written by flow/ir_sources.py --bump-pitch 21.6 from build/x4/flow/6_final.def, the
+# four-lane outline and mesh, which the grade keeps.
 sources.VDD = [
   ["M9", 9.6, 24.0],
+  ["M9", 9.6, 45.6],
   ["M9", 9.6, 67.2],
+  ["M9", 9.6, 88.8],
   ["M9", 9.6, 110.4],
+  ["M9", 31.2, 24.0],
+  ["M9", 31.2, 45.6],
+  ["M9", 31.2, 67.2],
+  ["M9", 31.2, 88.8],
+  ["M9", 31.2, 110.4],
   ["M9", 52.8, 24.0],
+  ["M9", 52.8, 45.6],
   ["M9", 52.8, 67.2],
+  ["M9", 52.8, 88.8],
   ["M9", 52.8, 110.4],
+  ["M9", 74.4, 24.0],
+  ["M9", 74.4, 45.6],
+  ["M9", 74.4, 67.2],
+  ["M9", 74.4, 88.8],
+  ["M9", 74.4, 110.4],
   ["M9", 96.0, 24.0],
+  ["M9", 96.0, 45.6],
   ["M9", 96.0, 67.2],
+  ["M9", 96.0, 88.8],
   ["M9", 96.0, 110.4],
+  ["M9", 117.6, 24.0],
+  ["M9", 117.6, 45.6],
+  ["M9", 117.6, 67.2],
+  ["M9", 117.6, 88.8],
+  ["M9", 117.6, 110.4],
   ["M9", 139.2, 24.0],
+  ["M9", 139.2, 45.6],
   ["M9", 139.2, 67.2],
+  ["M9", 139.2, 88.8],
   ["M9", 139.2, 110.4],
+  ["M9", 160.8, 24.0],
+  ["M9", 160.8, 45.6],
+  ["M9", 160.8, 67.2],
+  ["M9", 160.8, 88.8],
+  ["M9", 160.8, 110.4],
   ["M9", 182.4, 24.0],
+  ["M9", 182.4, 45.6],
   ["M9", 182.4, 67.2],
+  ["M9", 182.4, 88.8],
   ["M9", 182.4, 110.4],
 ]
 sources.VSS = [
+  ["M9", 20.4, 20.4],
   ["M9", 20.4, 42.0],
+  ["M9", 20.4, 63.6],
   ["M9", 20.4, 85.2],
+  ["M9", 20.4, 106.8],
   ["M9", 20.4, 128.4],
+  ["M9", 42.0, 20.4],
+  ["M9", 42.0, 42.0],
+  ["M9", 42.0, 63.6],
+  ["M9", 42.0, 85.2],
+  ["M9", 42.0, 106.8],
+  ["M9", 42.0, 128.4],
+  ["M9", 63.6, 20.4],
   ["M9", 63.6, 42.0],
+  ["M9", 63.6, 63.6],
   ["M9", 63.6, 85.2],
+  ["M9", 63.6, 106.8],
   ["M9", 63.6, 128.4],
+  ["M9", 85.2, 20.4],
+  ["M9", 85.2, 42.0],
+  ["M9", 85.2, 63.6],
+  ["M9", 85.2, 85.2],
+  ["M9", 85.2, 106.8],
+  ["M9", 85.2, 128.4],
+  ["M9", 106.8, 20.4],
   ["M9", 106.8, 42.0],
+  ["M9", 106.8, 63.6],
   ["M9", 106.8, 85.2],
+  ["M9", 106.8, 106.8],
   ["M9", 106.8, 128.4],
+  ["M9", 128.4, 20.4],
+  ["M9", 128.4, 42.0],
+  ["M9", 128.4, 63.6],
+  ["M9", 128.4, 85.2],
+  ["M9", 128.4, 106.8],
+  ["M9", 128.4, 128.4],
+  ["M9", 150.0, 20.4],
   ["M9", 150.0, 42.0],
+  ["M9", 150.0, 63.6],
   ["M9", 150.0, 85.2],
+  ["M9", 150.0, 106.8],
   ["M9", 150.0, 128.4],
+  ["M9", 171.6, 20.4],
+  ["M9", 171.6, 42.0],
+  ["M9", 171.6, 63.6],
+  ["M9", 171.6, 85.2],
+  ["M9", 171.6, 106.8],
+  ["M9", 171.6, 128.4],
+  ["M9", 193.2, 20.4],
   ["M9", 193.2, 42.0],
+  ["M9", 193.2, 63.6],
   ["M9", 193.2, 85.2],
+  ["M9", 193.2, 106.8],
   ["M9", 193.2, 128.4],
 ]
+
+# Clock-domain crossings
 
 # Clock-domain crossings
 
