@@ -165,7 +165,9 @@ export SYNTH_LIKE
 
 # Sources of the 1 GHz grade
 # The patched copy is made by a make of ECO 1, and the grade's bench is the
-# patched four-lane bench with its module and design names changed.
+# patched four-lane bench with its module and design names changed. The new
+# bench goes to a file of this shell's own, so that two makes at once do not
+# take each other's file away.
 ifeq ($(TOP),shader_slice_x4_1ghz)
 .PHONY: grade-source
 grade-source: $(GRADE_BENCH)
@@ -173,8 +175,8 @@ grade-source: $(GRADE_BENCH)
 $(GRADE_BENCH): FORCE
 	$(MAKE) --no-print-directory eco-source ECO=eco1
 	@mkdir -p $(@D)
-	python3 tests/x4_1ghz/rename_bench.py --source $(GRADE_SRC)/tb/x4/shader_slice_x4_tb.sv --target $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; python3 tests/x4_1ghz/rename_bench.py --source $(GRADE_SRC)/tb/x4/shader_slice_x4_tb.sv --target $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_DIR)/stamps/synth.sum: $(GRADE_BENCH)
 signoff-function signoff-early xcheck xcheck-selftest: $(GRADE_BENCH)
