@@ -1127,3 +1127,115 @@ netlist. ``make views`` writes the GDS, LEF, Liberty models, netlist, SPEF,
 SDC and insertion delays from the level's ECO 1 database under the level's
 macro name (``shader_slice`` or ``shader_slice_x4``), and the scan chain file
 from the base, whose chains the ECO keeps.
+
+1 GHz grade
+-----------
+
+``shader_slice_x4_1ghz`` is the four-lane slice closed at a core clock of
+1.00 ns at SS. It has the function, ports, memories, outline and pin positions
+of ``shader_slice_x4``, so it takes the four-lane slice's place in the shader
+array at the same pitch. Its top, in ``rtl/x4_1ghz/``, instantiates
+``shader_slice`` with ``LANES = 4`` and ``GRADE_1GHZ = 1``, and its netlist,
+layout and views carry only its own name. It is built from the RTL copy that
+ECO 1's patches make, so its ring node is ECO 1's, with one register a slice.
+
+The grade's structures are chosen by ``GRADE_1GHZ`` alone. With the setting
+at 0 the released levels synthesize to netlists byte-equal to release 2.1's.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+=================================== ================= =================
+Item                                Four-lane slice   1 GHz grade
+=================================== ================= =================
+``clk``, functional                 1.25 ns           1.00 ns
+``tex_req_*``, ``tex_rsp_*``        500 ps            400 ps
+``attr_*``                          560 ps            448 ps
+``exp_*``                           690 ps            552 ps
+Scan ports, functional              625 ps            500 ps
+``ring_clk``, ring ports, shift     unchanged         unchanged
+Memory power for the static drop    2.0 and 1.5 mW    2.5 and 1.875 mW
+=================================== ================= =================
+
+The texture unit, the attribute source and the render back end run on the
+grade's core clock, so each budget keeps its share of the period. The ring to
+core word transfer keeps its bound of 1.25 ns, since the synchronized request
+reaches the core two core cycles after the data at the earliest.
+
+Structures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these changes a cycle seen at the ports. The grade's bench reads 15.81
+cycles a quad, a dependent issue distance of 7 and a ring stage of one cycle,
+as the four-lane slice with ECO 1 does.
+
+================================ =============================================
+Unit                             Grade structure
+================================ =============================================
+Multiply-add, X1                 Booth-recoded multiplier with a carry-save
+                                 tree; ``x1_product`` holds the sum row and
+                                 ``x1_product_carry`` the carry row. The
+                                 addend is aligned straight from the exponent
+                                 difference and held inverted for a subtract.
+Multiply-add, X2                 One carry-save level merges both rows with
+                                 the addend, and one parallel-prefix carry tree
+                                 gives the sum with and without the borrow.
+                                 Leading-one anticipation beside the adder
+                                 registers the shift count ``x2_shift``.
+Multiply-add, X3                 Shift by the anticipated count, then one place
+                                 more where the leading one landed short; the
+                                 sticky bit is formed beside the shifter.
+Multiply-add, X4                 Unchanged (round to nearest even and pack)
+Texture unit                     The texels that can drain are registered a
+                                 cycle ahead, so the quad-slot pick starts from
+                                 registers. It picks exactly as the four-lane
+                                 slice does.
+Lane write-back                  The result's bank follows the multiply-add
+                                 through X1 to X3 in registers of the lane,
+                                 and X4 holds two copies of its decode, one for
+                                 the bank's write pins and one for the grants
+                                 of the texel drain and the attribute loader.
+Hold copies                      ``hold_next`` is registered in 20 copies
+                                 (below), each driving its own group of clock
+                                 gates and registers.
+Output registers of both queues  Loaded by a multiplexer enable from
+                                 ``exp_ready`` and ``tex_req_ready``, never by
+                                 a clock gate.
+================================ =============================================
+
+The multiply-add keeps four stages, so a dependent result is still ready 9
+cycles after issue at the latest and the issue distance stays 7 at four
+lanes.
+
+================================== ======= ====================================
+Hold copy                          Copies  Drives
+================================== ======= ====================================
+``pipe_hold`` (scheduler)          1       The scheduler's own gates and issue
+``pipe_hold_slot``                 8       Each wave slot's gate and registers
+``pipe_hold_scalar``               1       The scalar unit's gates
+``pipe_hold_lane``                 4       Each lane's gate and collector
+``pipe_hold_claim``                4       The drain and loader grants
+``pipe_hold_queue``                2       The exporter and request queues
+================================== ======= ====================================
+
+Backpressure still holds every pipeline register and clock gate in the next
+cycle, with no skid entry and no timing exception. Because a ready port now
+ends at register inputs on the leaf clock, the stall report fails the grade if
+either ready port reaches a clock gate enable.
+
+Power feed points
+~~~~~~~~~~~~~~~~~
+
+The grade needs a bump of each rail on every third M9 strap, 21.6 um apart
+(45 for VDD and 54 for VSS on one slice), where the four-lane slice takes
+every sixth. The four-lane slice's points are among them, so one array grid
+feeds both. The estimate behind this is in the grade's grid record in
+``runs/``.
+
+RTL freeze
+~~~~~~~~~~
+
+The grade's RTL was frozen at commit 410cc99, on a placed trial at SS with
+every path met (worst +61.2 ps, no SLVT cell) and a stall report that passed
+on its trial clock tree. A later change to the grade's RTL needs a reason from
+a report, a review or a failing test.
