@@ -46,8 +46,7 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 workload = "test=workload"
 # Feed points of the shader array's grid on the M9 straps,
 # one bump of each rail every 21.6 um, those of the 43.2 um grid and the ones between.
-# Written by flow/ir_sources.py --bump-pitch 21.6 from build/x4/flow/6_final.def, the
-# four-lane outline and mesh, which the grade keeps.
+# Written by flow/ir_sources.py from build/x4_1ghz/flow/6_final.def.
 sources.VDD = [
   ["M9", 9.6, 24.0],
   ["M9", 9.6, 45.6],
