@@ -3,7 +3,12 @@
 
 # Clock tree
 # The four-lane tree plan holds at 1 GHz: insertion at most 350 ps at SS,
-# planned at 320 ps at the tree stage.
+# planned at 320 ps at the tree stage. On the freeze placement the four-lane
+# skew aim of 25 ps gave 331.6 ps at the tree stage, and 32 ps gave 321.6 ps
+# with less skew over the balanced sinks (50.3 ps against 54.4). Aims of 40 ps
+# or larger cells at the root and trunk cut the insertion to 304 ps but put
+# the banks' clock pins 79 ps ahead.
+set clock_max_skew 32
 
 # Timing repair
 # Setup repair may use SLVT cells, up to the 25% of the cells that the
