@@ -51,6 +51,24 @@ shader_slice_x4,setup_slack_ns,0.082782
 shader_slice_x4,synth_cells,55403
 shader_slice_x4,timed_endpoints,90328
 shader_slice_x4,wire_length_um,533120
+shader_slice_x4_1ghz,bench_cycles_per_quad,15.81
+shader_slice_x4_1ghz,bench_dependent_issue_cycles,7
+shader_slice_x4_1ghz,bench_lanes,4
+shader_slice_x4_1ghz,bench_ring_stage_cycles,1
+shader_slice_x4_1ghz,cell_area_um2,12021.9
+shader_slice_x4_1ghz,core_area_um2,24568.3
+shader_slice_x4_1ghz,cycles_per_quad_at_4_lanes,15.81
+shader_slice_x4_1ghz,die_area_um2,25969.2
+shader_slice_x4_1ghz,excepted_endpoints,192
+shader_slice_x4_1ghz,exceptions,7
+shader_slice_x4_1ghz,hold_slack_ns,0.009452
+shader_slice_x4_1ghz,max_delays_ns,2.25
+shader_slice_x4_1ghz,period_ns,1
+shader_slice_x4_1ghz,power_mw,95.6994
+shader_slice_x4_1ghz,setup_slack_ns,0.069573
+shader_slice_x4_1ghz,synth_cells,59393
+shader_slice_x4_1ghz,timed_endpoints,91677
+shader_slice_x4_1ghz,wire_length_um,556513
 shader_slice_x4_eco1,bench_cycles_per_quad,15.81
 shader_slice_x4_eco1,bench_dependent_issue_cycles,7
 shader_slice_x4_eco1,bench_lanes,4
