@@ -11,7 +11,10 @@ Rows X1 to X4 are the faults found in the plan of the four-lane slice
 ``shader_slice_x4``, and row X5 one found in its workload over
 texture-latency seeds after its first full pass. Rows E1 to E4 are the faults
 found in the plan of release 2.1, the spare cells and ECO 1, which brings the
-ring to one register a slice on both levels.
+ring to one register a slice on both levels. Rows G1 to G5 are the faults
+found in the plan of the 1 GHz grade ``shader_slice_x4_1ghz``; their tests
+ran in the grade's freeze trial and its first full pass
+(``runs/x4_1ghz_trial.rst`` and ``runs/x4_1ghz_first_pass.rst``).
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
@@ -409,3 +412,67 @@ in which all four configurations were signed off.
        ``make ring-load-selftest``, which holds the base ring node to the
        ECO 1 bound and must see it fail
      - passed, both levels, release 2.1 run
+   * - G1
+     - At 1.00 ns the stall paths keep the gates' early clock, the
+       uncertainty and the derate of 1.25 ns, so the hold copies would reach
+       their clock gate enables at about -1 ps and ``tex_req_ready``, with its
+       smaller budget, at about -36 ps. A placement with ideal clocks cannot
+       see them.
+     - high
+     - The hold keeps its cycle, with no skid entry and no exception. The
+       grade registers ``hold_next`` in 20 copies, one for each wave slot, the
+       scalar unit and each lane's bank claims besides the released ones, and
+       the output registers of both queues take a multiplexer enable, so a
+       ready port ends at registers on the leaf clock.
+     - ``make stall-paths`` at 1.00 ns on the trial tree (``STALL_STAGE=4_cts``)
+       and on the final layout, with its self-test, which also fails a ready
+       port that reaches a gate enable; sign-off setup in func at SS
+     - passed, grade, freeze trial and first full pass
+   * - G2
+     - The four-lane ground drop is 2.69% with four cut rows. The grade
+       draws about 30% more current, which gives about 3.5%, and thicker
+       stacks would take back the M6 tracks that cleared the north-edge
+       overflow.
+     - high
+     - The drop was estimated on the released four-lane database with the
+       grade's currents (3.35% on VSS, nearly all in the mesh), and the grade
+       takes a feed point of each rail every 21.6 um, which the integration
+       notes state as a condition on the array. The grid and the stacks stay.
+     - The estimate in ``runs/x4_1ghz_grid.rst``; sign-off ``ir`` of
+       ``shader_slice_x4_1ghz``; global-route overflow in the record
+     - passed, grade, first full pass (1.48% and 1.25%); the first global
+       route ends 8 tracks over the reserve, listed as pending
+   * - G3
+     - A grade built under the top name ``shader_slice_x4`` would put a second,
+       different module of that name into the array's netlist and none of the
+       macro's name.
+     - high
+     - The grade has a top of its own, ``shader_slice_x4_1ghz``, over
+       ``shader_slice`` with its settings, and its bench is the ECO 1
+       four-lane bench with only its module and design names changed.
+     - Sign-off ``lvs`` and ``equiv`` of ``shader_slice_x4_1ghz``; the views
+       check of 32 copies, with the hand-off views
+     - sign-off passed at the first full pass; the views check comes with the
+       grade's hand-off and has not run
+   * - G4
+     - A ring setting inside the released ring node would stop ECO 1's patch,
+       which rewrites the node's body exactly, from applying, so neither ECO
+       configuration could be rebuilt.
+     - high
+     - The released ring node stays as it is. The grade is built from the
+       RTL copy that ECO 1's patches make.
+     - Rebuild of the four released configurations with their final DEF
+       hashes equal to release 2.1's
+     - see the first full pass
+   * - G5
+     - A fifth multiply-add stage keeps the dependent issue distance within 9
+       cycles, but the requirements forbid extra multiply-add stages for that
+       reason.
+     - high
+     - The multiply-add keeps X1 to X4 and is closed inside them: a Booth
+       product in carry-save form, one carry-save merge and a prefix adder,
+       leading-one anticipation beside it and a one-place correction at X3.
+     - Bench ``+test=dependent`` (7 cycles at four lanes); the specification's
+       grade section; sign-off setup at SS; the multiply-add unit test at both
+       settings
+     - passed, grade, freeze trial and first full pass

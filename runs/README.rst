@@ -14,55 +14,59 @@ that involve the memories rest on their typical-only Liberty and are
 estimates. The commit is the one whose files the run used; a run on work that
 was not yet committed names the commit that later held it.
 
-======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
-Run                     Lanes   Stage   Setup TNS Hold Overflow DRC  Area um2 Commit  Record
-======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
-First synthesis         4 and 2 synth                                         8c4e8ca `first_synthesis.rst`_
-First placement         4       place   +52   0                               8c4e8ca `first_placement.rst`_
-Four lanes, first route 4       route   +20   0   +15  0        3102          4b64e3b `memory_pin_access.rst`_
-Four lanes, M5 blockage 4       route   +20   0   +15  0        9             4b64e3b `memory_pin_access.rst`_
-Two lanes, whole flow   2       final   +27   0   +9   0        0    9744     4b64e3b `first_layout_run.rst`_
-Two lanes, bounds fixed 2       final   +29   0   +9   0        0    9539     6d347c4 `first_layout_run.rst`_
-First sign-off run      2       signoff +44   0   +12  0        106  9541     b36a6e5 `first_signoff.rst`_
-Grid fixed, sign-off    2       signoff +61   0   +16  0        0    9904     c8ff7d4 `second_signoff.rst`_
-Closure review, signoff 2       signoff +54   0   +7   0        0    9607     bcb803f `closure_review.rst`_
-Release 1.0, signoff    2       signoff +54   0   +7   0        0    9607     a1d61c4 `release_1_0.rst`_
-Gated, first layout     2       final   +45   0   +10                8994     db0be02 `power_recovery.rst`_
-Chains by leaf          2       final   +37   0   +17           0    8593     db0be02 `power_recovery.rst`_
-RVT leaves, no SLVT     2       final   +52   0   +10  0        0    8648     2d151a2 `power_recovery.rst`_
-Closure 1.1, signoff    2       signoff +64   0   +10  0        0    8660     2d151a2 `power_recovery.rst`_
-Release 1.1, signoff    2       signoff +64   0   +10  0        0    8660     3de7bba `release_1_1.rst`_
-x4 synthesis            4       synth                                         28f1cfb `four_lane_first_pass.rst`_
-x4 trial placement      4       place   +32   0                               28f1cfb `four_lane_first_pass.rst`_
-x4 first pass, signoff  4       signoff +43   0   +11  85       0    11527    a0cd9ce `four_lane_first_pass.rst`_
-Two lanes, x4 in tree   2       final   +52   0   +10  0        0    8648     ed37e6e `four_lane_first_pass.rst`_
-x4 record, frozen die   4       signoff +43   0   +11  85       0    11527    cb85ce5 `four_lane_first_pass.rst`_
-Two lanes, signoff      2       signoff +64   0   +10  0        0    8660     cb85ce5 `four_lane_first_pass.rst`_
-x4 congestion trials    4       grt     +60   0   +10  1                      7fd1f0c `four_lane_congestion.rst`_
-x4 lost slots, 32 seeds 4       bench                                         2aa5cb6 `four_lane_seeds.rst`_
-x4 drain fix, first     4       grt     +63   0   +8   3                      2aa5cb6 `four_lane_congestion.rst`_
-x4 stacks of four rows  4       grt     +58   0   +10  1                      10cf5a1 `four_lane_congestion.rst`_
-x4 record 2.0, signoff  4       signoff +79   0   +10  1        0    11476    10cf5a1 `four_lane_congestion.rst`_
-Release 2.0, signoff    2       signoff +64   0   +10  0        0    8660     f8bebac `release_2_0.rst`_
-Release 2.0, x4 signoff 4       signoff +79   0   +10  1        0    11476    f8bebac `release_2_0.rst`_
-Spares, channel 5.4 um  2       grt     +47   0   +8   0                      e517e76 `spare_cells.rst`_
-x4 spares, first pass   4       final   +72   0   +8   3        0    11613    e517e76 `spare_cells.rst`_
-ECO 1, routed anew      2       final   +46   0   +10                         577ea55 `eco1.rst`_
-x4 ECO 1, routed anew   4       final   +72   0   +9                          577ea55 `eco1.rst`_
-ECO 1, upper kept       2       final   +46   0   +10                         23edebd `eco1.rst`_
-Channel 10.8 um         2       final   +66   0   +9   1        0             fc61dfb `spare_cells.rst`_
-Captures one level up   2       final   +66   0   +10  3        0    8629     84c4145 `spare_cells.rst`_
-2.1 first run, signoff  2       signoff +74   0   +10  3        0    8644     84c4145 `release_2_1.rst`_
-2.1 first run, ECO 1    2       signoff +74   0   +10  3        0    8644     84c4145 `eco1.rst`_
-2.1 first, x4 signoff   4       signoff +83   0   +10  3        0    11628    84c4145 `release_2_1.rst`_
-2.1 first, x4 ECO 1     4       signoff +83   0   +10  3        0    11628    84c4145 `eco1.rst`_
-ECO 1, data side        2       final   +66   0   +10                         245becc `eco1.rst`_
-x4 ECO 1, data side     4       final   +72   0   +10                         245becc `eco1.rst`_
-Release 2.1, signoff    2       signoff +74   0   +10  3        0    8644     3e4255c `release_2_1.rst`_
-Release 2.1, ECO 1      2       signoff +74   0   +10  3        0    8644     3e4255c `eco1.rst`_
-Release 2.1, x4 signoff 4       signoff +83   0   +10  3        0    11628    3e4255c `release_2_1.rst`_
-Release 2.1, x4 ECO 1   4       signoff +83   0   +10  3        0    11628    3e4255c `eco1.rst`_
-======================= ======= ======= ===== === ==== ======== ==== ======== ======= ========================
+======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
+Run                     Lanes   Stage   Setup TNS   Hold Overflow DRC  Area um2 Commit  Record
+======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
+First synthesis         4 and 2 synth                                           8c4e8ca `first_synthesis.rst`_
+First placement         4       place   +52   0                                 8c4e8ca `first_placement.rst`_
+Four lanes, first route 4       route   +20   0     +15  0        3102          4b64e3b `memory_pin_access.rst`_
+Four lanes, M5 blockage 4       route   +20   0     +15  0        9             4b64e3b `memory_pin_access.rst`_
+Two lanes, whole flow   2       final   +27   0     +9   0        0    9744     4b64e3b `first_layout_run.rst`_
+Two lanes, bounds fixed 2       final   +29   0     +9   0        0    9539     6d347c4 `first_layout_run.rst`_
+First sign-off run      2       signoff +44   0     +12  0        106  9541     b36a6e5 `first_signoff.rst`_
+Grid fixed, sign-off    2       signoff +61   0     +16  0        0    9904     c8ff7d4 `second_signoff.rst`_
+Closure review, signoff 2       signoff +54   0     +7   0        0    9607     bcb803f `closure_review.rst`_
+Release 1.0, signoff    2       signoff +54   0     +7   0        0    9607     a1d61c4 `release_1_0.rst`_
+Gated, first layout     2       final   +45   0     +10                8994     db0be02 `power_recovery.rst`_
+Chains by leaf          2       final   +37   0     +17           0    8593     db0be02 `power_recovery.rst`_
+RVT leaves, no SLVT     2       final   +52   0     +10  0        0    8648     2d151a2 `power_recovery.rst`_
+Closure 1.1, signoff    2       signoff +64   0     +10  0        0    8660     2d151a2 `power_recovery.rst`_
+Release 1.1, signoff    2       signoff +64   0     +10  0        0    8660     3de7bba `release_1_1.rst`_
+x4 synthesis            4       synth                                           28f1cfb `four_lane_first_pass.rst`_
+x4 trial placement      4       place   +32   0                                 28f1cfb `four_lane_first_pass.rst`_
+x4 first pass, signoff  4       signoff +43   0     +11  85       0    11527    a0cd9ce `four_lane_first_pass.rst`_
+Two lanes, x4 in tree   2       final   +52   0     +10  0        0    8648     ed37e6e `four_lane_first_pass.rst`_
+x4 record, frozen die   4       signoff +43   0     +11  85       0    11527    cb85ce5 `four_lane_first_pass.rst`_
+Two lanes, signoff      2       signoff +64   0     +10  0        0    8660     cb85ce5 `four_lane_first_pass.rst`_
+x4 congestion trials    4       grt     +60   0     +10  1                      7fd1f0c `four_lane_congestion.rst`_
+x4 lost slots, 32 seeds 4       bench                                           2aa5cb6 `four_lane_seeds.rst`_
+x4 drain fix, first     4       grt     +63   0     +8   3                      2aa5cb6 `four_lane_congestion.rst`_
+x4 stacks of four rows  4       grt     +58   0     +10  1                      10cf5a1 `four_lane_congestion.rst`_
+x4 record 2.0, signoff  4       signoff +79   0     +10  1        0    11476    10cf5a1 `four_lane_congestion.rst`_
+Release 2.0, signoff    2       signoff +64   0     +10  0        0    8660     f8bebac `release_2_0.rst`_
+Release 2.0, x4 signoff 4       signoff +79   0     +10  1        0    11476    f8bebac `release_2_0.rst`_
+Spares, channel 5.4 um  2       grt     +47   0     +8   0                      e517e76 `spare_cells.rst`_
+x4 spares, first pass   4       final   +72   0     +8   3        0    11613    e517e76 `spare_cells.rst`_
+ECO 1, routed anew      2       final   +46   0     +10                         577ea55 `eco1.rst`_
+x4 ECO 1, routed anew   4       final   +72   0     +9                          577ea55 `eco1.rst`_
+ECO 1, upper kept       2       final   +46   0     +10                         23edebd `eco1.rst`_
+Channel 10.8 um         2       final   +66   0     +9   1        0             fc61dfb `spare_cells.rst`_
+Captures one level up   2       final   +66   0     +10  3        0    8629     84c4145 `spare_cells.rst`_
+2.1 first run, signoff  2       signoff +74   0     +10  3        0    8644     84c4145 `release_2_1.rst`_
+2.1 first run, ECO 1    2       signoff +74   0     +10  3        0    8644     84c4145 `eco1.rst`_
+2.1 first, x4 signoff   4       signoff +83   0     +10  3        0    11628    84c4145 `release_2_1.rst`_
+2.1 first, x4 ECO 1     4       signoff +83   0     +10  3        0    11628    84c4145 `eco1.rst`_
+ECO 1, data side        2       final   +66   0     +10                         245becc `eco1.rst`_
+x4 ECO 1, data side     4       final   +72   0     +10                         245becc `eco1.rst`_
+Release 2.1, signoff    2       signoff +74   0     +10  3        0    8644     3e4255c `release_2_1.rst`_
+Release 2.1, ECO 1      2       signoff +74   0     +10  3        0    8644     3e4255c `eco1.rst`_
+Release 2.1, x4 signoff 4       signoff +83   0     +10  3        0    11628    3e4255c `release_2_1.rst`_
+Release 2.1, x4 ECO 1   4       signoff +83   0     +10  3        0    11628    3e4255c `eco1.rst`_
+1 GHz first trial       4       place   -86   -5017                             1f1e81a `x4_1ghz_trial.rst`_
+1 GHz grid estimate     4       ir                                              3f784fe `x4_1ghz_grid.rst`_
+1 GHz freeze trial      4       cts     +45   0     +8                          410cc99 `x4_1ghz_trial.rst`_
+1 GHz first pass        4       signoff +70   0     +9   8        0    12022    92644f3 `x4_1ghz_first_pass.rst`_
+======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
 at detailed routing, so their cell area is not comparable. The rows named x4
@@ -79,7 +83,10 @@ layout's own timing, and their overflow is the base's. The four-lane ECO 1
 row of the first 2.1 run did not sign off: its slew at SS was 9 pins over the
 limit. The data-side rows rebuilt only the ECO layouts, on the first run's
 bases; the second release run rebuilt everything and gave the same final
-DEFs.
+DEFs. The rows named 1 GHz are the speed grade ``shader_slice_x4_1ghz``, at
+1.00 ns: its trials are placements and a tree stage with estimated wires, and
+the grid estimate ran the sign-off command's power and IR checks on release
+2.1's four-lane database with the grade's currents.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
@@ -100,3 +107,6 @@ DEFs.
 .. _spare_cells.rst: spare_cells.rst
 .. _eco1.rst: eco1.rst
 .. _release_2_1.rst: release_2_1.rst
+.. _x4_1ghz_trial.rst: x4_1ghz_trial.rst
+.. _x4_1ghz_grid.rst: x4_1ghz_grid.rst
+.. _x4_1ghz_first_pass.rst: x4_1ghz_first_pass.rst
