@@ -14,6 +14,7 @@ SDC_FILE ?= constraints/shader_slice.sdc
 # that a make for one level called from the other gets the right ones; only
 # the command line can set them.
 LEVEL_SETTINGS =
+LEVEL_VIEWS    =
 ifeq ($(TOP),shader_slice_x4)
 ifneq ($(origin LANES),command line)
 LANES := 4
@@ -57,6 +58,9 @@ GRADE_BENCH      = build/x4_1ghz/src/tb/shader_slice_x4_1ghz_tb.sv
 RTL_FILES       ?= $(addprefix $(GRADE_SRC)/,$(filter-out rtl/shader_slice_x4.sv,$(sort $(wildcard rtl/*.sv)))) \
                    $(sort $(wildcard rtl/x4_1ghz/*.sv))
 VIEW_SOURCE     ?= $(FLOW_DIR)
+
+# Add a TT timing model and insertion report to the grade's views
+LEVEL_VIEWS      = _tt.lib _insertion_tt.rpt
 endif
 
 # Two-lane slice
@@ -223,7 +227,7 @@ flow: final eco1-layout clock_tree views hold_buffers
 endif
 
 VIEWS := $(addprefix $(VIEW_DIR)/$(TOP),.gds _ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef _insertion_ss.rpt \
-           _insertion_ff.rpt) $(VIEW_DIR)/scan_chains.txt
+           _insertion_ff.rpt $(LEVEL_VIEWS)) $(VIEW_DIR)/scan_chains.txt
 views: $(VIEWS)
 
 # Copy the layout view

@@ -12,8 +12,9 @@ file mkdir $view_dir
 # the other corner's delays.
 switch $view {
   ss      {set libs $slow_libs; set corner SS}
+  tt      {set libs [string map {_SS_ _TT_} $slow_libs]; set corner TT}
   ff      {set libs $fast_libs; set corner FF}
-  default {error "port insertion: VIEW is ss or ff, not '$view'"}
+  default {error "port insertion: VIEW is ss, tt or ff, not '$view'"}
 }
 foreach lib $libs {
   read_liberty $lib

@@ -9,11 +9,14 @@ file mkdir $view_dir
 
 # Read one corner
 # A timing model is written from one corner a session, because with both
-# loaded the fast model takes the slow clock-to-output.
+# loaded the fast model takes the slow clock-to-output. The TT model reads
+# the kit's TT files in place of the SS ones, and the memories keep their one
+# view.
 switch $view {
   ss      {set libs $slow_libs}
+  tt      {set libs [string map {_SS_ _TT_} $slow_libs]}
   ff      {set libs $fast_libs}
-  default {error "views: VIEW is ss or ff, not '$view'"}
+  default {error "views: VIEW is ss, tt or ff, not '$view'"}
 }
 foreach lib $libs {
   read_liberty $lib
