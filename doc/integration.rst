@@ -6,7 +6,9 @@ guide gives you the rules for placing the copies, feeding their supplies,
 clocking them, closing the configuration ring and joining their scan chains
 and resets. The four-lane slice ``shader_slice_x4`` has the same ports and pin
 groups in a larger die, and `Four-lane slice`_ gives the figures in which it
-differs.
+differs. Its 1 GHz grade ``shader_slice_x4_1ghz`` takes a four-lane copy's
+place in the array, and `1 GHz grade`_ gives what changes with the faster
+clock.
 
 From release 2.1 the views of each level come from its ECO 1 database, in
 which a ring flit spends one ring cycle in each slice instead of two (Shader
@@ -26,7 +28,9 @@ Views
 (``build/eco1/layout``) into ``build/views``, and ``make views
 TOP=shader_slice_x4`` those of the four-lane slice from ``build/x4/eco1/layout``
 into ``build/x4/views``, with ``shader_slice_x4`` in place of
-``shader_slice`` in every name.
+``shader_slice`` in every name. The 1 GHz grade has no ECO database, and
+``make views TOP=shader_slice_x4_1ghz`` writes its views from its own layout
+(``build/x4_1ghz/flow``) into ``build/x4_1ghz/views``.
 
 =================================== ==================================================
 File                                Content
@@ -390,6 +394,135 @@ the four-lane slice.
 The resets and ``scan_en`` enter on the same edges as in the two-lane slice
 and need the same distribution.
 
+1 GHz grade
+-----------
+
+``shader_slice_x4_1ghz`` is the four-lane slice closed at a core clock of
+1.00 ns at SS. It has the function, outline, pins and supply straps of
+``shader_slice_x4``, so you place it at the same 259.2 um by 172.8 um pitch, in
+R0 on the 43.2 um grid, with the same channels, and join its ring, scan chains
+and resets in the same way. The rules of `Four-lane slice`_ hold for it except
+for the figures given here. Its GDS top cell, LEF macro, Liberty cell and
+netlist module are named ``shader_slice_x4_1ghz``, and its Liberty libraries
+``shader_slice_x4_1ghz_ss`` and ``shader_slice_x4_1ghz_ff``.
+
+The grade is built from the RTL that ECO 1's patches make, so its ring node has
+one register a slice from synthesis on and its netlist holds no bypassed input
+flip-flops. Its views come from its own final layout. Figures in this section
+are from the grade's first full pass (the layout made at commit 92644f3, its
+views and its sign-off) unless a figure names another run.
+
+Clocks and budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are ``constraints/shader_slice_x4_1ghz.sdc``. The
+texture unit, the attribute source and the render back end run on the grade's
+core clock, so each port budget keeps its share of the period.
+
+=================================== ================= =================
+Item                                Four-lane slice   1 GHz grade
+=================================== ================= =================
+``clk``, functional                 1.25 ns           1.00 ns
+``clk`` setup and hold uncertainty  35 ps and 8 ps    35 ps and 8 ps
+``ring_clk``, functional            5.0 ns            5.0 ns
+Shift, both clocks                  10 ns             10 ns
+``tex_req_*``, ``tex_rsp_*``        500 ps            400 ps
+``attr_*``                          560 ps            448 ps
+``exp_*``                           690 ps            552 ps
+Ring ports                          2.5 ns            2.5 ns
+Scan ports, functional              625 ps            500 ps
+=================================== ================= =================
+
+The budgets count from the mean insertion delay of the port group, as
+`Clocks`_ describes. Balance your tree to the copies' ``clk`` pins and clock
+the neighbours with these insertion delays from
+``shader_slice_x4_1ghz_insertion_ss.rpt`` and ``_ff.rpt``:
+
+================= ========= ======= ========= ======= ======= ========= ======= =======
+Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
+================= ========= ======= ========= ======= ======= ========= ======= =======
+North texture     clk       349     230.3     285.8   298.2   132.5     161.9   168.3
+West attributes   clk       153     230.2     277.3   280.4   131.8     160.1   163.1
+East export       clk       287     229.8     282.8   291.4   131.8     160.9   165.6
+Ring              ring_clk  90      95.8      115.0   115.7   53.4      63.3    63.9
+================= ========= ======= ========= ======= ======= ========= ======= =======
+
+Times are in ps, with the 5% OCV derate. The ring group counts 90 registers
+against the four-lane slice's 138, because the grade's ring node has no input
+register.
+
+Power at 1 GHz
+~~~~~~~~~~~~~~
+
+The grade keeps the four-lane grid and straps, but it needs a feed point of
+each rail on every third M9 strap, 21.6 um apart, where the four-lane slice
+takes every sixth. This is a condition on the array. Put the array's bumps,
+or the points where its upper grid lands on M9, on this pattern, counted from
+each copy's origin:
+
+===== ===================== ===================== ====================
+Rail  x of the feed points  y of the feed points  Points on one copy
+===== ===================== ===================== ====================
+VDD   9.6 + 21.6 a um       24.0 + 21.6 b um      45
+VSS   20.4 + 21.6 a um      20.4 + 21.6 b um      54
+===== ===================== ===================== ====================
+
+Every copy's origin lies on the 43.2 um grid, a multiple of 21.6 um, so the
+pattern is the same when counted from the array's origin. The four-lane
+slice's points (`Four-lane power`_) are among these, so one array grid feeds
+copies of both levels. The four-lane points alone do not serve the grade. On
+them the released four-lane netlist run at 1 GHz gave 3.35% of drop on VSS,
+above the 3% share (the grade's grid record in ``runs/``).
+
+With the denser points the grade's static IR drop is 1.48% of VDD and 1.25% of
+VSS. At the sign-off workload the grade draws 95.70 mW at TT, 77.02 mW of it in
+the memories and 1.32 mW in leakage, where the four-lane slice of release 2.1
+draws 76.47 mW. That is 136.7 mA on each rail at 0.7 V, 4.37 A for the 32
+copies, and on average 3.0 mA at each VDD point and 2.5 mA at each VSS point.
+The memories' power rests on their typical-only models, so these figures are
+estimates.
+
+Ring and scan at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring pins, the ring clock and the ring budgets are those of the four-lane
+slice. A flit spends one ring cycle in each slice, as in the ECO 1 views, so
+the ECO 1 column of `Ring`_ holds for the grade in cycles and, with the ring
+clock unchanged, in time. A write reaches slice n in n + 1 ring cycles, and a
+load of 256 words into each of 32 slices takes 256 x (32 + m) + 31 ring
+cycles, which is 8,479 cycles or 42.4 us with one master register. The
+project's ring load simulation read 8,479 ring cycles on the grade. Each
+``ring_in_*`` pin reaches its registers through the write decode, within the
+2.5 ns budget.
+
+The chains follow `Scan and resets`_, with these lengths from the grade's
+``scan_chains.txt``:
+
+============ ============ ====== ==========================
+Chain        Clock        Flops  Output after shifting
+============ ============ ====== ==========================
+0, 1, 3, 5   ``clk``      2471   inverted
+2, 4, 6      ``clk``      2472   as shifted in
+7            ``ring_clk`` 98     as shifted in
+============ ============ ====== ==========================
+
+Chain 7 is shorter than the four-lane slice's, because the grade's ring node
+has no input register.
+
+Texture latency at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The texture latency that the slice hides at the full rate is a number of core
+cycles. At four lanes with two FETCHes a wave the bound is ``L + T <= 128``
+cycles, about 108 cycles of latency (Shader slice specification, Texture
+latency at four lanes), and the grade keeps these cycles. At 1.00 ns they are
+128 ns and about 108 ns, where the four-lane slice hides about 135 ns at
+1.25 ns. A texture unit on the grade's core clock whose latency is fixed in
+cycles is therefore served as before. A latency that is fixed in time takes
+25% more cycles at the grade, and beyond about 108 ns it lowers the rate as
+the interface document describes (Shader slice interface, Conditions on the
+neighbours).
+
 Checking a placement
 --------------------
 
@@ -424,6 +557,9 @@ a missing model. At the four-lane level it also moves the east half of the
 array one grid step west, which leaves a column channel of the smallest pitch
 between columns 3 and 4, and expects the channel check to fail there. Both run
 among the own checks of ``make signoff``.
+
+The check does not take the 1 GHz grade yet, so the grade's views have not
+been placed and timed as 32 copies, and its ring hop slacks are not known.
 
 Figures of the release run
 --------------------------
