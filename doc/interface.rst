@@ -9,11 +9,16 @@ colors on the east edge. Reset and scan enter on the south edge. The ports are
 the same for every value of ``LANES``, so the four-lane slice
 ``shader_slice_x4`` has the ports of ``shader_slice``. The two levels differ
 in rate, in the issue distance and queue holds that follow from the rate, and
-in the texture latency that they hide (Two levels).
+in the texture latency that they hide (Two levels). The 1 GHz grade
+``shader_slice_x4_1ghz`` has the ports and cycle behaviour of
+``shader_slice_x4`` on a 1.00 ns core clock, with port budgets scaled to that
+period (Budgets by level).
 
 Release 2.1 hands off the ECO 1 database of each level, whose ring stage has
 one register a slice where the base databases have two. The ports are the
-same in both, and only the ring's timing differs (Ring timing).
+same in both, and only the ring's timing differs (Ring timing). The grade's
+ring node is ECO 1's in its RTL, so the grade has the ring timing of the ECO 1
+databases.
 
 The data ports run on ``clk`` and use valid and ready. A transfer happens at a
 rising edge of ``clk`` at which valid and ready are both high. Once the slice
@@ -30,7 +35,25 @@ Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF. The
 budget of an input is the latest time after the clock edge at which it arrives
 at the pin. The budget of an output is the time that the neighbour needs before
 the next edge. The earliest arrival and the neighbour's hold time are both
-0 ps.
+0 ps. The budgets in the tables below are those of the 800 MHz levels.
+
+Budgets by level
+~~~~~~~~~~~~~~~~
+
+The texture unit, the attribute source and the render back end run on the core
+clock of the level, so the grade keeps each budget's share of the period. The
+ring ports, the ring clock and shift mode are the same at every level.
+
+============================ ==================== ========================
+Item                         ``shader_slice``,    ``shader_slice_x4_1ghz``
+                             ``shader_slice_x4``
+============================ ==================== ========================
+``clk`` period               1.25 ns              1.00 ns
+``tex_req_*``, ``tex_rsp_*`` 500 ps               400 ps
+``attr_*``                   560 ps               448 ps
+``exp_*``                    690 ps               552 ps
+``ring_*``                   2.5 ns               2.5 ns
+============================ ==================== ========================
 
 North edge
 ~~~~~~~~~~
@@ -125,8 +148,8 @@ once.
 The path from these two pins to their enables has what is left of the cycle
 after the budget and the 35 ps setup uncertainty, which is about 525 ps for
 ``exp_ready`` and 715 ps for ``tex_req_ready`` before the setup time of the
-registers. The Liberty models therefore give these two pins a longer setup time
-than the other inputs.
+registers, and about 413 ps and 565 ps at the 1 GHz grade. The Liberty models
+therefore give these two pins a longer setup time than the other inputs.
 
 In the ECO 1 databases the ring inputs are a second exception. Each
 ``ring_in_*`` bit still goes into its flip-flop, which now serves only scan,
@@ -134,7 +157,9 @@ and also through an inverting gate into the write decode, the word transfer's
 capture registers and the ``ring_out_*`` registers. That path has what is left
 of the 5.0 ns ring period after the 2.5 ns budget and the 150 ps uncertainty,
 about 2.35 ns before the setup time of those registers. ``ring_out_*`` still
-come from flip-flops.
+come from flip-flops. The 1 GHz grade's ring inputs reach the same registers
+within the same budget, and no flip-flop takes them, because its ring node is
+ECO 1's in the RTL.
 
 Data layouts
 ------------
@@ -261,6 +286,9 @@ texture unit, given under Conditions on the neighbours.
      - No hold. A third one in the next slot holds for one cycle, so a run
        of them in every slot moves 8 quads in 9 cycles
 
+The 1 GHz grade has the four-lane figures in cycles. At 1.00 ns its export rate
+at the full rate is a quad every 16 ns, against 20 ns for ``shader_slice_x4``.
+
 Configuration ring
 ------------------
 
@@ -301,12 +329,12 @@ start between the two halves leave the held half in place.
 Ring timing
 ~~~~~~~~~~~
 
-In an ECO 1 database a flit spends one ring cycle in each slice. A flit on
-``ring_in_*`` in ring cycle c leaves on ``ring_out_*`` in cycle c+1. If it is
-a write that the slice accepts, the word transfer takes it at the end of
-cycle c, at the same edge that sets ``ack`` in the forwarded flit. In a base
-database the flit first passes an input register, the write is taken at the
-end of cycle c+1, and the flit leaves in cycle c+2.
+In an ECO 1 database and in the 1 GHz grade a flit spends one ring cycle in
+each slice. A flit on ``ring_in_*`` in ring cycle c leaves on ``ring_out_*``
+in cycle c+1. If it is a write that the slice accepts, the word transfer takes
+it at the end of cycle c, at the same edge that sets ``ack`` in the forwarded
+flit. In a base database the flit first passes an input register, the write
+is taken at the end of cycle c+1, and the flit leaves in cycle c+2.
 
 The latency to a slice counts ``ring_clk`` edges from the edge at which the
 master's last register launches a write into the first slice to the edge at
@@ -342,6 +370,9 @@ m master registers               256 x (32 + m) + 31      256 x (64 + m) + 31
 m = 1, ring cycles               8,479                    16,671
 m = 1, time at 200 MHz           42.4 us                  83.4 us
 ================================ ======================== ========================
+
+The ring clock is the same at every level, so the ECO 1 column gives the
+grade's latencies and load time in ring cycles and in time.
 
 The project's own ring load simulation (``make ring-load``, in
 ``tests/ring_load/``) runs 32 ring nodes with their word transfers and a
@@ -427,7 +458,10 @@ defined outcome.
        the drain, is about 20 cycles. With two FETCHes a wave that is about
        236 cycles of latency at two lanes and about 108 at four. A longer
        latency lowers the rate without a deadlock: at four lanes and 200
-       cycles, a quad takes about 27.5 cycles instead of 16.
+       cycles, a quad takes about 27.5 cycles instead of 16. The cycles are
+       those of the level's core clock, so the 1 GHz grade keeps the
+       four-lane figures in cycles, which is less time (Shader slice
+       integration notes, Texture latency at 1 GHz).
    * - Texture unit
      - Shares the core reset. No texel for a request made before a core reset
        may arrive after it, because a new wave can reserve the same quad slot.
@@ -534,7 +568,8 @@ Clocks and hand-off
 ``clk`` enters at the middle of the north edge, beside the texture unit, and
 ``ring_clk`` on the west edge. The two clocks are asynchronous. The core clock
 tree is built to reach all registers within 350 ps at SS, with at most 80 ps of
-skew, to balance with the neighbouring slices and the texture unit.
+skew, to balance with the neighbouring slices and the texture unit. The same
+limits hold at the 1 GHz grade.
 
 The insertion delay of the registers behind each port group, as the views of
 the ECO 1 databases of release 2.1 give it (the release run at 3e4255c), is
@@ -564,7 +599,10 @@ Ring              ring_clk  118.7    143.5   146.0   66.1     79.8     81.7
 ``make views`` writes these figures for the level's ECO 1 layout into
 ``build/views/shader_slice_insertion_ss.rpt`` and ``_ff.rpt``, and ``make
 views TOP=shader_slice_x4`` into ``build/x4/views/shader_slice_x4_insertion_ss.rpt``
-and ``_ff.rpt``. The integration notes say how the array's tree balances to
+and ``_ff.rpt``. The grade's views, written by ``make views
+TOP=shader_slice_x4_1ghz`` into ``build/x4_1ghz/views``, carry its own
+figures, which the integration notes list (Shader slice integration notes,
+1 GHz grade). The integration notes also say how the array's tree balances to
 them.
 
 The static IR drop of the slice is held within 3% of each rail, measured from the
@@ -573,7 +611,8 @@ drop of the array's grid above those points is in the array's budget.
 
 Each level has its own views, written from its ECO 1 database, with its own
 macro name (``shader_slice`` or ``shader_slice_x4``) in the LEF, GDS, Liberty
-and netlist.
+and netlist. The grade's views are written from its own layout under the
+macro name ``shader_slice_x4_1ghz``.
 
 ============== =================================================================
 View           Content
