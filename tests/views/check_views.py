@@ -16,6 +16,11 @@ ROWS = 4
 ORIGIN_GRID = 43.2
 ALLOWED_ORIENTATIONS = {"R0"}
 STRAP_LAYERS = ("M8", "M9")
+
+# Bump pitch of each rail in the array's M9 grid
+# The 1 GHz grade needs a bump every 21.6 um, which keeps the points of the
+# 43.2 um grid and adds those between them.
+BUMP_PITCHES = {"shader_slice_x4_1ghz": 21.6}
 BUMP_PITCH = 43.2
 
 # Copy pitches of each level
@@ -27,6 +32,7 @@ BUMP_PITCH = 43.2
 PITCHES = {
     "shader_slice": [("smallest", (216.0, 172.8), None)],
     "shader_slice_x4": [("recommended", (259.2, 172.8), ROWS - 1), ("smallest", (216.0, 172.8), 0)],
+    "shader_slice_x4_1ghz": [("recommended", (259.2, 172.8), ROWS - 1), ("smallest", (216.0, 172.8), 0)],
 }
 
 # Supply tracks of the array
@@ -34,8 +40,15 @@ PITCHES = {
 # each at the pitch of its own mesh (mesh_pitch in the layout settings).
 STRAP_OFFSETS = {"VDD": 9.6, "VSS": 6.0}
 
-# Settings that a level reads after the common ones
-LEVEL_SETTINGS = {"shader_slice_x4": "flow/settings_x4.tcl"}
+# Timing models of each level, SS and FF unless listed
+MODEL_CORNERS = {"shader_slice_x4_1ghz": ("ss", "tt", "ff")}
+CORNERS = ("ss", "ff")
+
+# Settings that a level reads after the common ones, in order
+LEVEL_SETTINGS = {
+    "shader_slice_x4": ["flow/settings_x4.tcl"],
+    "shader_slice_x4_1ghz": ["flow/settings_x4.tcl", "flow/settings_x4_1ghz.tcl"],
+}
 
 # Array routing in the channels
 # Wires take half of the tracks of the signal layers that run along a
@@ -336,9 +349,7 @@ class Views:
 
     def settings(self):
         def load():
-            files = ["flow/settings.tcl"]
-            if self.arguments.top in LEVEL_SETTINGS:
-                files.append(LEVEL_SETTINGS[self.arguments.top])
+            files = ["flow/settings.tcl"] + LEVEL_SETTINGS.get(self.arguments.top, [])
             settings = {}
             for name in files:
                 text = read_text(os.path.join(REPOSITORY, name))
@@ -760,7 +771,6 @@ def check_orientations(views):
 def check_feeds(views):
     abstract = views.abstract()
     width, height = abstract["size"]
-    pitch = nm(BUMP_PITCH)
     analysed = {}
     for net, points in views.feeds().items():
         analysed[net] = sorted((nm(x), nm(y)) for layer, x, y in points)
@@ -774,8 +784,15 @@ def check_feeds(views):
         raise CheckError(f"analysed feed points of {sorted(analysed)}, supplies {sorted(STRAP_OFFSETS)}")
 
     # Take the array's bumps at the phase of the analysed points
+    # A bump that lands on a strap of its net beyond the analysed pattern
+    # only adds a feed point, which can lower the drop but never raise it, so
+    # it is listed and not counted as a fault. At 21.6 um the VDD row 2.4 um
+    # above the south edge is such a row, because the M8 mesh of VDD starts at
+    # 9.6 um and the analysis takes only the crossings of M9 and M8.
+    pitch = nm(BUMP_PITCHES.get(views.arguments.top, BUMP_PITCH))
     bumps = {net: (points[0][0] % pitch, points[0][1] % pitch) for net, points in analysed.items()}
     faults = []
+    extra = {}
     for (column, row), (name, x, y, orientation) in sorted(views.placement().items()):
         for net, (bump_x, bump_y) in bumps.items():
             phase_x = (bump_x - x) % pitch
@@ -784,13 +801,26 @@ def check_feeds(views):
             for local_x in range(phase_x, width + 1, pitch):
                 for local_y in range(phase_y, height + 1, pitch):
                     seen.append(orient(orientation, (width, height), local_x, local_y))
-            if sorted(seen) != analysed[net]:
-                faults.append(f"{name} {net} phase {um(phase_x)}, {um(phase_y)}, {len(seen)} points")
+            missing = sorted(set(analysed[net]) - set(seen))
+            if missing:
+                faults.append(f"{name} {net} phase {um(phase_x)}, {um(phase_y)}, {len(missing)} of "
+                              f"{len(analysed[net])} analysed points not seen")
+                continue
+            straps = [rect[1:] for rect in abstract["pins"][net]["rects"] if rect[0] == "M9"]
+            added = sorted(point for point in set(seen) - set(analysed[net])
+                           if any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in straps))
+            extra.setdefault((net, tuple(added)), []).append(name)
     if faults:
-        raise CheckError(f"{len(faults)} rails of copies see other feed points than analysed: " + "; ".join(faults[:4]))
+        raise CheckError(f"{len(faults)} rails of copies do not see every analysed feed point: " + "; ".join(faults[:4]))
+    for (net, added), names in sorted(extra.items()):
+        if added:
+            rows = ", ".join(sorted({um(point[1]) for point in added}, key=float))
+            print(f"  {len(names)} copies see {len(added)} more {net} points on their straps than analysed, at y {rows} um")
     phases = ", ".join(f"{net} {um(points[0][0] % pitch)}, {um(points[0][1] % pitch)}" for net, points in analysed.items())
     counts = ", ".join(f"{len(points)} {net}" for net, points in analysed.items())
-    return f"every copy sees the analysed {counts} feed points, phase {phases} um"
+    total = sum(len(points) * len(names) for (net, points), names in extra.items())
+    more = f", {total} more on straps in all" if total else ""
+    return f"every copy sees the analysed {counts} feed points{more}, bump pitch {um(pitch)} um, phase {phases} um"
 
 
 # Timing
@@ -982,6 +1012,36 @@ def write_constraints(views, work, corner, loads, top_ports, model):
     return latency
 
 
+def read_handoff_constraints(path):
+    """Return the functional clock periods and the max delay of each port bit in the hand-off constraints, in ps."""
+    text = read_text(path)
+    periods = {name: float(period) for name, period in
+               re.findall(r"^create_clock\s+-name\s+\{?(\S+?)\}?\s+-period\s+([\d.]+)", text, re.M)}
+    delays = {}
+    for value, port in re.findall(r"^set_(?:input|output)_delay\s+([\d.]+)\s.*-max\s.*\[get_ports\s+\{([^}]+)\}\]", text, re.M):
+        delays[port] = float(value)
+    return periods, delays
+
+
+def budget_faults(views, top_ports):
+    """Compare the limits that the array is timed with against the hand-off constraints."""
+    limits = views.limits()
+    periods, delays = views.get("hand-off constraints",
+                                lambda: read_handoff_constraints(views.path(f"{views.arguments.top}.sdc")))
+    faults = []
+    for clock in ("clk", "ring_clk"):
+        period = clock_limits(limits, clock)["period_ns"] * 1000
+        if periods.get(clock) != period:
+            faults.append(f"{clock} period {period:g} ps in the limits, {periods.get(clock, 'none')} in the hand-off constraints")
+    for _, _, name, direction, msb, lsb in top_ports:
+        budget = port_budget(limits, name)[f"{direction}_ns"][1] * 1000
+        given = {delays.get(bit) for bit in bit_names(name, msb, lsb)}
+        if given != {budget}:
+            faults.append(f"{name} budget {budget:g} ps in the limits, {', '.join(str(value) for value in given)} "
+                          f"in the hand-off constraints")
+    return faults
+
+
 def run_sta(views, work, corner, check, pins_file, driver_lib):
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "array_timing.tcl")
     environment = dict(os.environ, VIEWS_MODEL=os.path.abspath(views.path(f"{views.arguments.top}_{corner}.lib")),
@@ -1044,6 +1104,13 @@ def check_timing(corner, check):
         if model["units"] != ("1ps", "1,fF"):
             raise CheckError(f"{corner.upper()} model units {model['units']}, expected 1ps and 1 fF")
         hops, hop_rows, loads, top_ports, links = views.get("array netlist", lambda: write_array(views, work), own=True)
+        faults = budget_faults(views, top_ports)
+        limits = views.limits()
+        budgets = sorted({(name.split("_")[0], port_budget(limits, name)[f"{direction}_ns"][1] * 1000)
+                          for _, _, name, direction, _, _ in top_ports})
+        print(f"  clk {clock_limits(limits, 'clk')['period_ns'] * 1000:g} ps, port budgets "
+              + ", ".join(f"{prefix}_* {value:g} ps" for prefix, value in budgets)
+              + (", as in the hand-off constraints" if not faults else ""))
         latency = write_constraints(views, work, corner, loads, top_ports, model)
         print(f"  neighbour registers at the mean clock tree path of clk, {latency:.1f} ps")
 
@@ -1064,7 +1131,7 @@ def check_timing(corner, check):
         if not os.path.isfile(library):
             raise CheckError(f"cannot read {library}")
         output = run_sta(views, work, corner, check, pins_file, library)
-        faults = [f"sta: {line}" for line in output if re.match(r"(Warning|Error)", line)]
+        faults.extend(f"sta: {line}" for line in output if re.match(r"(Warning|Error)", line))
         total, arc_list = arc_faults(model, output)
         faults.extend(arc_list)
 
@@ -1193,27 +1260,117 @@ def check_model_pins(corner):
     return run
 
 
-PARTS = {
-    "placement": [
-        ("abstract outline", check_outline),
-        ("copy origins", check_copies),
-        ("copy overlap", check_overlap),
-        ("channels", check_channels),
-        ("M9 supply tracks", check_straps("M9")),
-        ("M8 supply tracks", check_straps("M8")),
-        ("orientations", check_orientations),
-        ("feed points", check_feeds),
-    ],
-    "timing": [
-        ("SS model and setup", check_timing("ss", "max")),
-        ("FF model and hold", check_timing("ff", "min")),
-    ],
-    "netlist": [("scan chain " + str(index), check_chain(index)) for index in range(8)] + [
-        ("abstract pins", check_abstract_pins),
-        ("SS model pins", check_model_pins("ss")),
-        ("FF model pins", check_model_pins("ff")),
-    ],
-}
+# One name throughout
+# The array finds the grade by the macro name in every view. A netlist that
+# also defined another level's top would give the array two different modules
+# of one name.
+def check_netlist_modules(views):
+    top = views.arguments.top
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(views.path(f"{top}.v")), flags=re.S)
+    modules = [unescape(name) for name in re.findall(r"^\s*module\s+(\\\S+|\w+)", text, re.M)]
+    faults = [f"defines {name}, another level's top" for name in modules if name in PITCHES and name != top]
+    if modules != [top]:
+        faults.append(f"modules {', '.join(modules) or 'none'}, not {top} alone")
+    if faults:
+        raise CheckError("; ".join(faults))
+    return f"one module, {top}"
+
+
+def check_abstract_macro(views):
+    top = views.arguments.top
+    macros = list(read_macro_lef(views.path(f"{top}.lef")))
+    if macros != [top]:
+        raise CheckError(f"MACRO {', '.join(macros) or 'none'}, not {top} alone")
+    return f"one MACRO, {top}"
+
+
+def check_model_names(views):
+    top = views.arguments.top
+    faults = []
+    for corner in MODEL_CORNERS.get(top, CORNERS):
+        path = views.path(f"{top}_{corner}.lib")
+        text = read_text(path)
+        libraries = re.findall(r"^\s*library\s*\(\s*\"?([^\")\s]+)", text, re.M)
+        cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")\s]+)", text, re.M)
+        if libraries != [f"{top}_{corner}"]:
+            faults.append(f"{corner.upper()} library {', '.join(libraries) or 'none'}, not {top}_{corner}")
+        if cells != [top]:
+            faults.append(f"{corner.upper()} cells {', '.join(cells) or 'none'}, not {top} alone")
+    if faults:
+        raise CheckError("; ".join(faults))
+    corners = "/".join(corner.upper() for corner in MODEL_CORNERS.get(top, CORNERS))
+    return f"{corners} models each hold one cell, {top}"
+
+
+def check_layout_name(views):
+    top = views.arguments.top
+    try:
+        import klayout.db
+    except ImportError:
+        raise CheckError("the klayout module is not installed for this Python")
+    path = views.path(f"{top}.gds")
+    if not os.path.isfile(path):
+        raise CheckError(f"cannot read {path}")
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    faults = [f"holds a cell {cell.name}, another level's top" for cell in layout.each_cell()
+              if cell.name in PITCHES and cell.name != top]
+    if tops != [top]:
+        faults.append(f"top cells {', '.join(tops) or 'none'}, not {top} alone")
+    if faults:
+        raise CheckError("; ".join(faults))
+    return f"top cell {top} of {layout.cells()} cells"
+
+
+def check_other_names(views):
+    top = views.arguments.top
+    faults = []
+    for corner in CORNERS:
+        path = views.path(f"{top}_{corner}.spef")
+        if not os.path.isfile(path):
+            raise CheckError(f"cannot read {path}")
+        with open(path) as handle:
+            head = "".join(handle.readline() for _ in range(20))
+        design = re.findall(r'^\*DESIGN\s+"?([^"\s]+)', head, re.M)
+        if design != [top]:
+            faults.append(f"{corner.upper()} parasitics name design {', '.join(design) or 'none'}")
+    current = re.findall(r"^current_design\s+(\S+)", read_text(views.path(f"{top}.sdc")), re.M)
+    if current != [top]:
+        faults.append(f"constraints set current_design {', '.join(current) or 'nowhere'}")
+    if faults:
+        raise CheckError("; ".join(faults))
+    return f"parasitics and constraints name {top}"
+
+
+def parts(top):
+    corners = MODEL_CORNERS.get(top, CORNERS)
+    checks = {"ss": "max", "tt": "max", "ff": "min"}
+    return {
+        "placement": [
+            ("abstract outline", check_outline),
+            ("copy origins", check_copies),
+            ("copy overlap", check_overlap),
+            ("channels", check_channels),
+            ("M9 supply tracks", check_straps("M9")),
+            ("M8 supply tracks", check_straps("M8")),
+            ("orientations", check_orientations),
+            ("feed points", check_feeds),
+        ],
+        "timing": [(f"{corner.upper()} model and {'setup' if checks[corner] == 'max' else 'hold'}",
+                    check_timing(corner, checks[corner])) for corner in corners],
+        "netlist": [("scan chain " + str(index), check_chain(index)) for index in range(8)] + [
+            ("abstract pins", check_abstract_pins),
+        ] + [(f"{corner.upper()} model pins", check_model_pins(corner)) for corner in corners],
+        "names": [
+            ("netlist modules", check_netlist_modules),
+            ("abstract macro", check_abstract_macro),
+            ("model names", check_model_names),
+            ("layout top cell", check_layout_name),
+            ("parasitics and constraints", check_other_names),
+        ],
+    }
+
 
 # Parts that run once a pitch
 PITCH_PARTS = {"placement", "timing"}
@@ -1230,8 +1387,8 @@ def main():
     parser.add_argument("--pitch", help="check the level at this one of its pitches only")
     parser.add_argument("--placement", help="placement file to check instead of the rule")
     parser.add_argument("--chains", help="chain order file instead of the views' own")
-    parser.add_argument("--parts", default="placement,timing,netlist")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--parts", default="placement,timing,netlist,names")
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", 4)))
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
@@ -1261,15 +1418,16 @@ def main():
         work = arguments.work if first else os.path.join(arguments.work, f"{pitch[0]}_pitch")
         cases.append((Views(arguments, pitch, shared, work), "" if first else f" ({pitch[0]} pitch)"))
 
+    level_parts = parts(arguments.top)
     for part in arguments.parts.split(","):
-        if part not in PARTS:
+        if part not in level_parts:
             print(f"FAIL  {part}: no such part")
             failed += 1
             continue
         for views, label in cases if part in PITCH_PARTS else cases[:1]:
             if part in PITCH_PARTS:
                 print(f"{part} at the {views.pitch_name} pitch, {views.step[0]:.1f} x {views.step[1]:.1f} um", flush=True)
-            for name, check in PARTS[part]:
+            for name, check in level_parts[part]:
                 if check is check_channels and views.passing_exports is None:
                     continue
                 name += label

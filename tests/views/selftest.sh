@@ -7,9 +7,10 @@ cd "$(dirname "$0")/../.."
 # Default to the folders of the level, as make does
 top=${TOP:-shader_slice}
 level=build
-if [ "$top" = shader_slice_x4 ]; then
-    level=build/x4
-fi
+case $top in
+    shader_slice_x4) level=build/x4 ;;
+    shader_slice_x4_1ghz) level=build/x4_1ghz ;;
+esac
 scratch=${1:-$level/flow/checks/views/selftest}
 views=${VIEW_DIR:-$level/views}
 flow=${FLOW_DIR:-$level/flow}
@@ -57,10 +58,14 @@ copy_views() {
 }
 
 # Name a timing item at every pitch of the level
-# The four-lane level is also placed at the smallest pitch, so a fault of a
-# model shows there too.
+# The four-lane level and its grade are also placed at the smallest pitch, so
+# a fault of a model shows there too.
+four_lane=0
+if [ "$top" = shader_slice_x4 ] || [ "$top" = shader_slice_x4_1ghz ]; then
+    four_lane=1
+fi
 at_every_pitch() {
-    if [ "$top" = shader_slice_x4 ]; then
+    if [ "$four_lane" = 1 ]; then
         echo "$1,$1 (smallest pitch)"
     else
         echo "$1"
@@ -81,7 +86,7 @@ expect_failure shifted_copy placement "copy origins,M9 supply tracks,M8 supply t
 # Move the east half of the four-lane array one grid step west
 # The channel between columns 3 and 4 is then that of the smallest pitch,
 # which holds the pin groups but not the export buses that gather there.
-if [ "$top" = shader_slice_x4 ]; then
+if [ "$four_lane" = 1 ]; then
     awk '$1 != "#" && $2 >= 4 { $4 = sprintf("%.3f", $4 - 43.2) } { print }' "$scratch/rule/placement.txt" \
         > "$scratch/placement_narrow.txt"
     width=$(awk '$1 == "SIZE" { print $2; exit }' "$views/$top.lef")
@@ -120,6 +125,69 @@ expect_failure swapped_flops netlist "scan chain 3" "position 100 is" --chains "
 copy_views "$scratch/views_no_ff"
 rm "$scratch/views_no_ff/${top}_ff.lib"
 expect_failure missing_model timing "$(at_every_pitch "FF model and hold")" "cannot read" --views "$scratch/views_no_ff"
+
+# Leave out the TT model of the grade
+if [ "$top" = shader_slice_x4_1ghz ]; then
+    copy_views "$scratch/views_no_tt"
+    rm "$scratch/views_no_tt/${top}_tt.lib"
+    expect_failure missing_typical_model timing "$(at_every_pitch "TT model and setup")" "cannot read" \
+        --views "$scratch/views_no_tt"
+fi
+
+# Give the hand-off constraints another core clock than the limits
+# Every timing item reads both, at each corner and pitch.
+copy_views "$scratch/views_clock"
+rm "$scratch/views_clock/$top.sdc"
+sed 's/^create_clock -name clk -period [0-9.]*/create_clock -name clk -period 2000.0000/' "$views/$top.sdc" \
+    > "$scratch/views_clock/$top.sdc"
+items="SS model and setup"
+if [ "$top" = shader_slice_x4_1ghz ]; then
+    items="$items,TT model and setup"
+fi
+items="$items,FF model and hold"
+if [ "$four_lane" = 1 ]; then
+    items="$items,$(echo "$items" | sed 's/\([^,]*\)/\1 (smallest pitch)/g')"
+fi
+expect_failure clock_mismatch timing "$items" "in the limits, 2000.0 in the hand-off constraints" --views "$scratch/views_clock"
+
+# Give the views a second top name
+# Each view in turn names another level's top, the four-lane slice's for the
+# grade.
+other=shader_slice_x4
+if [ "$top" = shader_slice_x4 ]; then
+    other=shader_slice
+fi
+corner=ss
+if [ "$top" = shader_slice_x4_1ghz ]; then
+    corner=tt
+fi
+
+copy_views "$scratch/views_macro"
+rm "$scratch/views_macro/$top.lef"
+sed -e "s/^MACRO $top\$/MACRO $other/" -e "s/^END $top\$/END $other/" "$views/$top.lef" > "$scratch/views_macro/$top.lef"
+expect_failure renamed_macro names "abstract macro" "MACRO $other, not $top alone" --views "$scratch/views_macro"
+
+copy_views "$scratch/views_module"
+rm "$scratch/views_module/$top.v"
+{ cat "$views/$top.v"; printf 'module %s (clk);\n  input clk;\nendmodule\n' "$other"; } > "$scratch/views_module/$top.v"
+expect_failure second_module names "netlist modules" "defines $other, another level's top" --views "$scratch/views_module"
+
+copy_views "$scratch/views_cell"
+rm "$scratch/views_cell/${top}_$corner.lib"
+sed "s/^  cell (\"$top\")/  cell (\"$other\")/" "$views/${top}_$corner.lib" > "$scratch/views_cell/${top}_$corner.lib"
+expect_failure renamed_cell names "model names" "${corner^^} cells $other, not $top alone" --views "$scratch/views_cell"
+
+copy_views "$scratch/views_layout"
+rm "$scratch/views_layout/$top.gds"
+python3 - "$views/$top.gds" "$scratch/views_layout/$top.gds" "$top" "$other" <<'PYTHON'
+import sys
+import klayout.db
+layout = klayout.db.Layout()
+layout.read(sys.argv[1])
+layout.cell(sys.argv[3]).name = sys.argv[4]
+layout.write(sys.argv[2])
+PYTHON
+expect_failure renamed_layout names "layout top cell" "top cells $other, not $top alone" --views "$scratch/views_layout"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
