@@ -394,13 +394,9 @@ signoff-early: $(EARLY_INPUT)
 
 # Run the project's own checks, which the sign-off command does not make
 # The four-lane slice and its grade add the lost issue slots of the workload.
-# The grade's views come with its hand-off, and their check with them.
 LEVEL_CHECKS = check-views check-views-selftest
-ifeq ($(TOP),shader_slice_x4)
+ifneq ($(filter shader_slice_x4 shader_slice_x4_1ghz,$(TOP)),)
 LEVEL_CHECKS += lost-slots lost-slots-selftest
-endif
-ifeq ($(TOP),shader_slice_x4_1ghz)
-LEVEL_CHECKS = lost-slots lost-slots-selftest
 endif
 
 own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim \
