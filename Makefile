@@ -587,7 +587,7 @@ signoff-early-x4:
 	$(MAKE) signoff-early TOP=shader_slice_x4
 
 CI_DIR   ?= build/ci
-CI_CORES ?= 3
+CI_CORES ?= 4
 
 # Step commands
 # The ECO's patched copy is made once, ahead of the steps that read it. They
@@ -629,17 +629,17 @@ CI_COMMAND_lost-slots-grade         = $(MAKE) lost-slots $(CI_GRADE)
 
 # Queues of steps
 # The steps of a queue run one after the other, and the queues side by side,
-# one make job each. Five queues at three cores fill the CI machine's 15 cores,
+# one make job each. Four queues at four cores fill the CI machine's 15 cores,
 # and they are balanced by the steps' times. The steps that share a flow folder
 # stay in one queue, because every make in that folder rewrites its stage sums.
-CI_QUEUES          = layout-x4 eco1 layout function grade
-CI_QUEUE_layout-x4 = place-x4 early-x4 synth-eco1 early-eco1 unit
+# Five queues at three cores took 19:40, the grade's queue the longest.
+CI_QUEUES          = layout-x4 eco1 layout function
+CI_QUEUE_layout-x4 = place-x4 early-x4 synth-eco1 early-eco1 unit lost-slots-grade
 CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lost-slots ring-load ring-load-selftest \
-                     lost-slots-grade
+                     place-grade check-floorplan-grade early-grade
 CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
                      lost-slots-selftest
-CI_QUEUE_function  = function-x4 function
-CI_QUEUE_grade     = place-grade check-floorplan-grade early-grade function-grade
+CI_QUEUE_function  = function-x4 function function-grade
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
 
 # Order the steps of each queue
