@@ -451,9 +451,11 @@ in which all four configurations were signed off.
        ``shader_slice`` with its settings, and its bench is the ECO 1
        four-lane bench with only its module and design names changed.
      - Sign-off ``lvs`` and ``equiv`` of ``shader_slice_x4_1ghz``; the views
-       check of 32 copies, with the hand-off views
-     - sign-off passed at the first full pass; the views check comes with the
-       grade's hand-off and has not run
+       check of 32 copies, which also holds the netlist, LEF, Liberty (SS, TT
+       and FF), GDS, SPEF and constraints to the one macro name and fails on a
+       second module of another level's name, with its self-test
+     - passed, grade: sign-off at the first full pass, views check and
+       self-test on its views
    * - G4
      - A ring setting inside the released ring node would stop ECO 1's patch,
        which rewrites the node's body exactly, from applying, so neither ECO

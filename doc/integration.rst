@@ -404,7 +404,8 @@ R0 on the 43.2 um grid, with the same channels, and join its ring, scan chains
 and resets in the same way. The rules of `Four-lane slice`_ hold for it except
 for the figures given here. Its GDS top cell, LEF macro, Liberty cell and
 netlist module are named ``shader_slice_x4_1ghz``, and its Liberty libraries
-``shader_slice_x4_1ghz_ss`` and ``shader_slice_x4_1ghz_ff``.
+``shader_slice_x4_1ghz_ss``, ``shader_slice_x4_1ghz_tt`` and
+``shader_slice_x4_1ghz_ff``.
 
 The grade is built from the RTL that ECO 1's patches make, so its ring node has
 one register a slice from synthesis on and its netlist holds no bypassed input
@@ -558,8 +559,32 @@ array one grid step west, which leaves a column channel of the smallest pitch
 between columns 3 and 4, and expects the channel check to fail there. Both run
 among the own checks of ``make signoff``.
 
-The check does not take the 1 GHz grade yet, so the grade's views have not
-been placed and timed as 32 copies, and its ring hop slacks are not known.
+``make check-views TOP=shader_slice_x4_1ghz`` checks the 1 GHz grade at the
+four-lane pitches with the grade's clock and port budgets, which it reads
+from the hand-off constraints and compares with its own, and also times the
+TT model. For every level it checks that the netlist defines only the macro's
+module, and that the LEF macro, each Liberty cell, the GDS top cell, the SPEF
+design and the constraints' design all carry the macro name. With the grade's
+feed points every 21.6 um, a copy sees a row of VDD bumps 2.4 um above its
+south edge, on its M9 straps but south of its first M8 VDD strap, which the
+drop analysis does not take. The check lists such points and fails only
+where an analysed point is not seen, since an extra feed point can only lower
+the drop. On the first full pass's views it passed 39 items at both pitches,
+with these slacks (ps):
+
+============ ============ ============ =============================
+Corner       Export       Texture      Ring hops
+============ ============ ============ =============================
+SS setup     90.5         133.7        over 4,000
+TT setup     181.6        265.2        over 4,000
+FF hold      32.7         37.7         129.7 vertical, 165.3
+                                       horizontal at the smallest
+                                       pitch
+============ ============ ============ =============================
+
+Its self-test also expects the check to fail on a LEF, netlist, TT model and
+GDS each renamed to another level's name, on a missing TT model and on a
+wrong clock period in the constraints.
 
 Figures of the release run
 --------------------------
