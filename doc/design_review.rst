@@ -13,8 +13,9 @@ texture-latency seeds after its first full pass. Rows E1 to E4 are the faults
 found in the plan of release 2.1, the spare cells and ECO 1, which brings the
 ring to one register a slice on both levels. Rows G1 to G5 are the faults
 found in the plan of the 1 GHz grade ``shader_slice_x4_1ghz``; their tests
-ran in the grade's freeze trial and its first full pass
-(``runs/x4_1ghz_trial.rst`` and ``runs/x4_1ghz_first_pass.rst``).
+ran in the grade's freeze trial, its first full pass and the release 3.0 run
+(``runs/x4_1ghz_trial.rst``, ``runs/x4_1ghz_first_pass.rst`` and
+``runs/release_3_0.rst``).
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
@@ -427,7 +428,7 @@ in which all four configurations were signed off.
      - ``make stall-paths`` at 1.00 ns on the trial tree (``STALL_STAGE=4_cts``)
        and on the final layout, with its self-test, which also fails a ready
        port that reaches a gate enable; sign-off setup in func at SS
-     - passed, grade, freeze trial and first full pass
+     - passed, grade, freeze trial, first full pass and release 3.0 run
    * - G2
      - The four-lane ground drop is 2.69% with four cut rows. The grade
        draws about 30% more current, which gives about 3.5%, and thicker
@@ -440,8 +441,9 @@ in which all four configurations were signed off.
        notes state as a condition on the array. The grid and the stacks stay.
      - The estimate in ``runs/x4_1ghz_grid.rst``; sign-off ``ir`` of
        ``shader_slice_x4_1ghz``; global-route overflow in the record
-     - passed, grade, first full pass (1.48% and 1.25%); the first global
-       route ends 8 tracks over the reserve, listed as pending
+     - passed, grade, first full pass and release 3.0 run (1.48% and
+       1.25%); the first global route ends 8 tracks over the reserve, listed
+       as pending
    * - G3
      - A grade built under the top name ``shader_slice_x4`` would put a second,
        different module of that name into the array's netlist and none of the
@@ -454,8 +456,8 @@ in which all four configurations were signed off.
        check of 32 copies, which also holds the netlist, LEF, Liberty (SS, TT
        and FF), GDS, SPEF and constraints to the one macro name and fails on a
        second module of another level's name, with its self-test
-     - passed, grade: sign-off at the first full pass, views check and
-       self-test on its views
+     - passed, grade, release 3.0 run (sign-off, views check and
+       self-test)
    * - G4
      - A ring setting inside the released ring node would stop ECO 1's patch,
        which rewrites the node's body exactly, from applying, so neither ECO
@@ -465,7 +467,7 @@ in which all four configurations were signed off.
        RTL copy that ECO 1's patches make.
      - Rebuild of the four released configurations with their final DEF
        hashes equal to release 2.1's
-     - see the first full pass
+     - passed, release 3.0 run (and a rebuild at 175b0cb)
    * - G5
      - A fifth multiply-add stage keeps the dependent issue distance within 9
        cycles, but the requirements forbid extra multiply-add stages for that
@@ -477,4 +479,4 @@ in which all four configurations were signed off.
      - Bench ``+test=dependent`` (7 cycles at four lanes); the specification's
        grade section; sign-off setup at SS; the multiply-add unit test at both
        settings
-     - passed, grade, freeze trial and first full pass
+     - passed, grade, freeze trial, first full pass and release 3.0 run

@@ -66,6 +66,8 @@ Release 2.1, x4 ECO 1   4       signoff +83   0     +10  3        0    11628    
 1 GHz grid estimate     4       ir                                              3f784fe `x4_1ghz_grid.rst`_
 1 GHz freeze trial      4       cts     +45   0     +8                          410cc99 `x4_1ghz_trial.rst`_
 1 GHz first pass        4       signoff +70   0     +9   8        0    12022    92644f3 `x4_1ghz_first_pass.rst`_
+1 GHz placement trials  4       grt     +65   0     +10  5 to 8                 1570498 `release_3_0.rst`_
+Release 3.0, 1 GHz      4       signoff +70   0     +9   8        0    12022    e9bec9a `release_3_0.rst`_
 ======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -86,7 +88,11 @@ bases; the second release run rebuilt everything and gave the same final
 DEFs. The rows named 1 GHz are the speed grade ``shader_slice_x4_1ghz``, at
 1.00 ns: its trials are placements and a tree stage with estimated wires, and
 the grid estimate ran the sign-off command's power and IR checks on release
-2.1's four-lane database with the grade's currents.
+2.1's four-lane database with the grade's currents. The placement trials row
+gives the range of four placements tried against the first global route's
+overflow, with the slack of the first; they ran with a placement option in a
+scratch copy of 1570498 that was not committed. The release 3.0 run rebuilt the four
+released configurations with release 2.1's final DEFs, so their rows stand.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
@@ -110,3 +116,4 @@ the grid estimate ran the sign-off command's power and IR checks on release
 .. _x4_1ghz_trial.rst: x4_1ghz_trial.rst
 .. _x4_1ghz_grid.rst: x4_1ghz_grid.rst
 .. _x4_1ghz_first_pass.rst: x4_1ghz_first_pass.rst
+.. _release_3_0.rst: release_3_0.rst
