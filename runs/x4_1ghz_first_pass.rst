@@ -70,6 +70,21 @@ Line and branch coverage           90%             99.8%, 99.6%
 Mutants caught, all and control    26/30, 14/20    27/30, 18/20
 ================================== =============== ==========================================
 
+The worst paths in sign-off's timing reports (the release 3.0 run, whose
+layout is byte-equal to this one)::
+
+  setup/func/SS  exp_ready (input port clocked by clk)
+                 -> u_slice.u_exporter.u_queue.out_data[138] (multiplexer enable)   +69.6 ps
+                 -> u_slice.u_exporter.u_queue.out_data[136]                        +69.9 ps
+  hold/func/FF   u_slice.u_texture.queue_data[3][61]
+                 -> u_slice.u_texture.queue_address[3][6]                          +9.5 ps
+                 u_slice.u_texture.queue_data[7][83]
+                 -> u_slice.u_loader.queue_data[5][85]                             +9.8 ps
+
+The worst setup path is the ready port into its output register's
+multiplexer enable, which the grade gave the ready ports in place of a clock
+gate, and the worst hold paths are scan hops between neighbouring flops.
+
 The memories' power (77.02 mW at 2.5 and 1.875 mW each) and every figure that
 involves the memories rest on their typical-only models and are estimates.
 Sign-off's rtl check leaves 2 of 54,096 compare points (two bits of the
