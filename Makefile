@@ -632,14 +632,15 @@ CI_COMMAND_lost-slots-grade         = $(MAKE) lost-slots $(CI_GRADE)
 # one make job each. Four queues at four cores fill the CI machine's 15 cores,
 # and they are balanced by the steps' times. The steps that share a flow folder
 # stay in one queue, because every make in that folder rewrites its stage sums.
-# Five queues at three cores took 19:40, the grade's queue the longest.
+# Five queues at three cores took 19:40, the grade's queue the longest, and
+# these four 18:26 with the three levels' function steps in one queue.
 CI_QUEUES          = layout-x4 eco1 layout function
 CI_QUEUE_layout-x4 = place-x4 early-x4 synth-eco1 early-eco1 unit lost-slots-grade
 CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lost-slots ring-load ring-load-selftest \
                      place-grade check-floorplan-grade early-grade
 CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
-                     lost-slots-selftest
-CI_QUEUE_function  = function-x4 function function-grade
+                     lost-slots-selftest function
+CI_QUEUE_function  = function-grade function-x4
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
 
 # Order the steps of each queue
