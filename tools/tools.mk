@@ -216,10 +216,12 @@ ifeq ($(TOP),shader_slice_x4)
 BENCH_TOP       = shader_slice_x4_tb
 BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 \
                   $(TB_DIR)/x4/shader_slice_x4_tb.sv
-else ifeq ($(TOP),shader_slice_x4_1ghz)
-BENCH_TOP       = shader_slice_x4_1ghz_tb
-BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 $(GRADE_BENCH)
+else ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
+BENCH_TOP       = $(TOP)_tb
+BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv -I tb/x4 $(LEVEL_BENCH)
+ifeq ($(TOP),shader_slice_x4_1ghz)
 BENCH_PERIOD_NS = 1.0
+endif
 else
 BENCH_TOP       = shader_slice_tb
 BENCH_FILES     = $(wildcard tb/cells/*.v) tb/ready_pattern.sv tb/texture_responder.sv $(TB_DIR)/shader_slice_tb.sv
