@@ -31,36 +31,51 @@ LEVEL_SETTINGS   = flow/settings_x4.tcl
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 endif
 
-# 1 GHz grade of the four-lane slice
-# TOP = shader_slice_x4_1ghz builds from the RTL copy that ECO 1's patches
-# make, with the grade's own top beside it, and reads the four-lane settings,
-# then its own. Its bench is the patched four-lane bench under the grade's
-# names.
-ifeq ($(TOP),shader_slice_x4_1ghz)
+# Levels over the four-lane slice built from ECO 1's copy
+# TOP = shader_slice_x4_1ghz (the 1 GHz grade) and TOP = shader_slice_x4_compact
+# (the four-lane slice in the two-lane outline) build from the RTL copy that
+# ECO 1's patches make, with the level's own top beside it from rtl/<level>/,
+# and read the four-lane settings, then their own. Their bench is the patched
+# four-lane bench under the level's names, and their folders are
+# build/<level>/, with <level> the top less its shader_slice_ prefix.
+DERIVED_LEVELS = shader_slice_x4_1ghz shader_slice_x4_compact
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
+LEVEL_NAME      := $(patsubst shader_slice_%,%,$(TOP))
 ifneq ($(origin LANES),command line)
 LANES := 4
 endif
 ifneq ($(origin FLOW_DIR),command line)
-FLOW_DIR := build/x4_1ghz/flow
+FLOW_DIR := build/$(LEVEL_NAME)/flow
 endif
 ifneq ($(origin VIEW_DIR),command line)
-VIEW_DIR := build/x4_1ghz/views
+VIEW_DIR := build/$(LEVEL_NAME)/views
 endif
+SIGNOFF_DIR     ?= build/$(LEVEL_NAME)/signoff
+DOC_PICTURE_DIR ?= doc/$(LEVEL_NAME)
+LEVEL_SETTINGS   = flow/settings_x4.tcl flow/settings_$(LEVEL_NAME).tcl
+LEVEL_SRC        = build/eco1/src
+LEVEL_BENCH      = build/$(LEVEL_NAME)/src/tb/$(TOP)_tb.sv
+RTL_FILES       ?= $(addprefix $(LEVEL_SRC)/,$(filter-out rtl/shader_slice_x4.sv,$(sort $(wildcard rtl/*.sv)))) \
+                   $(sort $(wildcard rtl/$(LEVEL_NAME)/*.sv))
+VIEW_SOURCE     ?= $(FLOW_DIR)
+
+# Add a TT timing model and insertion report to the level's views
+LEVEL_VIEWS      = _tt.lib _insertion_tt.rpt
+endif
+
+# The grade's own constraints and feed points, a bump of each rail every 21.6 um
+ifeq ($(TOP),shader_slice_x4_1ghz)
 ifneq ($(origin SDC_FILE),command line)
 SDC_FILE := constraints/shader_slice_x4_1ghz.sdc
 endif
-SIGNOFF_DIR     ?= build/x4_1ghz/signoff
-DOC_PICTURE_DIR ?= doc/x4_1ghz
-LEVEL_SETTINGS   = flow/settings_x4.tcl flow/settings_x4_1ghz.tcl
 IR_SOURCES_OPTIONS = --bump-pitch 21.6
-GRADE_SRC        = build/eco1/src
-GRADE_BENCH      = build/x4_1ghz/src/tb/shader_slice_x4_1ghz_tb.sv
-RTL_FILES       ?= $(addprefix $(GRADE_SRC)/,$(filter-out rtl/shader_slice_x4.sv,$(sort $(wildcard rtl/*.sv)))) \
-                   $(sort $(wildcard rtl/x4_1ghz/*.sv))
-VIEW_SOURCE     ?= $(FLOW_DIR)
+endif
 
-# Add a TT timing model and insertion report to the grade's views
-LEVEL_VIEWS      = _tt.lib _insertion_tt.rpt
+# The compact's feed points on the two-lane tracks, a bump of each rail every
+# 21.6 um: on its mesh of 10.8 um that is every other strap from the two-lane
+# points, VDD at 9.6 + 21.6a um and VSS at 16.8 + 21.6a um
+ifeq ($(TOP),shader_slice_x4_compact)
+IR_SOURCES_OPTIONS = --bump-pitch 21.6
 endif
 
 # Two-lane slice
@@ -167,23 +182,24 @@ endif
 export SYNTH_LIKE
 
 
-# Sources of the 1 GHz grade
-# The patched copy is made by a make of ECO 1, and the grade's bench is the
+# Sources of a level over ECO 1's copy
+# The patched copy is made by a make of ECO 1, and the level's bench is the
 # patched four-lane bench with its module and design names changed. The new
 # bench goes to a file of this shell's own, so that two makes at once do not
 # take each other's file away.
-ifeq ($(TOP),shader_slice_x4_1ghz)
-.PHONY: grade-source
-grade-source: $(GRADE_BENCH)
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
+.PHONY: level-source
+level-source: $(LEVEL_BENCH)
 
-$(GRADE_BENCH): FORCE
+$(LEVEL_BENCH): FORCE
 	$(MAKE) --no-print-directory eco-source ECO=eco1
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; python3 tests/x4_1ghz/rename_bench.py --source $(GRADE_SRC)/tb/x4/shader_slice_x4_tb.sv --target $$new; \
+	@new=$@.new.$$$$; python3 tests/x4/rename_bench.py --top $(TOP) --source $(LEVEL_SRC)/tb/x4/shader_slice_x4_tb.sv \
+	  --target $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(FLOW_DIR)/stamps/synth.sum: $(GRADE_BENCH)
-signoff-function signoff-early xcheck xcheck-selftest: $(GRADE_BENCH)
+$(FLOW_DIR)/stamps/synth.sum: $(LEVEL_BENCH)
+signoff-function signoff-early xcheck xcheck-selftest: $(LEVEL_BENCH)
 endif
 
 # Flow
@@ -220,7 +236,7 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(PICTURES)
 picture: $(PICTURES)
 hold_buffers: $(REPORT_DIR)/hold_buffers.rpt
-ifeq ($(TOP),shader_slice_x4_1ghz)
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
 flow: final clock_tree views hold_buffers
 else
 flow: final eco1-layout clock_tree views hold_buffers
@@ -330,7 +346,7 @@ $(VIEW_DIR)/scan_chains.txt: $(FLOW_DIR)/6_final.odb
 	cp $(FLOW_DIR)/scan_chains.txt $@
 
 # Feed points for the IR-drop analysis
-# The 1 GHz grade needs a bump of each rail every 21.6 um.
+# The 1 GHz grade and the compact need a bump of each rail every 21.6 um.
 IR_SOURCES_OPTIONS ?=
 
 ir_sources: $(FLOW_DIR)/6_final.def
@@ -393,9 +409,10 @@ signoff-early: $(EARLY_INPUT)
 	$(SIGNOFF) --early $(EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/early
 
 # Run the project's own checks, which the sign-off command does not make
-# The four-lane slice and its grade add the lost issue slots of the workload.
+# The four-lane slice and the levels over it add the lost issue slots of the
+# workload.
 LEVEL_CHECKS = check-views check-views-selftest
-ifneq ($(filter shader_slice_x4 shader_slice_x4_1ghz,$(TOP)),)
+ifneq ($(filter shader_slice_x4 $(DERIVED_LEVELS),$(TOP)),)
 LEVEL_CHECKS += lost-slots lost-slots-selftest
 endif
 
@@ -407,10 +424,10 @@ own-checks: clock_tree check-place check-floorplan check-slvt xcheck scan-sim \
 # may not, so the seeds run in a build of their own.
 .PHONY: lost-slots lost-slots-selftest
 
-ifeq ($(TOP),shader_slice_x4_1ghz)
-LOST_SLOTS = bash tests/x4/lost_slots.sh --level shader_slice_x4_1ghz
-LOST_SLOTS_DIR = build/x4_1ghz/checks
-lost-slots lost-slots-selftest: $(GRADE_BENCH)
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
+LOST_SLOTS = bash tests/x4/lost_slots.sh --level $(TOP)
+LOST_SLOTS_DIR = build/$(LEVEL_NAME)/checks
+lost-slots lost-slots-selftest: $(LEVEL_BENCH)
 else
 LOST_SLOTS = bash tests/x4/lost_slots.sh
 LOST_SLOTS_DIR = build/x4/checks
@@ -506,7 +523,7 @@ eco1-synth:
 # its own, since the hand-off netlist is the ECO's.
 BASE_SCAN_DIR = $(CHECK_DIR)/base_scan
 
-ifeq ($(TOP),shader_slice_x4_1ghz)
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
 signoff: flow
 	status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(TOP) $(SIGNOFF_ARGS) || status=1; \

@@ -13,6 +13,7 @@ FROZEN_OUTLINES = {
     "shader_slice": ((186.57, 125.82), (182.25, 121.5)),
     "shader_slice_x4": ((196.29, 132.3), (191.97, 127.98)),
     "shader_slice_x4_1ghz": ((196.29, 132.3), (191.97, 127.98)),
+    "shader_slice_x4_compact": ((186.57, 125.82), (182.25, 121.5)),
 }
 ASPECT_RATIO = 1.5
 TARGET_UTIL = 54.0
@@ -41,6 +42,7 @@ PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 LEVEL_SETTINGS = {
     "shader_slice_x4": ["flow/settings_x4.tcl"],
     "shader_slice_x4_1ghz": ["flow/settings_x4.tcl", "flow/settings_x4_1ghz.tcl"],
+    "shader_slice_x4_compact": ["flow/settings_x4.tcl", "flow/settings_x4_compact.tcl"],
 }
 
 MIRRORED = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}

@@ -215,12 +215,15 @@ foreach vt {R L SL} {
   }
 }
 
-# Four-lane derivative and its 1 GHz grade
-# Their own settings override the ones above, and the grade's those of the
-# four-lane slice.
-if {$::env(TOP) in {shader_slice_x4 shader_slice_x4_1ghz}} {
+# Four-lane derivative, its 1 GHz grade and the compact
+# Their own settings override the ones above, and those of the grade and the
+# compact the four-lane slice's.
+if {$::env(TOP) in {shader_slice_x4 shader_slice_x4_1ghz shader_slice_x4_compact}} {
   source flow/settings_x4.tcl
 }
 if {$::env(TOP) eq "shader_slice_x4_1ghz"} {
   source flow/settings_x4_1ghz.tcl
+}
+if {$::env(TOP) eq "shader_slice_x4_compact"} {
+  source flow/settings_x4_compact.tcl
 }

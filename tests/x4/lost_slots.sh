@@ -16,8 +16,8 @@ done
 build="${1:-build/lost_slots}"
 
 # Pick the level
-# The 1 GHz grade reads the RTL copy that ECO 1's patches make, its own top
-# and its renamed bench, at its own period.
+# The 1 GHz grade and the compact read the RTL copy that ECO 1's patches
+# make, their own top and their renamed bench, the grade at its own period.
 case "$level" in
     shader_slice_x4)
         bench_top=shader_slice_x4_tb
@@ -33,8 +33,15 @@ case "$level" in
         level_rtl=(rtl/x4_1ghz/*.sv)
         period_ns=1.0
         ;;
+    shader_slice_x4_compact)
+        bench_top=shader_slice_x4_compact_tb
+        bench_file=build/x4_compact/src/tb/shader_slice_x4_compact_tb.sv
+        rtl_dir=build/eco1/src/rtl
+        level_rtl=(rtl/x4_compact/*.sv)
+        period_ns=1.25
+        ;;
     *)
-        echo "lost_slots: unknown level '$level': use shader_slice_x4 or shader_slice_x4_1ghz"
+        echo "lost_slots: unknown level '$level': use shader_slice_x4, shader_slice_x4_1ghz or shader_slice_x4_compact"
         exit 1
         ;;
 esac

@@ -1,0 +1,19 @@
+# Compact layout settings: the four-lane slice in the two-lane outline
+# Read after the four-lane settings, which hold unless set again here.
+
+# Floorplan
+# The two-lane slice's outline, core margin and pins, so that the compact
+# takes a two-lane copy's place in the shader array. The frozen four-lane
+# netlist fills about 60% of that core at the floorplan, against the 54% by
+# which the slice's outline was fixed: the compact's start is its own choice,
+# for area.
+set die_width  186.57
+set die_height 125.82
+
+# Power grid and north channel
+# The two-lane mesh, a strap of each net every 10.8 um on the two-lane tracks,
+# so that the array's M8 and M9 mesh needs no change at a two-lane slot, and
+# the two-lane channel of one mesh pitch above the north memories, which holds
+# an M8 strap of each net and carries the texture request wires.
+set mesh_pitch          10.8
+set north_macro_channel 10.8
