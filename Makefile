@@ -373,6 +373,25 @@ check-floorplan-selftest: $(FLOW_DIR)/3_place.odb
 check-slvt: $(CHECK_DEF)
 	python3 flow/check_floorplan.py --cells --def $(CHECK_DEF)
 
+# Two-lane reference of the compact
+# The compact's floorplan check compares its pins, die and straps with a
+# table taken from the two-lane abstract, which CI has no time to build. Where
+# the two-lane views exist, regenerate the table and fail if it differs from
+# the committed one. The abstract gives M8 as obstructions only, so the nets
+# of those straps come from the layout that the views were written from.
+TWO_LANE_TABLE ?= tests/x4_compact/two_lane_outline.txt
+TWO_LANE_LEF   ?= build/views/shader_slice.lef
+TWO_LANE_DEF   ?= build/eco1/layout/6_final.def
+
+.PHONY: check-two-lane-table
+
+check-two-lane-table:
+	@mkdir -p $(CHECK_DIR)
+	python3 flow/compare_outline.py table $(TWO_LANE_LEF) --nets-def $(TWO_LANE_DEF) \
+	  -o $(CHECK_DIR)/two_lane_outline.txt
+	diff $(TWO_LANE_TABLE) $(CHECK_DIR)/two_lane_outline.txt
+	@echo "check-two-lane-table: $(TWO_LANE_TABLE) matches $(TWO_LANE_LEF)"
+
 # Failing path classes at placement
 TRIAL_PERIOD_PS ?= $(if $(filter shader_slice_x4_1ghz,$(TOP)),1000,1250)
 

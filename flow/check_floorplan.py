@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+import compare_outline
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 # Outlines fixed at each level's RTL freeze, die and core in um
 FROZEN_OUTLINES = {
     "shader_slice": ((186.57, 125.82), (182.25, 121.5)),
@@ -24,6 +28,15 @@ CHAIN_COUNT = 8
 RING_CHAIN = 7
 CHAIN_BALANCE = 0.01
 SLVT_LIMIT = 25.0
+
+# Utilization targets of levels whose outline was not sized for 54%
+# The compact fills the two-lane core at about 60%, so it is held to its own
+# start. The denser start is the level's choice for area, and the 54% rule
+# fixed only the outlines that were sized from their netlist.
+LEVEL_TARGET_UTIL = {"shader_slice_x4_compact": 60.0}
+
+# Reference tables of the levels that take another level's place in the array
+TWO_LANE_REFERENCE = {"shader_slice_x4_compact": "tests/x4_compact/two_lane_outline.txt"}
 
 PIN_SIDES = [
     ("tex_req_", "north"),
@@ -364,6 +377,13 @@ def check_utilization(design):
     at_floorplan = utilization(design, design.floorplan)
     taps = sum(1 for component in design.floorplan["components"] if component[1].startswith("TAPCELL"))
     stage = os.path.basename(design.layout["path"])
+    if design.arguments.top in LEVEL_TARGET_UTIL:
+        target = LEVEL_TARGET_UTIL[design.arguments.top]
+        detail = (f"{at_floorplan:.1f}% at the floorplan with {taps} taps, the level's own target {target:.0f} +/- "
+                  f"{UTIL_TOLERANCE:.0f} points; {utilization(design, design.layout):.1f}% in {stage}")
+        if abs(at_floorplan - target) > UTIL_TOLERANCE:
+            raise CheckError(detail)
+        return detail
     if "die_width" in design.settings:
         return (f"{at_floorplan:.1f}% at the floorplan with {taps} taps; "
                 f"{utilization(design, design.layout):.1f}% in {stage}")
@@ -809,6 +829,26 @@ def check_spare_reach(design):
     return detail
 
 
+# Pins, die and supply straps against the two-lane slice
+# The floorplan sets them, and every later stage keeps them fixed.
+def check_two_lane(design):
+    path = os.path.join(REPOSITORY, TWO_LANE_REFERENCE[design.arguments.top])
+    try:
+        reference = compare_outline.read_table(path)
+        print(f"reading {design.arguments.floorplan_def} for its pins and straps")
+        layout = compare_outline.read_layout(design.arguments.floorplan_def)
+        results, faults = compare_outline.compare(reference, layout)
+    except compare_outline.InputError as error:
+        raise CheckError(str(error))
+    passed = sum(result[0] for result in results.values())
+    print(f"  two-lane comparison: {passed} passed, {len(faults)} failed")
+    counts = ", ".join(f"{kind} {sum(result)}" for kind, result in results.items())
+    if faults:
+        raise CheckError(f"{len(faults)} differences ({counts}): " + "; ".join(faults[:3]))
+    return (f"{os.path.basename(design.arguments.floorplan_def)} matches {os.path.basename(path)} "
+            f"({counts} compared)")
+
+
 FLOORPLAN_CHECKS = [
     ("outline", check_outline),
     ("utilization", check_utilization),
@@ -853,6 +893,8 @@ def main():
 
     design = Design(arguments)
     checks = CELL_CHECKS if arguments.cells else FLOORPLAN_CHECKS
+    if not arguments.cells and arguments.top in TWO_LANE_REFERENCE:
+        checks = checks + [("two-lane pins and straps", check_two_lane)]
     print(f"checking {arguments.def_file}")
     passed = failed = 0
     for name, check in checks:

@@ -39,6 +39,14 @@ expect_failure() {
 expected=$log_dir/floorplan_selftest_expected.txt
 { echo outline; grep -v '^utilization$' "$case_dir/expected_failures.txt"; echo "spare share"; echo "spare islands"; } \
     > "$expected"
+
+# List the compact's failures of the bad layout
+# The compact holds its utilization to a target of its own, and compares its
+# pins and straps with the two-lane slice's, so the bad layout fails both.
+if [ "${TOP:-shader_slice}" = shader_slice_x4_compact ]; then
+    { echo outline; cat "$case_dir/expected_failures.txt"; echo "spare share"; echo "spare islands";
+      echo "two-lane pins and straps"; } > "$expected"
+fi
 echo "selftest: floorplan checks of ${TOP:-shader_slice}"
 
 # Check the bad layout
@@ -82,6 +90,61 @@ if [ -f "$placed" ] && [ -f "$flow_dir/scan_chains.txt" ] && grep -q '^    - spa
 else
     echo "FAIL  no_spares: no placed layout with spare cells in $flow_dir"
     failed=$((failed + 1))
+fi
+
+# Run the check on a bad copy of the compact's floorplan
+# Only the two-lane comparison may fail, and on exactly one difference.
+expect_difference() {
+    local name=$1 message=$2 bad=$3
+    local log=$log_dir/floorplan_selftest_$name.log
+    echo "selftest: $name"
+    if cmp -s "$bad" "$floorplan"; then
+        echo "FAIL  $name: the bad copy is the floorplan itself"
+        failed=$((failed + 1))
+    elif python3 flow/check_floorplan.py --def "$flow_dir/3_place.def" --floorplan-def "$bad" \
+        --chains "$flow_dir/scan_chains.txt" > "$log" 2>&1; then
+        echo "FAIL  $name: the check passed, see $log"
+        failed=$((failed + 1))
+    elif [ "$(grep '^FAIL' "$log" | cut -d: -f1)" != "FAIL  two-lane pins and straps" ]; then
+        echo "FAIL  $name: other checks failed than the two-lane comparison, see $log"
+        failed=$((failed + 1))
+    elif [ "$(grep -c '^  FAIL' "$log")" -ne 1 ] || ! grep -Eq "^  FAIL  $message" "$log"; then
+        echo "FAIL  $name: not exactly one difference, '$message', in $log"
+        failed=$((failed + 1))
+    else
+        echo "pass  $name: failed as expected, on $(grep '^  FAIL' "$log" | cut -c9-)"
+        passed=$((passed + 1))
+    fi
+}
+
+if [ "${TOP:-shader_slice}" = shader_slice_x4_compact ] && [ ! -f "$floorplan" ]; then
+    echo "FAIL  two-lane comparison: no floorplan $floorplan to edit"
+    failed=$((failed + 1))
+elif [ "${TOP:-shader_slice}" = shader_slice_x4_compact ]; then
+    echo "selftest: two-lane comparison of ${TOP}"
+
+    # Move attr_data[0] up by two pin tracks
+    moved=$log_dir/floorplan_moved_pin.def
+    awk '/^ *- attr_data\[0\] / {pin = 1}
+         pin && $2 == "FIXED" {$5 += 96; pin = 0}
+         {print}' "$floorplan" > "$moved"
+    expect_difference moved_pin 'pin attr_data\[0\]: M4 ' "$moved"
+
+    # Add a VSS strap on the first VDD track of M9
+    swapped=$log_dir/floorplan_wrong_net.def
+    awk '/^ *- VDD / {net = "VDD"}
+         /^ *- VSS / {net = "VSS"}
+         net == "VDD" && strap == "" && / M9 [1-9][0-9]* \+ SHAPE STRIPE / {strap = $0; sub(/\+ ROUTED/, "NEW", strap); sub(/ *;$/, "", strap)}
+         {print}
+         net == "VSS" && strap != "" && !added && / M9 [1-9][0-9]* \+ SHAPE STRIPE / && !/;$/ {print strap; added = 1}' \
+        "$floorplan" > "$swapped"
+    expect_difference wrong_net 'strap VSS M9 at x = [0-9.]+ um: lies on the VDD track' "$swapped"
+
+    # Cut the floorplan short at the end of its special wires
+    cut=$log_dir/floorplan_cut_short.def
+    sed '/^END SPECIALNETS/,$d' "$floorplan" > "$cut"
+    expect_failure cut_short <(echo "two-lane pins and straps") "no complete SPECIALNETS section" \
+        --def "$flow_dir/3_place.def" --floorplan-def "$cut" --chains "$flow_dir/scan_chains.txt"
 fi
 
 echo "$passed passed, $failed failed"
