@@ -91,6 +91,33 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.spef
 $(REPORT_DIR)/hold_buffers.rpt: $(FLOW_DIR)/6_final.odb flow/hold_buffers.tcl
 	$(PNR) -log $(LOG_DIR)/hold_buffers.log flow/hold_buffers.tcl
 
+# Standard-cell area by class
+# AREA_DIR can name another final layout of the level, such as ECO 1's, whose
+# cells are matched to the level's own synthesized netlist. The database is
+# read as it stands, and no stage is built for it.
+AREA_DIR ?= $(FLOW_DIR)
+AREA_RUN  = FLOW_DIR=$(AREA_DIR) AREA_SYNTH=$(FLOW_DIR)/1_synth.v $(PNR)
+
+.PHONY: area-classes area-classes-selftest
+
+area-classes:
+	@test -f $(AREA_DIR)/6_final.odb || { echo "area-classes: no $(AREA_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(AREA_DIR)/logs $(AREA_DIR)/reports
+	$(AREA_RUN) -log $(AREA_DIR)/logs/area_classes.log flow/area_classes.tcl
+
+# Show that the area report refuses a cell that no step of the flow names
+AREA_SELFTEST_DIR = $(CHECK_DIR)/area_classes_selftest
+
+area-classes-selftest:
+	@test -f $(AREA_DIR)/6_final.odb || { echo "area-classes-selftest: no $(AREA_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(AREA_SELFTEST_DIR)
+	@echo "area-classes-selftest: a buffer of no class in $(AREA_DIR)/6_final.odb"
+	@if AREA_CLASSES_BREAK=1 $(AREA_RUN) -log $(AREA_SELFTEST_DIR)/area_classes.log flow/area_classes.tcl > /dev/null 2>&1; then \
+	  echo "area-classes-selftest: the report was written, see $(AREA_SELFTEST_DIR)"; echo "0 passed, 1 failed"; exit 1; fi
+	@grep -A1 '^area classes: 1 cells in no class' $(AREA_SELFTEST_DIR)/area_classes.log | grep 'stray_buffer' || \
+	  { echo "area-classes-selftest: failed for another reason, see $(AREA_SELFTEST_DIR)"; echo "0 passed, 1 failed"; exit 1; }
+	@echo "1 passed, 0 failed"
+
 # Stall paths from the ready ports to the clock gates
 # STALL_STAGE can name an earlier database with a clock tree, such as 4_cts.
 STALL_STAGE ?= 6_final
