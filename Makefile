@@ -392,6 +392,39 @@ check-two-lane-table:
 	diff $(TWO_LANE_TABLE) $(CHECK_DIR)/two_lane_outline.txt
 	@echo "check-two-lane-table: $(TWO_LANE_TABLE) matches $(TWO_LANE_LEF)"
 
+# Standard-cell area of two layouts by class
+# AREA_FIRST and AREA_SECOND name two reports of make area-classes, by default
+# the four-lane ECO 1 layout's and the level's own.
+AREA_FIRST  ?= build/x4/eco1/layout/reports/area_classes.rpt
+AREA_SECOND ?= $(REPORT_DIR)/area_classes.rpt
+AREA_BROKEN  = $(CHECK_DIR)/area_classes_compare_selftest
+
+.PHONY: area-classes-compare area-classes-compare-selftest
+
+area-classes-compare:
+	python3 flow/area_classes_compare.py $(AREA_FIRST) $(AREA_SECOND) | tee $(REPORT_DIR)/area_classes_compare.txt
+
+# Show that the comparison fails on an unreadable row and on classes that do
+# not add up to the total
+area-classes-compare-selftest:
+	@mkdir -p $(AREA_BROKEN)
+	sed -E 's/^(logic +[0-9]+ +)[0-9.]+/\1n\/a/' $(AREA_SECOND) > $(AREA_BROKEN)/unparsed.rpt
+	sed -E 's/^(logic +[0-9]+ +)[0-9]+/\1 1/' $(AREA_SECOND) > $(AREA_BROKEN)/sum.rpt
+	@passed=0; failed=0; \
+	for case in unparsed:'unparsed line' sum:'come to'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "area-classes-compare-selftest: $$name"; \
+	  if python3 flow/area_classes_compare.py $(AREA_SECOND) $(AREA_BROKEN)/$$name.rpt > /dev/null 2> $(AREA_BROKEN)/$$name.log; then \
+	    echo "area-classes-compare-selftest: $$name.rpt passed"; failed=$$((failed + 1)); \
+	  elif grep "$$message" $(AREA_BROKEN)/$$name.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "area-classes-compare-selftest: $$name.rpt failed for another reason"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Failing path classes at placement
 TRIAL_PERIOD_PS ?= $(if $(filter shader_slice_x4_1ghz,$(TOP)),1000,1250)
 

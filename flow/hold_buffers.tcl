@@ -64,6 +64,7 @@ proc chain_root {inst} {
 set counts [dict create "scan hop" 0 "port" 0 "memory pin" 0 "functional" 0]
 set masters [dict create]
 set total 0
+set hold_classes [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} {
     continue
@@ -98,14 +99,16 @@ foreach inst [$block getInsts] {
     }
   }
   if {$port} {
-    dict incr counts "port"
+    set class "port"
   } elseif {$memory} {
-    dict incr counts "memory pin"
+    set class "memory pin"
   } elseif {$scan && !$other} {
-    dict incr counts "scan hop"
+    set class "scan hop"
   } else {
-    dict incr counts "functional"
+    set class "functional"
   }
+  dict incr counts $class
+  dict set hold_classes [$inst getName] $class
 }
 if {$total == 0} {
   error "hold buffers: no hold buffer found in $flow_dir/6_final.odb"
