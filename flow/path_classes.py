@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Failing path classes of a placed trial
+# Path classes of a placed trial
 
 import argparse
 import collections
@@ -36,14 +36,14 @@ def main():
             entry["ends"] += 1
             count += 1
 
-    print(f"{count} failing ends in {len(classes)} classes, worst first")
+    print(f"{count} ends in {len(classes)} classes, worst first")
     print(f"{'slack ps':>9} {'ends':>5} {'cells':>5}  {'slowest cell':<22} start -> end")
     for (start, end), entry in classes.items():
         print(f"{entry['slack']:9.1f} {entry['ends']:5d} {entry['stages']:5d}  "
               f"{entry['slowest'] + ' ' + format(entry['delay'], '.0f'):<22} {start} -> {end}")
     if count:
-        print(f"worst slack {min(e['slack'] for e in classes.values()):.1f} ps, "
-              f"{-100 * min(e['slack'] for e in classes.values()) / args.period:.1f}% of the period")
+        worst = min(entry["slack"] for entry in classes.values())
+        print(f"worst slack {worst:.1f} ps, {100 * worst / args.period:+.1f}% of the period")
 
 
 if __name__ == "__main__":

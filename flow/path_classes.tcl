@@ -14,9 +14,11 @@ estimate_parasitics -placement
 
 # List every failing end at SS with its worst path
 # A line gives the slack in ps, start, end, the cells on the path and its
-# slowest cell with that cell's delay.
+# slowest cell with that cell's delay. CLASS_SLACK_MAX, in ps, also lists the
+# ends that meet by less, for a design that has no failing end.
+set slack_max [expr {[info exists ::env(CLASS_SLACK_MAX)] ? $::env(CLASS_SLACK_MAX) : 0}]
 set out [open $report_dir/${stage}_failing_paths.tsv w]
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
              -sort_by_slack]
 foreach path $paths {
   set cells {}

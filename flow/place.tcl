@@ -45,6 +45,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the output port buffers to their pins
+# Wire length alone leaves a port buffer anywhere between its driver and its
+# pin, and timing-driven placement leaves most beside the driver, so the port
+# nets of a wide bus ran along the pin edge to pins up to 120 um away. Moved
+# to the pin's edge, the buffer takes the long wire onto its input net, which
+# the router can lead through the core.
+set core_area [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set wanted 0
+  foreach pattern $place_buffers_at_pins {
+    if {[string match $pattern [$bterm getName]]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core_area xMin]), [$core_area xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core_area yMin]), [$core_area yMax] - $height)}]
+    lassign [$buffer getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) > $place_buffer_reach * [$block getDefUnits]} {
+      $buffer setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "place: $moved output port buffers taken to their pins"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

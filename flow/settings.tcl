@@ -120,7 +120,11 @@ set scan_band_height 1.08
 set sync_first_stage {*.first_stage*}
 
 # Placement
-set place_density 0.62
+# A level can take the buffers of chosen output ports to their pins, those
+# farther away than the reach in um.
+set place_density         0.62
+set place_buffers_at_pins {}
+set place_buffer_reach    10
 
 # Spare cells
 # An island of 19 cells stands on each point of a grid over the core, beside

@@ -17,3 +17,17 @@ set die_height 125.82
 # an M8 strap of each net and carries the texture request wires.
 set mesh_pitch          10.8
 set north_macro_channel 10.8
+
+# Placement
+# The texture request bus leaves the east half of the request queue for pins
+# on the west half of the north edge. Its port buffers stayed beside their
+# registers, so the port nets ran along the top rows and the first global
+# route ended over the reserve there. Every output port buffer is taken to its
+# pin.
+set place_buffers_at_pins {*}
+
+# Power grid stacks
+# On the first global route of the compact, the M6 edges over the reserve lay
+# on the four-row stacks from the M5 straps to the M8 mesh, in the scalar unit
+# and beside the staging memory's pins. Two-row stacks leave M6 those tracks.
+set stack_rows 2
