@@ -44,10 +44,106 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 [power]
 workload = "test=workload"
-# Feed points of the shader array's grid on the M9 straps, to be written by
-# flow/ir_sources.py from the compact's layout.
-sources.VDD = []
-sources.VSS = []
+# Feed points of the shader array's grid on the M9 straps,
+# one bump of each rail every 21.6 um, those of the 43.2 um grid and the ones between.
+# Written by flow/ir_sources.py from build/x4_compact/flow/6_final.def.
+sources.VDD = [
+  ["M9", 9.6, 20.4],
+  ["M9", 9.6, 42.0],
+  ["M9", 9.6, 63.6],
+  ["M9", 9.6, 85.2],
+  ["M9", 9.6, 106.8],
+  ["M9", 31.2, 20.4],
+  ["M9", 31.2, 42.0],
+  ["M9", 31.2, 63.6],
+  ["M9", 31.2, 85.2],
+  ["M9", 31.2, 106.8],
+  ["M9", 52.8, 20.4],
+  ["M9", 52.8, 42.0],
+  ["M9", 52.8, 63.6],
+  ["M9", 52.8, 85.2],
+  ["M9", 52.8, 106.8],
+  ["M9", 74.4, 20.4],
+  ["M9", 74.4, 42.0],
+  ["M9", 74.4, 63.6],
+  ["M9", 74.4, 85.2],
+  ["M9", 74.4, 106.8],
+  ["M9", 96.0, 20.4],
+  ["M9", 96.0, 42.0],
+  ["M9", 96.0, 63.6],
+  ["M9", 96.0, 85.2],
+  ["M9", 96.0, 106.8],
+  ["M9", 117.6, 20.4],
+  ["M9", 117.6, 42.0],
+  ["M9", 117.6, 63.6],
+  ["M9", 117.6, 85.2],
+  ["M9", 117.6, 106.8],
+  ["M9", 139.2, 20.4],
+  ["M9", 139.2, 42.0],
+  ["M9", 139.2, 63.6],
+  ["M9", 139.2, 85.2],
+  ["M9", 139.2, 106.8],
+  ["M9", 160.8, 20.4],
+  ["M9", 160.8, 42.0],
+  ["M9", 160.8, 63.6],
+  ["M9", 160.8, 85.2],
+  ["M9", 160.8, 106.8],
+  ["M9", 182.4, 20.4],
+  ["M9", 182.4, 42.0],
+  ["M9", 182.4, 63.6],
+  ["M9", 182.4, 85.2],
+  ["M9", 182.4, 106.8],
+]
+sources.VSS = [
+  ["M9", 16.8, 6.0],
+  ["M9", 16.8, 27.6],
+  ["M9", 16.8, 49.2],
+  ["M9", 16.8, 70.8],
+  ["M9", 16.8, 92.4],
+  ["M9", 16.8, 114.0],
+  ["M9", 38.4, 6.0],
+  ["M9", 38.4, 27.6],
+  ["M9", 38.4, 49.2],
+  ["M9", 38.4, 70.8],
+  ["M9", 38.4, 92.4],
+  ["M9", 38.4, 114.0],
+  ["M9", 60.0, 6.0],
+  ["M9", 60.0, 27.6],
+  ["M9", 60.0, 49.2],
+  ["M9", 60.0, 70.8],
+  ["M9", 60.0, 92.4],
+  ["M9", 60.0, 114.0],
+  ["M9", 81.6, 6.0],
+  ["M9", 81.6, 27.6],
+  ["M9", 81.6, 49.2],
+  ["M9", 81.6, 70.8],
+  ["M9", 81.6, 92.4],
+  ["M9", 81.6, 114.0],
+  ["M9", 103.2, 6.0],
+  ["M9", 103.2, 27.6],
+  ["M9", 103.2, 49.2],
+  ["M9", 103.2, 70.8],
+  ["M9", 103.2, 92.4],
+  ["M9", 103.2, 114.0],
+  ["M9", 124.8, 6.0],
+  ["M9", 124.8, 27.6],
+  ["M9", 124.8, 49.2],
+  ["M9", 124.8, 70.8],
+  ["M9", 124.8, 92.4],
+  ["M9", 124.8, 114.0],
+  ["M9", 146.4, 6.0],
+  ["M9", 146.4, 27.6],
+  ["M9", 146.4, 49.2],
+  ["M9", 146.4, 70.8],
+  ["M9", 146.4, 92.4],
+  ["M9", 146.4, 114.0],
+  ["M9", 168.0, 6.0],
+  ["M9", 168.0, 27.6],
+  ["M9", 168.0, 49.2],
+  ["M9", 168.0, 70.8],
+  ["M9", 168.0, 92.4],
+  ["M9", 168.0, 114.0],
+]
 
 # Clock-domain crossings
 
