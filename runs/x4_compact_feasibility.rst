@@ -58,8 +58,9 @@ Attempts
 
 Each attempt ran from the same netlist and floorplan through placement, the
 clock tree and the first global route (the clock layer attempts from the
-first placement's clock tree). Overflow is the total over the reserve at the
-end of the first global route.
+first placement's clock tree). Overflow is the total over the reserve in the
+final congestion report of the first global route, which can be lower than
+the last of the rounds that the router prints.
 
 ============================================== ========= ============= ==========
 Attempt                                        Overflow  Placed slack  Adopted
