@@ -273,6 +273,49 @@ xcheck-selftest:
 	@grep '^FAIL  ring_out_valid: unknown' $(CHECK_DIR)/xcheck_selftest.log
 	@echo "1 passed, 0 failed"
 
+# Rate at fixed texture latencies
+# The workload runs with every texel held to one latency, on the level and on
+# the two-lane slice whose slot the compact takes. Each run keeps its log and
+# exit status, and the reader judges both.
+SLOT_RATE_DIR       ?= $(CHECK_DIR)/slot_rate
+SLOT_RATE_LATENCIES ?= 64 88 108 128 180 200 216 236
+SLOT_RATE_SEEDS     ?= 1 2 3 4
+SLOT_RATE_THREADS   ?= 2
+SLOT_RATE_RUN        = timeout 300 $(SIM) --threads $(SLOT_RATE_THREADS) --seed 1 +test=workload $(MACRO_MODELS) \
+                       tests/x4_compact/slot_latency.sv
+SLOT_RATE_shader_slice = --top shader_slice_tb -DBENCH_TOP=shader_slice_tb +period_ns=1.25 $(wildcard tb/cells/*.v) \
+                         tb/ready_pattern.sv tb/texture_responder.sv tb/shader_slice_tb.sv \
+                         $(sort $(filter-out rtl/shader_slice_x4.sv,$(wildcard rtl/*.sv)))
+SLOT_RATE_$(TOP)      ?= --top $(BENCH_TOP) -DBENCH_TOP=$(BENCH_TOP) +period_ns=$(BENCH_PERIOD_NS) $(BENCH_FILES) $(RTL_FILES)
+SLOT_RATE_LEVELS       = shader_slice:2 $(if $(filter shader_slice,$(TOP)),,$(TOP):$(LANES))
+
+.PHONY: slot-rate slot-rate-selftest
+
+slot-rate: $(LEVEL_BENCH)
+	@for level in $(SLOT_RATE_LEVELS); do \
+	  name=$${level%:*}; mkdir -p $(SLOT_RATE_DIR)/$$name; \
+	  for latency in $(SLOT_RATE_LATENCIES); do \
+	    echo "slot-rate: $$name, texels after $$latency cycles, seeds $(SLOT_RATE_SEEDS)"; \
+	    for seed in $(SLOT_RATE_SEEDS); do \
+	      log=$(SLOT_RATE_DIR)/$$name/latency$${latency}_seed$$seed.log; \
+	      if [ $$name = shader_slice ]; then sources="$(SLOT_RATE_shader_slice)"; else sources="$(SLOT_RATE_$(TOP))"; fi; \
+	      $(SLOT_RATE_RUN) $$sources +seed=$$seed +slot_latency=$$latency > $$log 2>&1 \
+	        && echo 0 > $${log%.log}.exit || echo $$? > $${log%.log}.exit; \
+	    done; \
+	  done; \
+	done
+	python3 tests/x4_compact/slot_rate.py table $(SLOT_RATE_DIR) $(addprefix --level ,$(SLOT_RATE_LEVELS)) \
+	  --latencies $(SLOT_RATE_LATENCIES) --seeds $(SLOT_RATE_SEEDS) | tee $(SLOT_RATE_DIR)/slot_rate.txt
+
+# Show the reader refusing runs that did not complete or print no figure,
+# among them a real run of the level with no latency given
+slot-rate-selftest: $(LEVEL_BENCH)
+	@mkdir -p $(SLOT_RATE_DIR)/selftest
+	@echo "slot-rate-selftest: $(TOP) with no latency given"
+	$(SLOT_RATE_RUN) $(SLOT_RATE_$(TOP)) +seed=1 > $(SLOT_RATE_DIR)/selftest/no_latency.log 2>&1 \
+	  && echo 0 > $(SLOT_RATE_DIR)/selftest/no_latency.exit || echo $$? > $(SLOT_RATE_DIR)/selftest/no_latency.exit
+	python3 tests/x4_compact/slot_rate.py selftest $(SLOT_RATE_DIR)/selftest $(SLOT_RATE_DIR)/selftest/no_latency.log
+
 # Reset tests of an ECO
 # The patched bench's core_reset and ring_reset runs reset each domain alone
 # in mid-traffic and put a ring write into the first ring cycle after each
