@@ -524,6 +524,170 @@ cycles is therefore served as before. A latency that is fixed in time takes
 the interface document describes (Shader slice interface, Conditions on the
 neighbours).
 
+Compact slice at a two-lane slot
+--------------------------------
+
+``shader_slice_x4_compact`` is the four-lane slice at 800 MHz laid out in the
+two-lane slice's die. It has the two-lane outline of 186.57 um by 125.82 um,
+the two-lane pin names, layers and positions on all four edges, and the
+two-lane M8 and M9 straps on the same tracks. You therefore place it where a
+two-lane copy would stand, in R0 on the 43.2 um grid at 216.0 um by 172.8 um,
+or at 259.2 um in x where the export buses gather, with the channels of
+`Placement`_. Its function and its behaviour at the ports are those of the
+four-lane slice. Its GDS top cell, LEF macro, Liberty cell and netlist module
+are named ``shader_slice_x4_compact``, and ``make views
+TOP=shader_slice_x4_compact`` writes its views into ``build/x4_compact/views``.
+
+Like the grade, the compact is built from the RTL that ECO 1's patches make,
+so a flit spends one ring cycle in each slice and the ECO 1 column of `Ring`_
+holds. The chains are joined as `Scan and resets`_ describes. In the current
+build chains 0 to 6 hold 2,425 flip-flops each and come out inverted, and
+chain 7 on ``ring_clk`` holds 98 and comes out as shifted in. Take the lengths
+from the level's ``scan_chains.txt``.
+
+A two-lane slot takes the compact only under the conditions of the next three
+sections: the feed points, the clock arrivals of the neighbours and the
+four-lane rates of the texture unit and the render back end. The compact gives
+twice the two-lane copy's rate only where the slot meets all of them.
+
+Feed points at a compact slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact draws the four-lane current through the two-lane mesh, so it
+needs a feed point of each rail on every other M9 strap, twice as many as a
+two-lane copy. Put the array's bumps, or the points where its upper grid lands
+on M9, on this pattern:
+
+===== ===================== ===================== ====================
+Rail  x of the feed points  y of the feed points  Points on one copy
+===== ===================== ===================== ====================
+VDD   9.6 + 21.6 a um       20.4 + 21.6 b um      45
+VSS   16.8 + 21.6 a um      6.0 + 21.6 b um       48
+===== ===================== ===================== ====================
+
+Every copy's origin lies on the 43.2 um grid, so the pattern is the same
+counted from the array's origin or from the copy's. The points stand on the
+two-lane mesh's own straps (VDD at 9.6 + 10.8k um, VSS at 6.0 + 10.8k um).
+They keep the two-lane points (`Power`_, VDD at x = 9.6 + 43.2a um and VSS at
+x = 38.4 + 43.2a um) and add one between each pair, so one array grid drawn to
+this pattern also feeds two-lane copies, on straps of the right net. The drop
+of the compact is analysed with exactly these points, and the two-lane points
+alone are not enough for it.
+
+Do not take the grade's 21.6 um pattern (`Power at 1 GHz`_) for a two-lane
+slot. Its VSS points at x = 20.4 + 21.6a um land on the two-lane mesh's VDD
+straps, so an array grid drawn to it joins the two rails at every such slot.
+
+Clocks at a compact slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``ring_clk`` enter at the two-lane pins (`Clocks`_). Balance your
+tree to the copies' ``clk`` pins, and clock each neighbour at the copy's
+``clk`` arrival plus the compact's mean insertion delay of the port group
+that it faces. The compact writes these delays into
+``shader_slice_x4_compact_insertion_ss.rpt`` and
+``shader_slice_x4_compact_insertion_ff.rpt``. The figures below are those of
+the current build's views in ``build/x4_compact/views`` (the layout made with
+the flow settings of commit 3fef27d, not yet signed off). The views of the
+release run replace them.
+
+================= ========= ======= ========= ======= ======= ========= ======= =======
+Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
+================= ========= ======= ========= ======= ======= ========= ======= =======
+North texture     clk       349     235.4     295.0   312.6   134.5     166.7   177.1
+West attributes   clk       153     226.5     276.8   281.4   129.7     157.7   161.6
+East export       clk       287     237.0     282.5   306.8   135.7     161.1   176.2
+Ring              ring_clk  90      115.7     138.1   139.7   64.9      76.8    77.5
+================= ========= ======= ========= ======= ======= ========= ======= =======
+
+Times are in ps, with the 5% OCV derate.
+
+A two-lane slot clocks its neighbours at the two-lane means. The compact's
+tree is planned to those means within 10 ps at SS and 6 ps at FF, and the
+current build meets that for the north group only:
+
+================= ============ ============== ============ ==============
+Group             Two-lane SS  Compact SS     Two-lane FF  Compact FF
+                  mean         mean           mean         mean
+================= ============ ============== ============ ==============
+North texture     296.8        295.0 (-1.8)   168.8        166.7 (-2.1)
+West attributes   296.3        276.8 (-19.5)  167.2        157.7 (-9.5)
+East export       294.1        282.5 (-11.6)  165.8        161.1 (-4.7)
+================= ============ ============== ============ ==============
+
+Where a neighbour stays at the two-lane mean, the compact's registers of that
+group are clocked earlier by the difference. The group's inputs then lose it
+from their budget, and the neighbour's captures of its outputs lose it from
+their hold margin. With the figures of the current build the compact is
+therefore not a clock drop-in. A slot that takes it must clock its attribute
+source and its render back end at the compact's means. The texture unit can
+stay at the two-lane mean, and the ring group is within 2 ps of the two-lane
+slice's at both corners.
+
+Four-lane conditions on the slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact exports a quad every 16 cycles where a two-lane copy exports one
+every 32, so its neighbours must move twice the traffic. For a 16-instruction
+program with two FETCHes a wave, the slot must meet the compact's column, in
+which the request, texel and export rates are averages over a wave:
+
+============================================ ===================== =====================
+Condition                                    Two-lane copy         Compact
+============================================ ===================== =====================
+Texture unit takes a request                 every 16 cycles       every 8 cycles
+Texture unit returns a texel                 every 4 cycles        every 2 cycles
+Texture unit returns a request's last texel  ``L + T <= 256``      ``L + T <= 128``
+                                             (about 236 cycles of  (about 108 cycles of
+                                             latency)              latency)
+Render back end takes an export quad         every 32 cycles       every 16 cycles
+============================================ ===================== =====================
+
+The latency bound is that of the interface document (Shader slice interface,
+Conditions on the neighbours), with T, the drain, taken as about 20 cycles.
+The cycles are those of the 800 MHz core clock.
+
+Rate at the slot's latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slot-rate TOP=shader_slice_x4_compact`` runs the workload of each
+level's own bench with every texel returned a fixed number of cycles after
+its request, on the compact and on the two-lane slice, over seeds 1 to 4. It
+writes the table to ``build/x4_compact/flow/checks/slot_rate/slot_rate.txt``
+and fails if a run does not complete or prints no rate. The run on the RTL
+and benches of commit 0355f42 gave these cycles a quad (mean over the seeds):
+
+=========== ============== ============== ============
+Latency     Two-lane slice Compact        Compact rate
+(cycles)                                  over two-lane
+=========== ============== ============== ============
+64          30.88          15.95          1.94
+88          32.00          17.00          1.88
+108         31.75          18.90          1.68
+128         30.75          21.04          1.46
+180         31.69          27.18          1.17
+200         33.17          29.66          1.12
+216         34.84          31.64          1.10
+236         37.31          34.10          1.09
+=========== ============== ============== ============
+
+At the two-lane slot's own bound of 236 cycles the compact takes 34.1 cycles
+a quad, which is about the two-lane rate. The two-lane slice reads 37.3 there
+in the same run. The compact's seeds lie within 0.6 cycles of each other. The
+two-lane bench's workload measures 64 quads against the four-lane bench's
+448, so its figures move by up to 1.4 cycles between latencies at which its
+rate should be flat.
+
+Note that the compact holds 16 cycles a quad in this run only up to about 64
+cycles of latency, and reads 18.9 at 108. Its rates past the knee give
+``L + T`` of about L + 37 to L + 40 cycles, not L + 20. A texture unit with a
+fixed latency near 108 cycles therefore gives about 1.7 times the two-lane
+rate, not twice.
+
+The claim that the compact doubles a two-lane copy's rate holds only at a slot
+that meets the four-lane conditions above. At a two-lane slot whose texture
+unit and render back end stay as they are, count on the two-lane rate.
+
 Checking a placement
 --------------------
 

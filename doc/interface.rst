@@ -289,6 +289,65 @@ texture unit, given under Conditions on the neighbours.
 The 1 GHz grade has the four-lane figures in cycles. At 1.00 ns its export rate
 at the full rate is a quad every 16 ns, against 20 ns for ``shader_slice_x4``.
 
+Compact slice
+-------------
+
+``shader_slice_x4_compact`` is the four-lane slice at 800 MHz in the two-lane
+slice's outline. Its abstract has the outline, pins and supply straps of
+``shader_slice``, so the abstract alone does not tell the two apart. The macro
+name does, and every view carries it: the GDS top cell, the LEF macro, the
+Liberty cell and the netlist module. At the ports the compact behaves as
+``shader_slice_x4``, with four lanes, and all the four-lane figures of this
+document hold for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Item
+     - ``shader_slice``
+     - ``shader_slice_x4_compact``
+     - ``shader_slice_x4``
+   * - Lanes
+     - 2
+     - 4
+     - 4
+   * - ``clk`` period and port budgets
+     - 1.25 ns, as in Budgets by level
+     - 1.25 ns, as in Budgets by level
+     - 1.25 ns, as in Budgets by level
+   * - Die
+     - 186.57 um by 125.82 um
+     - 186.57 um by 125.82 um
+     - 196.29 um by 132.30 um
+   * - Pin names, layers and positions
+     - Its own
+     - Those of ``shader_slice``
+     - Its own
+   * - M8 and M9 straps of each net
+     - Every 10.8 um
+     - Every 10.8 um, on the tracks of ``shader_slice``
+     - Every 7.2 um
+   * - Figures of Two levels
+     - ``shader_slice`` column
+     - ``shader_slice_x4`` column
+     - ``shader_slice_x4`` column
+   * - Texture latency hidden at the full rate, two FETCHes a wave
+     - About 236 cycles
+     - About 108 cycles
+     - About 108 cycles
+   * - Ring stage latency
+     - 1 ring cycle (ECO 1 database)
+     - 1 ring cycle (ECO 1's node in the RTL)
+     - 1 ring cycle (ECO 1 database)
+
+A neighbour built for a two-lane slot must meet the four-lane conditions
+(Conditions on the neighbours) before the compact can run at the four-lane
+rate. The compact also has insertion delays and feed points of its own. The
+integration notes give them, with the rate that the compact reaches at the
+two-lane texture latency (Shader slice integration notes, Compact slice at a
+two-lane slot).
+
 Configuration ring
 ------------------
 
