@@ -1239,3 +1239,69 @@ The grade's RTL was frozen at commit 410cc99, on a placed trial at SS with
 every path met (worst +61.2 ps, no SLVT cell) and a stall report that passed
 on its trial clock tree. A later change to the grade's RTL needs a reason from
 a report, a review or a failing test.
+
+Four-lane slice in the two-lane outline
+---------------------------------------
+
+``shader_slice_x4_compact`` (the compact) is the four-lane slice at 800 MHz,
+with its function, ports, memories and RTL, laid out in the two-lane slice's
+outline so that it takes a two-lane copy's place in the shader array. Its top,
+in ``rtl/x4_compact/``, instantiates ``shader_slice`` with ``LANES = 4``, and
+its netlist, layout and views carry only its own name. It is built from the
+RTL copy that ECO 1's patches make, so its ring node takes one register a
+slice. No RTL change was made for it. The four-lane slice stays released
+beside it.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core margin, pin order and every pin position are the two-lane
+slice's: 186.57 um by 125.82 um, a core of 182.25 um by 121.5 um, and the
+pins of ``shader_slice`` on all four edges, layer and rectangle alike. The M8
+and M9 straps lie on the two-lane tracks (VDD at 9.6 + 10.8k um, VSS at
+6.0 + 10.8k um), and the floorplan check compares pins, die and straps with a
+table taken from the two-lane slice's LEF.
+
+The frozen four-lane netlist fills 59.0% of that core at the floorplan before
+taps (8,991 um2 of cells, 1,242 um2 of scan swap and 2,842 um2 of memories),
+where the slice's outline was fixed at 54%. That start is the compact's own
+choice, for area, and not the slice's rule: the floorplan check holds the
+compact to 60 +/- 2% at the floorplan. Nothing inserted after the floorplan
+can lower it.
+
+The unit order is the four-lane slice's: the bank row of 136 um along the
+south edge with a 17.28 um channel in each pair, the staging memory at the
+north edge facing the texture unit, the program store beside the scheduler,
+and the two-lane channel of one mesh pitch above the north memories, which
+carries the texture request wires.
+
+Placement and grid
+~~~~~~~~~~~~~~~~~~
+
+Every output port's buffer is placed at its pin after the timing-driven
+placement, and the stacks from the M5 straps to the M8 mesh have two rows of
+cuts, where the other levels have four. Both come from the first global route
+in the outline (``runs/x4_compact_feasibility.rst``). The compact takes a feed
+point of each rail every 21.6 um on the two-lane tracks, VDD at
+x = 9.6 + 21.6a um and VSS at x = 16.8 + 21.6a um on M9, which keep the
+two-lane points and add one between each pair (``runs/x4_compact_grid.rst``).
+At the two-lane points alone its ground drop would exceed the 3% limit.
+
+Clock plan
+~~~~~~~~~~
+
+The four-lane tree plan holds: insertion at most 350 ps at SS, skew at most
+80 ps over all sinks and 55 ps over the balanced sinks and memory pins, early
+captures at most 20 ps ahead, and no SLVT cell in the tree. At a two-lane slot
+the array clocks the compact's neighbours at the copy's clock arrival plus the
+two-lane slice's port-group mean insertion delays, so the compact's means must
+lie within 10 ps of 296.8, 296.3 and 294.1 ps at SS (north, west, east) and
+within 6 ps of 168.8, 167.2 and 165.8 ps at FF.
+
+Size and power
+~~~~~~~~~~~~~~
+
+The cell limit stays at 100,000 and the SLVT share at 2% of the cells. Power on
+the workload at TT, with its leakage, is compared with the four-lane ECO 1
+layout's. ``make area-classes`` reports the standard-cell area by class, and
+``make area-classes-compare`` sets it against the four-lane ECO 1 layout's.
