@@ -656,7 +656,7 @@ signoff-early-x4:
 	$(MAKE) signoff-early TOP=shader_slice_x4
 
 CI_DIR   ?= build/ci
-CI_CORES ?= 4
+CI_CORES ?= 3
 
 # Step commands
 # The ECO's patched copy is made once, ahead of the steps that read it. They
@@ -695,21 +695,29 @@ CI_COMMAND_check-floorplan-grade    = $(MAKE) check-floorplan $(CI_GRADE)
 CI_COMMAND_early-grade              = $(MAKE) signoff-early $(CI_GRADE) $(CI_EARLY)
 CI_COMMAND_function-grade           = $(MAKE) signoff-function $(CI_GRADE)
 CI_COMMAND_lost-slots-grade         = $(MAKE) lost-slots $(CI_GRADE)
+CI_COMPACT = TOP=shader_slice_x4_compact
+CI_COMMAND_place-compact            = $(MAKE) place $(CI_COMPACT)
+CI_COMMAND_check-floorplan-compact  = $(MAKE) check-floorplan $(CI_COMPACT)
+CI_COMMAND_check-floorplan-selftest-compact = $(MAKE) check-floorplan-selftest $(CI_COMPACT)
+CI_COMMAND_early-compact            = $(MAKE) signoff-early $(CI_COMPACT) $(CI_EARLY)
+CI_COMMAND_function-compact         = $(MAKE) signoff-function $(CI_COMPACT)
+CI_COMMAND_lost-slots-compact       = $(MAKE) lost-slots $(CI_COMPACT)
 
 # Queues of steps
 # The steps of a queue run one after the other, and the queues side by side,
-# one make job each. Four queues at four cores fill the CI machine's 15 cores,
+# one make job each. Five queues at three cores fill the CI machine's 15 cores,
 # and they are balanced by the steps' times. The steps that share a flow folder
-# stay in one queue, because every make in that folder rewrites its stage sums.
-# Five queues at three cores took 19:40, the grade's queue the longest, and
-# these four 18:26 with the three levels' function steps in one queue.
-CI_QUEUES          = layout-x4 eco1 layout function
+# stay in one queue, because every make in that folder rewrites its stage sums,
+# so the compact's steps have a queue of their own.
+CI_QUEUES          = layout-x4 eco1 layout function compact
 CI_QUEUE_layout-x4 = place-x4 early-x4 synth-eco1 early-eco1 unit lost-slots-grade
 CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lost-slots ring-load ring-load-selftest \
                      place-grade check-floorplan-grade early-grade
 CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
                      lost-slots-selftest function
 CI_QUEUE_function  = function-grade function-x4
+CI_QUEUE_compact   = place-compact check-floorplan-compact check-floorplan-selftest-compact early-compact \
+                     function-compact lost-slots-compact
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
 
 # Order the steps of each queue
@@ -721,7 +729,7 @@ $(foreach queue,$(CI_QUEUES),$(call ci-chain,$(CI_QUEUE_$(queue))))
 # synthesis after the base's
 # The ECO's synthesis reads the choices of the base's, and would otherwise
 # synthesize the base in the folder that the base's steps are using.
-$(addprefix ci-step-,$(filter %eco1 %grade,$(CI_STEPS))): | ci-step-eco1-source
+$(addprefix ci-step-,$(filter %eco1 %grade %compact,$(CI_STEPS))): | ci-step-eco1-source
 ci-step-synth-eco1: | ci-step-place
 ci-step-synth-x4-eco1: | ci-step-place-x4
 
