@@ -18,9 +18,11 @@ ALLOWED_ORIENTATIONS = {"R0"}
 STRAP_LAYERS = ("M8", "M9")
 
 # Bump pitch of each rail in the array's M9 grid
-# The 1 GHz grade needs a bump every 21.6 um, which keeps the points of the
-# 43.2 um grid and adds those between them.
-BUMP_PITCHES = {"shader_slice_x4_1ghz": 21.6}
+# The 1 GHz grade and the compact need a bump every 21.6 um, which keeps the
+# points of the 43.2 um grid and adds those between them. The compact's points
+# stand on the two-lane tracks, where the grade's ground points would fall on
+# VDD straps of a two-lane slot.
+BUMP_PITCHES = {"shader_slice_x4_1ghz": 21.6, "shader_slice_x4_compact": 21.6}
 BUMP_PITCH = 43.2
 
 # Copy pitches of each level
@@ -28,27 +30,38 @@ BUMP_PITCH = 43.2
 # the other copies whose export buses pass along a column channel, or is None
 # where the level has no channel rule. At the recommended four-lane pitch the
 # buses of a column gather in the channel east of it on their way to the
-# array's edge.
+# array's edge. The compact takes a two-lane slot, so it is placed at the
+# two-lane pitch first and at 259.2 um where the export buses gather.
 PITCHES = {
     "shader_slice": [("smallest", (216.0, 172.8), None)],
     "shader_slice_x4": [("recommended", (259.2, 172.8), ROWS - 1), ("smallest", (216.0, 172.8), 0)],
     "shader_slice_x4_1ghz": [("recommended", (259.2, 172.8), ROWS - 1), ("smallest", (216.0, 172.8), 0)],
+    "shader_slice_x4_compact": [("smallest", (216.0, 172.8), 0), ("export", (259.2, 172.8), ROWS - 1)],
 }
 
 # Supply tracks of the array
-# Both levels keep their M8 and M9 straps at these offsets from the origin,
+# Every level keeps its M8 and M9 straps at these offsets from the origin,
 # each at the pitch of its own mesh (mesh_pitch in the layout settings).
 STRAP_OFFSETS = {"VDD": 9.6, "VSS": 6.0}
 
 # Timing models of each level, SS and FF unless listed
-MODEL_CORNERS = {"shader_slice_x4_1ghz": ("ss", "tt", "ff")}
+MODEL_CORNERS = {"shader_slice_x4_1ghz": ("ss", "tt", "ff"), "shader_slice_x4_compact": ("ss", "tt", "ff")}
 CORNERS = ("ss", "ff")
 
 # Settings that a level reads after the common ones, in order
 LEVEL_SETTINGS = {
     "shader_slice_x4": ["flow/settings_x4.tcl"],
     "shader_slice_x4_1ghz": ["flow/settings_x4.tcl", "flow/settings_x4_1ghz.tcl"],
+    "shader_slice_x4_compact": ["flow/settings_x4.tcl", "flow/settings_x4_compact.tcl"],
 }
+
+# Port-group insertion delay against the level whose slot a level takes
+# The array clocks a copy's neighbours at the mean insertion delay of the port
+# group that each faces, as balanced for the slot's own level. The ring is
+# left out, since its neighbours are the other copies.
+INSERTION_REFERENCE = {"shader_slice_x4_compact": "shader_slice"}
+INSERTION_WINDOWS = {"ss": 10.0, "ff": 6.0}
+INSERTION_GROUPS = ("North texture", "West attributes", "East export")
 
 # Array routing in the channels
 # Wires take half of the tracks of the signal layers that run along a
@@ -399,8 +412,8 @@ class Views:
         return self.get("final DEF special nets", lambda: read_def_straps(path, "M8"))
 
     def feeds(self):
-        path = os.path.join(REPOSITORY, "signoff", f"{self.arguments.top}.toml")
-        return self.get("IR-drop feed points", lambda: tomllib.loads(read_text(path))["power"]["sources"])
+        path = self.arguments.feeds or os.path.join(REPOSITORY, "signoff", f"{self.arguments.top}.toml")
+        return self.get("IR-drop feed points", lambda: read_feeds(path))
 
     def limits(self):
         path = os.path.join(REPOSITORY, "signoff", f"{self.arguments.top}.limits.toml")
@@ -431,6 +444,17 @@ class Views:
 
     def placement(self):
         return self.get("placement", lambda: make_placement(self), own=True)
+
+
+def read_feeds(path):
+    try:
+        sources = tomllib.loads(read_text(path))["power"]["sources"]
+    except (tomllib.TOMLDecodeError, KeyError) as error:
+        raise CheckError(f"{path}: no [power] sources ({error})")
+    empty = [net for net in STRAP_OFFSETS if not sources.get(net)]
+    if empty:
+        raise CheckError(f"{path}: no feed points of {', '.join(empty)}")
+    return sources
 
 
 # Placement
@@ -771,17 +795,56 @@ def check_orientations(views):
 def check_feeds(views):
     abstract = views.abstract()
     width, height = abstract["size"]
+    straps = {net: [rect[1:] for rect in abstract["pins"][net]["rects"] if rect[0] == "M9"]
+              for net in STRAP_OFFSETS if net in abstract["pins"]}
+    if set(straps) != set(STRAP_OFFSETS) or not all(straps.values()):
+        raise CheckError(f"abstract has M9 straps of {', '.join(net for net in straps if straps[net]) or 'no net'}")
+    feeds = views.feeds()
+    if set(feeds) != set(STRAP_OFFSETS):
+        raise CheckError(f"analysed feed points of {sorted(feeds)}, supplies {sorted(STRAP_OFFSETS)}")
+
+    def strap_net(point):
+        for net, boxes in straps.items():
+            if any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes):
+                return net
+        return None
+
+    def other_net(net):
+        return next(key for key in STRAP_OFFSETS if key != net)
+
+    # Hold each analysed point to a strap of its own net
+    faults = []
     analysed = {}
-    for net, points in views.feeds().items():
-        analysed[net] = sorted((nm(x), nm(y)) for layer, x, y in points)
+    for net, points in feeds.items():
         if any(layer != "M9" for layer, x, y in points):
             raise CheckError(f"analysed {net} feed points on other layers than M9")
-        straps = [rect[1:] for rect in abstract["pins"][net]["rects"] if rect[0] == "M9"]
-        for x, y in analysed[net]:
-            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in straps):
-                raise CheckError(f"analysed {net} feed point {um(x)}, {um(y)} is not on an M9 strap of {net}")
-    if set(analysed) != set(STRAP_OFFSETS):
-        raise CheckError(f"analysed feed points of {sorted(analysed)}, supplies {sorted(STRAP_OFFSETS)}")
+        analysed[net] = sorted((nm(x), nm(y)) for layer, x, y in points)
+        for wanted, label in ((other_net(net), f"on M9 straps of {other_net(net)}"), (None, f"on no M9 strap of {net}")):
+            wrong = [point for point in analysed[net] if strap_net(point) == wanted]
+            if wrong:
+                faults.append(f"analysed {net} feed points {label}: {len(wrong)}, the first at "
+                              f"{um(wrong[0][0])}, {um(wrong[0][1])} um")
+
+    # Hold the array's bump columns to its M9 mesh
+    # The array's mesh continues the level's straps at its mesh pitch from the
+    # array's origin, over the copies and the channels, so a bump column on a
+    # track of the other net joins the rails even where no copy lies under it.
+    pitch = nm(BUMP_PITCHES.get(views.arguments.top, BUMP_PITCH))
+    mesh = nm(views.figure("mesh_pitch"))
+    copies = views.placement()
+    extent = max(x for _, x, _, _ in copies.values()) + width
+    bumps = {net: (points[0][0] % pitch, points[0][1] % pitch) for net, points in analysed.items()}
+    columns = 0
+    for net, (bump_x, _) in bumps.items():
+        other = other_net(net)
+        positions = range(bump_x, extent + 1, pitch)
+        columns += len(positions)
+        wrong = [x for x in positions if (x - nm(STRAP_OFFSETS[other])) % mesh == 0]
+        off = [x for x in positions if (x - nm(STRAP_OFFSETS[net])) % mesh and x not in wrong]
+        for found, label in ((wrong, f"on {other} tracks"), (off, "off every track")):
+            if found:
+                faults.append(f"{len(found)} of {len(positions)} {net} bump columns of the array {label} of its M9 mesh, "
+                              f"the first at x {um(found[0])} um")
 
     # Take the array's bumps at the phase of the analysed points
     # A bump that lands on a strap of its net beyond the analysed pattern
@@ -789,11 +852,8 @@ def check_feeds(views):
     # it is listed and not counted as a fault. At 21.6 um the VDD row 2.4 um
     # above the south edge is such a row, because the M8 mesh of VDD starts at
     # 9.6 um and the analysis takes only the crossings of M9 and M8.
-    pitch = nm(BUMP_PITCHES.get(views.arguments.top, BUMP_PITCH))
-    bumps = {net: (points[0][0] % pitch, points[0][1] % pitch) for net, points in analysed.items()}
-    faults = []
     extra = {}
-    for (column, row), (name, x, y, orientation) in sorted(views.placement().items()):
+    for (column, row), (name, x, y, orientation) in sorted(copies.items()):
         for net, (bump_x, bump_y) in bumps.items():
             phase_x = (bump_x - x) % pitch
             phase_y = (bump_y - y) % pitch
@@ -801,17 +861,18 @@ def check_feeds(views):
             for local_x in range(phase_x, width + 1, pitch):
                 for local_y in range(phase_y, height + 1, pitch):
                     seen.append(orient(orientation, (width, height), local_x, local_y))
+            wrong = [point for point in seen if strap_net(point) == other_net(net)]
+            if wrong:
+                faults.append(f"{name} takes {len(wrong)} {net} bumps on M9 straps of {other_net(net)}")
             missing = sorted(set(analysed[net]) - set(seen))
             if missing:
                 faults.append(f"{name} {net} phase {um(phase_x)}, {um(phase_y)}, {len(missing)} of "
                               f"{len(analysed[net])} analysed points not seen")
                 continue
-            straps = [rect[1:] for rect in abstract["pins"][net]["rects"] if rect[0] == "M9"]
-            added = sorted(point for point in set(seen) - set(analysed[net])
-                           if any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in straps))
+            added = sorted(point for point in set(seen) - set(analysed[net]) if strap_net(point) == net)
             extra.setdefault((net, tuple(added)), []).append(name)
     if faults:
-        raise CheckError(f"{len(faults)} rails of copies do not see every analysed feed point: " + "; ".join(faults[:4]))
+        raise CheckError(f"{len(faults)} faults: " + "; ".join(faults[:6]))
     for (net, added), names in sorted(extra.items()):
         if added:
             rows = ", ".join(sorted({um(point[1]) for point in added}, key=float))
@@ -820,7 +881,8 @@ def check_feeds(views):
     counts = ", ".join(f"{len(points)} {net}" for net, points in analysed.items())
     total = sum(len(points) * len(names) for (net, points), names in extra.items())
     more = f", {total} more on straps in all" if total else ""
-    return f"every copy sees the analysed {counts} feed points{more}, bump pitch {um(pitch)} um, phase {phases} um"
+    return (f"every copy sees the analysed {counts} feed points{more}, bump pitch {um(pitch)} um, phase {phases} um, "
+            f"{columns} bump columns on their own net's tracks of the {um(mesh)} um mesh")
 
 
 # Timing
@@ -1343,10 +1405,68 @@ def check_other_names(views):
     return f"parasitics and constraints name {top}"
 
 
+# Insertion delay by port group
+def read_insertion(path, corner):
+    """Return {group: (clock, registers, mean)} of a port-group insertion report, times in ps."""
+    lines = read_text(path).splitlines()
+    if not lines or f" at {corner.upper()}," not in lines[0]:
+        raise CheckError(f"{path}: title is not of {corner.upper()}")
+    columns = ["Group", "Clock", "Registers", "Earliest", "Mean", "Latest"]
+    header = next((index for index, line in enumerate(lines) if line.split() == columns), None)
+    if header is None:
+        raise CheckError(f"{path}: no table header")
+    row = re.compile(r"(\S.*?)\s+(\S+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)")
+    groups = {}
+    for line in lines[header + 1:]:
+        if not line.strip():
+            break
+        match = row.fullmatch(line.strip())
+        if not match:
+            raise CheckError(f"{path}: cannot read '{line}'")
+        groups[match.group(1)] = (match.group(2), int(match.group(3)), float(match.group(5)))
+    missing = [group for group in INSERTION_GROUPS if group not in groups]
+    if missing:
+        raise CheckError(f"{path}: no row of {', '.join(missing)}")
+    return groups
+
+
+def check_insertion(corner):
+    def run(views):
+        top = views.arguments.top
+        reference = INSERTION_REFERENCE[top]
+        window = INSERTION_WINDOWS[corner]
+        own_path = views.path(f"{top}_insertion_{corner}.rpt")
+        slot_path = os.path.join(views.arguments.reference_views, f"{reference}_insertion_{corner}.rpt")
+        print(f"  means of {own_path} against {slot_path}")
+        own = read_insertion(own_path, corner)
+        slot = read_insertion(slot_path, corner)
+
+        # Compare the means, group by group
+        width = max(len(reference), len(top)) + 3
+        print(f"  {'Group':16s} {reference:>{width}s} {top:>{width}s} {'Difference':>11s}")
+        faults = []
+        for group in INSERTION_GROUPS:
+            difference = own[group][2] - slot[group][2]
+            verdict = "within" if abs(difference) <= window else "outside"
+            print(f"  {group:16s} {slot[group][2]:{width - 3}.1f} ps {own[group][2]:{width - 3}.1f} ps "
+                  f"{difference:+8.1f} ps  {verdict} {window:g} ps")
+            for source, label in ((own, top), (slot, reference)):
+                if source[group][0] != "clk" or source[group][1] == 0:
+                    faults.append(f"{group} of {label} is {source[group][1]} registers on {source[group][0]}")
+            if verdict == "outside":
+                faults.append(f"{group} mean {own[group][2]:.1f} ps is {difference:+.1f} ps from {reference}'s "
+                              f"{slot[group][2]:.1f} ps")
+        if faults:
+            raise CheckError(f"{len(faults)} {'fault' if len(faults) == 1 else 'faults'} (window {window:g} ps): "
+                             + "; ".join(faults))
+        return f"every group mean within {window:g} ps of {reference}'s"
+    return run
+
+
 def parts(top):
     corners = MODEL_CORNERS.get(top, CORNERS)
     checks = {"ss": "max", "tt": "max", "ff": "min"}
-    return {
+    level = {
         "placement": [
             ("abstract outline", check_outline),
             ("copy origins", check_copies),
@@ -1370,6 +1490,10 @@ def parts(top):
             ("parasitics and constraints", check_other_names),
         ],
     }
+    if top in INSERTION_REFERENCE:
+        level["insertion"] = [(f"{corner.upper()} insertion against {INSERTION_REFERENCE[top]}", check_insertion(corner))
+                              for corner in INSERTION_WINDOWS]
+    return level
 
 
 # Parts that run once a pitch
@@ -1387,7 +1511,10 @@ def main():
     parser.add_argument("--pitch", help="check the level at this one of its pitches only")
     parser.add_argument("--placement", help="placement file to check instead of the rule")
     parser.add_argument("--chains", help="chain order file instead of the views' own")
-    parser.add_argument("--parts", default="placement,timing,netlist,names")
+    parser.add_argument("--feeds", help="sign-off configuration to read the feed points from instead of the level's own")
+    parser.add_argument("--reference-views", default="build/views",
+                        help="views of the level whose slot this level takes, for the insertion delays")
+    parser.add_argument("--parts", help="parts to check, all of the level's by default")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", 4)))
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
@@ -1419,7 +1546,7 @@ def main():
         cases.append((Views(arguments, pitch, shared, work), "" if first else f" ({pitch[0]} pitch)"))
 
     level_parts = parts(arguments.top)
-    for part in arguments.parts.split(","):
+    for part in (arguments.parts or ",".join(level_parts)).split(","):
         if part not in level_parts:
             print(f"FAIL  {part}: no such part")
             failed += 1

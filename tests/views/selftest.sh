@@ -10,6 +10,7 @@ level=build
 case $top in
     shader_slice_x4) level=build/x4 ;;
     shader_slice_x4_1ghz) level=build/x4_1ghz ;;
+    shader_slice_x4_compact) level=build/x4_compact ;;
 esac
 scratch=${1:-$level/flow/checks/views/selftest}
 views=${VIEW_DIR:-$level/views}
@@ -18,21 +19,23 @@ rm -rf "$scratch"
 mkdir -p "$scratch"
 passed=0
 failed=0
+good=()
 
 # Run the check on the views, then on a bad input, and expect exactly the listed failures
+# Options in good are given to both runs.
 expect_failure() {
     local name=$1 part=$2 wanted=$3 message=$4
     shift 4
     local log=$scratch/$name.log
     echo "selftest: $name"
     if ! python3 tests/views/check_views.py --top "$top" --views "$views" --flow "$flow" --work "$scratch/$name.good" \
-            --parts "$part" > "$log.good" 2>&1; then
+            --parts "$part" "${good[@]}" > "$log.good" 2>&1; then
         echo "FAIL  $name: the views themselves fail the $part part, see $log.good"
         failed=$((failed + 1))
         return
     fi
     if python3 tests/views/check_views.py --top "$top" --views "$views" --flow "$flow" --work "$scratch/$name" \
-            --parts "$part" "$@" > "$log" 2>&1; then
+            --parts "$part" "${good[@]}" "$@" > "$log" 2>&1; then
         echo "FAIL  $name: the check passed, see $log"
         failed=$((failed + 1))
     elif [ "$(grep '^FAIL' "$log" | cut -d: -f1 | sed 's/^FAIL  //' | paste -sd,)" != "$wanted" ]; then
@@ -58,15 +61,18 @@ copy_views() {
 }
 
 # Name a timing item at every pitch of the level
-# The four-lane level and its grade are also placed at the smallest pitch, so
-# a fault of a model shows there too.
+# The four-lane level and its grade are also placed at the smallest pitch, and
+# the compact at the export pitch, so a fault of a model shows there too.
 four_lane=0
-if [ "$top" = shader_slice_x4 ] || [ "$top" = shader_slice_x4_1ghz ]; then
-    four_lane=1
-fi
+compact=0
+second_pitch=
+case $top in
+    shader_slice_x4 | shader_slice_x4_1ghz) four_lane=1 second_pitch=smallest ;;
+    shader_slice_x4_compact) compact=1 second_pitch=export ;;
+esac
 at_every_pitch() {
-    if [ "$four_lane" = 1 ]; then
-        echo "$1,$1 (smallest pitch)"
+    if [ -n "$second_pitch" ]; then
+        echo "$1,$1 ($second_pitch pitch)"
     else
         echo "$1"
     fi
@@ -85,15 +91,52 @@ expect_failure shifted_copy placement "copy origins,M9 supply tracks,M8 supply t
 
 # Move the east half of the four-lane array one grid step west
 # The channel between columns 3 and 4 is then that of the smallest pitch,
-# which holds the pin groups but not the export buses that gather there.
-if [ "$four_lane" = 1 ]; then
-    awk '$1 != "#" && $2 >= 4 { $4 = sprintf("%.3f", $4 - 43.2) } { print }' "$scratch/rule/placement.txt" \
-        > "$scratch/placement_narrow.txt"
+# which holds the pin groups but not the export buses that gather there. The
+# compact is moved from its export pitch, its second.
+if [ "$four_lane" = 1 ] || [ "$compact" = 1 ]; then
+    rule=$scratch/rule/placement.txt
+    items="copy origins,channels"
+    pitch_option=()
+    if [ "$compact" = 1 ]; then
+        rule=$scratch/rule/export_pitch/placement.txt
+        items="copy origins (export pitch),channels (export pitch)"
+        pitch_option=(--pitch export)
+    fi
+    awk '$1 != "#" && $2 >= 4 { $4 = sprintf("%.3f", $4 - 43.2) } { print }' "$rule" > "$scratch/placement_narrow.txt"
     width=$(awk '$1 == "SIZE" { print $2; exit }' "$views/$top.lef")
     channel=$(awk -v width="$width" '$1 == "u_slice_3_0" { west = $4 } $1 == "u_slice_4_0" { east = $4 }
         END { printf "%.3f", east - west - width }' "$scratch/placement_narrow.txt")
-    expect_failure narrow_channel placement "copy origins,channels" \
-        "column channel $channel um wide between u_slice_3_0 and u_slice_4_0" --placement "$scratch/placement_narrow.txt"
+    expect_failure narrow_channel placement "$items" \
+        "column channel $channel um wide between u_slice_3_0 and u_slice_4_0" --placement "$scratch/placement_narrow.txt" \
+        "${pitch_option[@]}"
+fi
+
+# Put the compact's ground feed points on VDD straps
+# First one point, then the whole ground pattern 3.6 um east, where the
+# grade's ground points stand. That pattern lands on the VDD tracks of the
+# array's mesh at a two-lane slot.
+if [ "$compact" = 1 ]; then
+    python3 - "signoff/$top.toml" "$scratch" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+head, tail = text.split("sources.VSS = [", 1)
+block, rest = tail.split("]\n", 1)
+def shift(line):
+    return re.sub(r'\["M9", ([\d.]+),', lambda match: f'["M9", {float(match.group(1)) + 3.6:.1f},', line)
+lines = block.split("\n")
+first = next(index for index, line in enumerate(lines) if "M9" in line)
+one = lines[:first] + [shift(lines[first])] + lines[first + 1:]
+open(f"{sys.argv[2]}/feeds_one_point.toml", "w").write(head + "sources.VSS = [" + "\n".join(one) + "]\n" + rest)
+every = [shift(line) for line in lines]
+open(f"{sys.argv[2]}/feeds_pattern.toml", "w").write(head + "sources.VSS = [" + "\n".join(every) + "]\n" + rest)
+PYTHON
+    expect_failure feed_on_other_strap placement "$(at_every_pitch "feed points")" \
+        "analysed VSS feed points on M9 straps of VDD: 1, the first at 20.400, 6.000 um" \
+        --feeds "$scratch/feeds_one_point.toml"
+    expect_failure feeds_on_other_tracks placement "$(at_every_pitch "feed points")" \
+        "VSS bump columns of the array on VDD tracks of its M9 mesh, the first at x 20.400 um" \
+        --feeds "$scratch/feeds_pattern.toml"
 fi
 
 # Remove the setup arc of one ring input from the SS model
@@ -126,8 +169,12 @@ copy_views "$scratch/views_no_ff"
 rm "$scratch/views_no_ff/${top}_ff.lib"
 expect_failure missing_model timing "$(at_every_pitch "FF model and hold")" "cannot read" --views "$scratch/views_no_ff"
 
-# Leave out the TT model of the grade
-if [ "$top" = shader_slice_x4_1ghz ]; then
+# Leave out the TT model of the grade or the compact
+typical=0
+if [ "$top" = shader_slice_x4_1ghz ] || [ "$compact" = 1 ]; then
+    typical=1
+fi
+if [ "$typical" = 1 ]; then
     copy_views "$scratch/views_no_tt"
     rm "$scratch/views_no_tt/${top}_tt.lib"
     expect_failure missing_typical_model timing "$(at_every_pitch "TT model and setup")" "cannot read" \
@@ -141,24 +188,24 @@ rm "$scratch/views_clock/$top.sdc"
 sed 's/^create_clock -name clk -period [0-9.]*/create_clock -name clk -period 2000.0000/' "$views/$top.sdc" \
     > "$scratch/views_clock/$top.sdc"
 items="SS model and setup"
-if [ "$top" = shader_slice_x4_1ghz ]; then
+if [ "$typical" = 1 ]; then
     items="$items,TT model and setup"
 fi
 items="$items,FF model and hold"
-if [ "$four_lane" = 1 ]; then
-    items="$items,$(echo "$items" | sed 's/\([^,]*\)/\1 (smallest pitch)/g')"
+if [ -n "$second_pitch" ]; then
+    items="$items,$(echo "$items" | sed "s/\([^,]*\)/\1 ($second_pitch pitch)/g")"
 fi
 expect_failure clock_mismatch timing "$items" "in the limits, 2000.0 in the hand-off constraints" --views "$scratch/views_clock"
 
 # Give the views a second top name
 # Each view in turn names another level's top, the four-lane slice's for the
-# grade.
+# grade and the two-lane slice's, whose slot it takes, for the compact.
 other=shader_slice_x4
-if [ "$top" = shader_slice_x4 ]; then
+if [ "$top" = shader_slice_x4 ] || [ "$compact" = 1 ]; then
     other=shader_slice
 fi
 corner=ss
-if [ "$top" = shader_slice_x4_1ghz ]; then
+if [ "$typical" = 1 ]; then
     corner=tt
 fi
 
@@ -188,6 +235,36 @@ layout.cell(sys.argv[3]).name = sys.argv[4]
 layout.write(sys.argv[2])
 PYTHON
 expect_failure renamed_layout names "layout top cell" "top cells $other, not $top alone" --views "$scratch/views_layout"
+
+# Move the compact's west attributes mean out of the window at each corner
+# The reference is the compact's own reports under the two-lane name, so the
+# unchanged views pass. The mean moves 10.5 ps at SS and 6.5 ps at FF, which
+# the SS window would hold, and a reference that is missing fails both corners.
+if [ "$compact" = 1 ]; then
+    mkdir -p "$scratch/reference" "$scratch/no_reference"
+    copy_views "$scratch/views_insertion"
+    for corner in ss ff; do
+        cp "$views/${top}_insertion_$corner.rpt" "$scratch/reference/shader_slice_insertion_$corner.rpt"
+        rm "$scratch/views_insertion/${top}_insertion_$corner.rpt"
+    done
+    python3 - "$views" "$scratch/views_insertion" "$top" <<'PYTHON'
+import sys
+for corner, step in (("ss", 10.5), ("ff", 6.5)):
+    name = f"{sys.argv[3]}_insertion_{corner}.rpt"
+    lines = open(f"{sys.argv[1]}/{name}").read().split("\n")
+    row = next(index for index, line in enumerate(lines) if line.startswith("West attributes "))
+    words = lines[row].split()
+    words[5] = f"{float(words[5]) + step:.1f}"
+    lines[row] = "%-16s %-9s %9s %9s %9s %9s" % (" ".join(words[:2]), *words[2:])
+    open(f"{sys.argv[2]}/{name}", "w").write("\n".join(lines))
+PYTHON
+    good=(--reference-views "$scratch/reference")
+    expect_failure moved_insertion insertion "SS insertion against shader_slice,FF insertion against shader_slice" \
+        "is +6.5 ps from shader_slice's" --views "$scratch/views_insertion"
+    expect_failure missing_reference insertion "SS insertion against shader_slice,FF insertion against shader_slice" \
+        "cannot read $scratch/no_reference/shader_slice_insertion_ss.rpt" --reference-views "$scratch/no_reference"
+    good=()
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
