@@ -83,8 +83,9 @@ Stall report and self-test                pass
 Ring load and self-test                   8,479 against 16,671 ring cycles, pass
 Lost slots, 32 seeds, and self-test       none lost (seeds 8, 10, 11, 18 and 22 read 16.01
                                           to 16.04 cycles a quad with no lost cycle), pass
-Views check and self-test                 not run: the check gained the compact only after
-                                          this pass
+Views check and self-test                 39 passed, 2 failed (the insertion comparison
+                                          above), run on this pass's views once the check
+                                          knew the compact; self-test 15 of 15
 ========================================= =================================================
 
 The port-group insertion delays come from the level's views
@@ -149,5 +150,4 @@ Misses
 
 Every miss stands in ``signoff/pending`` with its figure: the balanced skew
 of the own clock tree check, and the west and east port-group insertion
-delays against the two-lane slot's. The views check of the compact had not
-been run on this pass.
+delays against the two-lane slot's, which the views check also fails on.
