@@ -443,6 +443,23 @@ test-unit:
 bench:
 	tests/run_bench.sh
 
+# Proofs of the 1 GHz grade's multiply-add rows and texture pick
+PROOF_DIR ?= build/proofs
+
+.PHONY: booth-proof booth-proof-selftest texture-pick-bmc texture-pick-bmc-selftest
+
+booth-proof:
+	python3 tests/proofs/booth_proof.py --work $(PROOF_DIR)/booth
+
+booth-proof-selftest:
+	bash tests/proofs/booth_selftest.sh $(PROOF_DIR)/booth_selftest
+
+texture-pick-bmc:
+	bash tests/proofs/texture_pick_bmc.sh $(PROOF_DIR)/texture_pick
+
+texture-pick-bmc-selftest:
+	bash tests/proofs/texture_pick_selftest.sh $(PROOF_DIR)/texture_pick_selftest
+
 # Sign-off runs
 # Each partial run gets a folder of its own, because a run empties its folder.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
@@ -695,6 +712,8 @@ CI_COMMAND_check-floorplan-grade    = $(MAKE) check-floorplan $(CI_GRADE)
 CI_COMMAND_early-grade              = $(MAKE) signoff-early $(CI_GRADE) $(CI_EARLY)
 CI_COMMAND_function-grade           = $(MAKE) signoff-function $(CI_GRADE)
 CI_COMMAND_lost-slots-grade         = $(MAKE) lost-slots $(CI_GRADE)
+CI_COMMAND_booth-proof              = $(MAKE) booth-proof
+CI_COMMAND_booth-proof-selftest     = $(MAKE) booth-proof-selftest
 CI_COMPACT = TOP=shader_slice_x4_compact
 CI_COMMAND_place-compact            = $(MAKE) place $(CI_COMPACT)
 CI_COMMAND_check-floorplan-compact  = $(MAKE) check-floorplan $(CI_COMPACT)
@@ -715,7 +734,7 @@ CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lo
                      place-grade check-floorplan-grade early-grade
 CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
                      lost-slots-selftest function
-CI_QUEUE_function  = function-grade function-x4
+CI_QUEUE_function  = function-grade function-x4 booth-proof booth-proof-selftest
 CI_QUEUE_compact   = place-compact check-floorplan-compact check-floorplan-selftest-compact early-compact \
                      function-compact lost-slots-compact
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
