@@ -85,7 +85,9 @@ proc cell_class {inst} {
   if {[string match clkbuf_port_* $name]} {
     return "clock buffers, port captures"
   }
-  if {[regexp {^(clkbuf|clkload)_} $name]} {
+  # The tree builder names its copies of a buffer that stood on the clock
+  # before the tree (clone_1_clkbuf_gate_leaf_...) after that buffer.
+  if {[regexp {^(clkbuf|clkload|clone_[0-9]+_clkbuf)_} $name]} {
     return "clock buffers"
   }
   if {[regexp {^(rebuffer|split|wire|load_slew)[0-9]+$} $name]} {

@@ -94,6 +94,53 @@ foreach gate [$block getInsts] {
 puts "cts: $moved clock gates placed by their sinks, $clones split in two"
 detailed_placement
 
+# Buffer the registers of each clock gate
+# The registers of each gated net get one buffer in their middle.
+proc buffer_gated_registers {buffer_prefix net_prefix} {
+  set buffered 0
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$gated getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell $::gate_leaf_buffer -load_pins $loads \
+      -location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]] \
+      -buffer_name ${buffer_prefix}_$buffered -net_name ${net_prefix}_$buffered
+    incr buffered
+  }
+  return $buffered
+}
+
+# Give every clock gate its leaf buffer before the tree
+# Where a gate's registers fit one cluster, the tree builder drives them
+# from the gate and balances them there, and the buffer added below the gate
+# afterwards makes them one buffer late. A level that sets
+# gate_leaves_before_tree buffers every gated net first, so that the builder
+# balances the gated branches with their buffer.
+if {$gate_leaves_before_tree} {
+  puts "cts: [buffer_gated_registers clkbuf_gate_leaf clknet_gate_leaf] gated nets buffered before the tree"
+  detailed_placement
+}
+
 # Build the tree
 # Clock gates are not copied, so that every wave slot and lane keeps its own
 # gate beside its registers.
@@ -204,38 +251,7 @@ dict for {memory pins} $memories {
 # Buffer the gated nets that the tree left bare
 # The tree builder leaves some nets behind clock gates with no buffer, and
 # sign-off counts a register hung straight on a gate as a clock with no tree.
-# The registers of each such net get one buffer in their middle.
-set bare 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$gated getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      lappend loads [sta::db_to_sta_pin $iterm]
-      set box [[$iterm getInst] getBBox]
-      set sum_x [expr {$sum_x + [$box xCenter]}]
-      set sum_y [expr {$sum_y + [$box yCenter]}]
-    }
-  }
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set count [llength $loads]
-  insert_buffer -buffer_cell $gate_leaf_buffer -load_pins $loads \
-    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-    -buffer_name clkbuf_gate_$bare -net_name clknet_gate_$bare
-  incr bare
-}
-puts "cts: $bare bare gated nets buffered"
+puts "cts: [buffer_gated_registers clkbuf_gate clknet_gate] bare gated nets buffered"
 
 # Build the leaves in RVT
 # The buffers that drive registers are most of the tree's leakage in LVT,

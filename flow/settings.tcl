@@ -150,6 +150,7 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 set gate_leaf_buffer    BUFx6f_ASAP7_75t_L
 set gate_clone_spread   60
 set gate_clone_least    16
+set gate_leaves_before_tree 0
 set clock_max_latency   350
 
 # Skew limits of the clock tree check

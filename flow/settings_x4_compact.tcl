@@ -31,3 +31,18 @@ set place_buffers_at_pins {*}
 # on the four-row stacks from the M5 straps to the M8 mesh, in the scalar unit
 # and beside the staging memory's pins. Two-row stacks leave M6 those tracks.
 set stack_rows 2
+
+# Clock tree
+# Every gated net gets its leaf buffer before the tree is built. Added after
+# the tree, that buffer made the registers of the 164 gates that the builder
+# drives directly 22 ps late, which gave 57.7 ps of balanced skew and put the
+# north group, with 157 such registers, 18 ps above the west one at SS. With
+# the buffers in place first, the balanced skew is 28.6 ps and the three
+# groups lie within 9 ps of each other.
+set gate_leaves_before_tree 1
+
+# The input captures' leaf buffers are RVT, as the other leaves of the tree
+# are. In LVT the west captures arrived 7 ps before the registers' mean at SS
+# and with it at FF, and the west group, which is all captures, read 9.3 ps
+# under the two-lane slot's mean at SS.
+set port_clock_buffers {8 BUFx4_ASAP7_75t_R 16 BUFx6f_ASAP7_75t_R 32 BUFx8_ASAP7_75t_R 64 BUFx12_ASAP7_75t_R}
