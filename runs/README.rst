@@ -68,6 +68,12 @@ Release 2.1, x4 ECO 1   4       signoff +83   0     +10  3        0    11628    
 1 GHz first pass        4       signoff +70   0     +9   8        0    12022    92644f3 `x4_1ghz_first_pass.rst`_
 1 GHz placement trials  4       grt     +65   0     +10  5 to 8                 1570498 `release_3_0.rst`_
 Release 3.0, 1 GHz      4       signoff +70   0     +9   8        0    12022    e9bec9a `release_3_0.rst`_
+Compact, first route    4       grt     +62   0     +9   2                      f1227f3 `x4_compact_feasibility.rst`_
+Compact, buffers, stack 4       grt     +62   0     +9   0                      3fef27d `x4_compact_feasibility.rst`_
+Compact grid estimate   4       ir                                              3fef27d `x4_compact_grid.rst`_
+Compact first pass      4       signoff +81   0     +10  0        0    11485    3fef27d `x4_compact_first_pass.rst`_
+1 GHz congestion try    4       final   +67   0     +11  0        0             3fef27d `x4_1ghz_congestion.rst`_
+Compact tree plan       4       final   +72   0     +10  0        0    11275    7008b3c `x4_compact_clock_tree.rst`_
 ======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -93,6 +99,14 @@ gives the range of four placements tried against the first global route's
 overflow, with the slack of the first; they ran with a placement option in a
 scratch copy of 1570498 that was not committed. The release 3.0 run rebuilt the four
 released configurations with release 2.1's final DEFs, so their rows stand.
+The rows named Compact are ``shader_slice_x4_compact``, the four-lane slice in
+the two-lane outline. Its feasibility rows are the first global route of the
+first placement and of the adopted one; the other attempts are in the
+record. The grid estimate ran the sign-off's power and IR checks on routed
+builds of the adopted placement. The 1 GHz congestion try gave the grade the
+compact's two fixes in a scratch copy of 3fef27d; it was not adopted, because
+its own clock tree check failed, and the grade's layout stays release 3.0's.
+The grade's Booth and texture pick proofs are in `x4_1ghz_proofs.rst`_.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
@@ -117,3 +131,9 @@ released configurations with release 2.1's final DEFs, so their rows stand.
 .. _x4_1ghz_grid.rst: x4_1ghz_grid.rst
 .. _x4_1ghz_first_pass.rst: x4_1ghz_first_pass.rst
 .. _release_3_0.rst: release_3_0.rst
+.. _x4_compact_feasibility.rst: x4_compact_feasibility.rst
+.. _x4_compact_grid.rst: x4_compact_grid.rst
+.. _x4_compact_first_pass.rst: x4_compact_first_pass.rst
+.. _x4_compact_clock_tree.rst: x4_compact_clock_tree.rst
+.. _x4_1ghz_congestion.rst: x4_1ghz_congestion.rst
+.. _x4_1ghz_proofs.rst: x4_1ghz_proofs.rst
