@@ -1298,6 +1298,12 @@ two-lane slice's port-group mean insertion delays, so the compact's means must
 lie within 10 ps of 296.8, 296.3 and 294.1 ps at SS (north, west, east) and
 within 6 ps of 168.8, 167.2 and 165.8 ps at FF.
 
+The compact meets them with two changes to the four-lane tree. Every gated net
+gets its leaf buffer before the tree is built, so that the tree builder
+balances the gated branches with that buffer in place, and the leaf buffers of
+the early input captures are RVT like the other leaves. ``runs/x4_compact_clock_tree.rst``
+gives the cause and the figures.
+
 Size and power
 ~~~~~~~~~~~~~~
 
