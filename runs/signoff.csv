@@ -73,20 +73,20 @@ shader_slice_x4_compact,bench_cycles_per_quad,15.81
 shader_slice_x4_compact,bench_dependent_issue_cycles,7
 shader_slice_x4_compact,bench_lanes,4
 shader_slice_x4_compact,bench_ring_stage_cycles,1
-shader_slice_x4_compact,cell_area_um2,11485.4
+shader_slice_x4_compact,cell_area_um2,11290.8
 shader_slice_x4_compact,core_area_um2,22143.4
 shader_slice_x4_compact,cycles_per_quad_at_4_lanes,15.81
 shader_slice_x4_compact,die_area_um2,23474.2
 shader_slice_x4_compact,excepted_endpoints,192
 shader_slice_x4_compact,exceptions,7
-shader_slice_x4_compact,hold_slack_ns,0.010439
+shader_slice_x4_compact,hold_slack_ns,0.010317
 shader_slice_x4_compact,max_delays_ns,1.25
 shader_slice_x4_compact,period_ns,1.25
-shader_slice_x4_compact,power_mw,75.9927
-shader_slice_x4_compact,setup_slack_ns,0.080593
+shader_slice_x4_compact,power_mw,75.1382
+shader_slice_x4_compact,setup_slack_ns,0.087328
 shader_slice_x4_compact,synth_cells,55420
 shader_slice_x4_compact,timed_endpoints,90094
-shader_slice_x4_compact,wire_length_um,523542
+shader_slice_x4_compact,wire_length_um,521990
 shader_slice_x4_eco1,bench_cycles_per_quad,15.81
 shader_slice_x4_eco1,bench_dependent_issue_cycles,7
 shader_slice_x4_eco1,bench_lanes,4

@@ -105,10 +105,42 @@ one 5 ps over it at FF, near the top of the band at both corners. A BUFx8 root
 moved the groups by less than 2 ps, and a BUFx4 root pushed the insertion
 delay over 350 ps.
 
+Sign-off of the planned tree
+----------------------------
+
+The same layout was built in the project's build folder from commit 7008b3c
+(final DEF SHA-256 ``81d1ec32...cf``, equal to the trial's) and signed off
+with ``make signoff TOP=shader_slice_x4_compact SIGNOFF_ARGS=--record``::
+
+  SIGNOFF PASS shader_slice_x4_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS reads +87.3 ps, hold +31.3 ps at SS and +10.3 ps at FF, power on
+the workload 75.14 mW with 1.3135 mW of leakage (the four-lane ECO 1 layout
+76.47 and 1.3144 mW), and the drop 2.03% and 2.38%. Every own check and
+self-test passed, the clock tree check and the views check with its
+insertion comparison among them (41 of 41). The run rewrote the compact's
+rows in ``runs/signoff.csv``.
+
+Buffering the gated nets before the tree also recovers area. The clock gates
+no longer drive their registers directly, so repair leaves them small, and
+the chains reordered by leaf need fewer hop buffers:
+
+============================== ============ ============ ============
+Class (um2)                    First pass   Planned tree Four-lane
+                                                         ECO 1
+============================== ============ ============ ============
+Clock gates                    327.2        200.1        306.0
+Clock buffers                  301.9        225.0        416.1
+Hold buffers, scan hop         85.4         52.9         76.9
+Hold buffers, functional       131.2        162.5        143.2
+Port hold and delay cells      31.9         37.8         27.3
+Standard cells                 11,591.4     11,396.8     11,741.9
+Utilization, final             65.2%        64.3%        59.4%
+============================== ============ ============ ============
+
 Not run
 -------
 
-The sign-off command was not run on this layout. The figures above come from
-the flow's own reports, and those that involve the memories rest on their
-typical-only Liberty and are estimates. Only one placement was run, so how
-far the group means move between placements was not measured.
+Only one placement was run, so how far the group means move between
+placements was not measured. The figures that involve the memories rest on
+their typical-only Liberty and are estimates.
