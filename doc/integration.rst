@@ -587,42 +587,35 @@ tree to the copies' ``clk`` pins, and clock each neighbour at the copy's
 that it faces. The compact writes these delays into
 ``shader_slice_x4_compact_insertion_ss.rpt`` and
 ``shader_slice_x4_compact_insertion_ff.rpt``. The figures below are those of
-the current build's views in ``build/x4_compact/views`` (the layout made with
-the flow settings of commit 3fef27d, not yet signed off). The views of the
-release run replace them.
+the signed-off layout of commit 7008b3c, which the release 4.0 run rebuilt.
 
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     235.4     295.0   312.6   134.5     166.7   177.1
-West attributes   clk       153     226.5     276.8   281.4   129.7     157.7   161.6
-East export       clk       287     237.0     282.5   306.8   135.7     161.1   176.2
-Ring              ring_clk  90      115.7     138.1   139.7   64.9      76.8    77.5
+North texture     clk       349     248.3     298.8   322.4   141.6     167.9   178.8
+West attributes   clk       153     247.9     296.0   304.3   142.3     168.6   173.1
+East export       clk       287     244.4     293.1   302.5   140.2     166.6   170.8
+Ring              ring_clk  90      109.0     135.0   139.1   62.7      75.7    77.3
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.
 
 A two-lane slot clocks its neighbours at the two-lane means. The compact's
-tree is planned to those means within 10 ps at SS and 6 ps at FF, and the
-current build meets that for the north group only:
+tree is planned to those means, within 10 ps at SS and 6 ps at FF, and meets
+them for every group, so a slot can keep its neighbours' clocks:
 
 ================= ============ ============== ============ ==============
 Group             Two-lane SS  Compact SS     Two-lane FF  Compact FF
                   mean         mean           mean         mean
 ================= ============ ============== ============ ==============
-North texture     296.8        295.0 (-1.8)   168.8        166.7 (-2.1)
-West attributes   296.3        276.8 (-19.5)  167.2        157.7 (-9.5)
-East export       294.1        282.5 (-11.6)  165.8        161.1 (-4.7)
+North texture     296.8        298.8 (+2.0)   168.8        167.9 (-0.9)
+West attributes   296.3        296.0 (-0.3)   167.2        168.6 (+1.4)
+East export       294.1        293.1 (-1.0)   165.8        166.6 (+0.8)
 ================= ============ ============== ============ ==============
 
-Where a neighbour stays at the two-lane mean, the compact's registers of that
-group are clocked earlier by the difference. The group's inputs then lose it
-from their budget, and the neighbour's captures of its outputs lose it from
-their hold margin. With the figures of the current build the compact is
-therefore not a clock drop-in. A slot that takes it must clock its attribute
-source and its render back end at the compact's means. The texture unit can
-stay at the two-lane mean, and the ring group is within 2 ps of the two-lane
-slice's at both corners.
+The views check compares these reports with the two-lane slice's and fails
+outside the windows. The ring group is within 2 ps of the two-lane slice's at
+both corners.
 
 Four-lane conditions on the slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,6 +738,15 @@ FF hold      32.7         37.7         129.7 vertical, 165.3
                                        horizontal at the smallest
                                        pitch
 ============ ============ ============ =============================
+
+``make check-views TOP=shader_slice_x4_compact`` checks the compact at the
+two-lane pitches, 216.0 um and 259.2 um by 172.8 um, with its TT model and the
+one-name check. It also fails on a feed point that lands on a strap of the
+other net, in a copy or in the array's mesh, and compares the compact's
+port-group insertion reports with the two-lane slice's in ``build/views``
+(within 10 ps at SS and 6 ps at FF). On the views of the signed-off layout of
+commit 7008b3c it passed 41 items, with 154 ps of setup slack or more on the
+export and texture groups at SS and 46 ps of hold or more at FF.
 
 Its self-test also expects the check to fail on a LEF, netlist, TT model and
 GDS each renamed to another level's name, on a missing TT model and on a
