@@ -16,6 +16,10 @@ found in the plan of the 1 GHz grade ``shader_slice_x4_1ghz``; their tests
 ran in the grade's freeze trial, its first full pass and the release 3.0 run
 (``runs/x4_1ghz_trial.rst``, ``runs/x4_1ghz_first_pass.rst`` and
 ``runs/release_3_0.rst``).
+Rows C1 to C4 are the faults found in the plan of the compact
+``shader_slice_x4_compact``, the four-lane slice in the two-lane outline;
+their tests ran on its closure build at 7008b3c and in the release 4.0 run
+(``runs/x4_compact_clock_tree.rst`` and ``runs/release_4_0.rst``).
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their ``+test=``
@@ -480,3 +484,59 @@ in which all four configurations were signed off.
        grade section; sign-off setup at SS; the multiply-add unit test at both
        settings
      - passed, grade, freeze trial, first full pass and release 3.0 run
+   * - C1
+     - The grade's 21.6 um feed pattern puts its ground points at
+       x = 20.4 + 21.6a um, on the two-lane mesh's VDD straps, so an array
+       grid drawn to it joins the rails at a two-lane slot, and the two-lane
+       points alone give the compact about 3.5% of ground drop.
+     - high
+     - The compact's own pattern on the two-lane tracks, VDD at
+       x = 9.6 + 21.6a um and VSS at x = 16.8 + 21.6a um, which keeps the
+       two-lane points; its drop is analysed with exactly those points, and
+       the integration notes state them.
+     - Sign-off ``ir`` with those sources; ``make check-views
+       TOP=shader_slice_x4_compact``, which fails on a feed point on a strap
+       of the other net, and its self-test with such a point
+     - passed, compact, closure build (2.03% and 2.38%; at the two-lane
+       points alone ground reads 3.49%, ``runs/x4_compact_grid.rst``)
+   * - C2
+     - The frozen four-lane netlist fills 59.8% of the two-lane core at the
+       floorplan, where the outline was fixed at 54%, and nothing inserted
+       later can lower that, so the outline's feasibility rests on routing.
+     - high
+     - The start at about 60% is the compact's stated choice. The netlist was
+       taken to the first global route in the outline before any other work,
+       and congestion was fixed at its cause (port buffers at their pins,
+       two-row stacks).
+     - ``runs/x4_compact_feasibility.rst``; the first global route's overflow
+       in every run; sign-off ``routing``; the floorplan check's utilization
+       target of 60% for the compact
+     - passed, compact, closure build (59.5% at the floorplan, no track over
+       the reserve, 0 router violations)
+   * - C3
+     - A two-lane slot's texture unit is held to about 236 cycles of latency,
+       where the four-lane rate needs about 108, so the compact does not give
+       twice the rate at any two-lane slot.
+     - medium
+     - The integration notes state the four-lane latency bound and the doubled
+       request, texel and export rates as conditions on a slot that takes the
+       compact, and give its rate at 236 cycles from the project's own run.
+     - ``make slot-rate TOP=shader_slice_x4_compact`` and its self-test; the
+       integration notes
+     - passed, compact: 34.1 cycles a quad at 236 cycles against the two-lane
+       slice's 37.3, and 16 held only up to about 64 cycles of latency, so
+       the plan's four-lane bound of 108 cycles is optimistic (18.9 there)
+   * - C4
+     - A slot clocks its neighbours at the two-lane slice's port-group means.
+       A four-lane tree reads 10 to 20 ps later at SS, which sign-off cannot
+       see, since every port budget counts from the slice's own mean.
+     - high
+     - The compact's tree is planned to the two-lane means, within 10 ps at
+       SS and 6 ps at FF: every gated net gets its leaf buffer before the tree
+       is built, and the early captures' leaf buffers are RVT.
+     - ``make check-views TOP=shader_slice_x4_compact``, which compares the
+       compact's insertion reports with the two-lane slice's, and its
+       self-test with a group moved out of the window
+     - passed, compact, closure build (largest difference 2.0 ps at SS and
+       1.4 ps at FF); the first full pass missed it by 19.5 ps on the west
+       group
