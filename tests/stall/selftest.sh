@@ -57,8 +57,12 @@ expect_failure ready_port 1 "ready port tex_req_rdy matches nothing" STALL_READY
 expect_failure unreached_gates 18 "no copy reaches" STALL_COPY_PATTERN="*ready_port*"
 
 # Ask for gate-free ready ports and take ring_in_valid for one
-# The ring node's clock gate takes its enable from that pin.
-expect_failure gated_ready 1 "ring_in_valid drives the clock gate enable" \
+# ECO 1's ring node takes its clock gate's enable from that pin, and at the
+# levels whose queues keep their output gates exp_ready reaches gate enables
+# too, so the case looks for any ready port at a gate enable. The base ring
+# node has no such gate, and a case that named ring_in_valid failed there for
+# another reason.
+expect_failure gated_ready 1 "drives the clock gate enable" \
     STALL_READY_PORTS="exp_ready tex_req_ready ring_in_valid" STALL_READY_GATE_FREE=1
 
 echo "$passed passed, $failed failed"
