@@ -74,6 +74,8 @@ Compact grid estimate   4       ir                                              
 Compact first pass      4       signoff +81   0     +10  0        0    11485    3fef27d `x4_compact_first_pass.rst`_
 1 GHz congestion try    4       final   +67   0     +11  0        0             3fef27d `x4_1ghz_congestion.rst`_
 Compact tree plan       4       final   +72   0     +10  0        0    11275    7008b3c `x4_compact_clock_tree.rst`_
+Compact tree, signoff   4       signoff +87   0     +10  0        0    11291    7008b3c `x4_compact_clock_tree.rst`_
+Release 4.0, compact    4       signoff +87   0     +10  0        0    11291    4a49fa0 `release_4_0.rst`_
 ======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -107,6 +109,9 @@ builds of the adopted placement. The 1 GHz congestion try gave the grade the
 compact's two fixes in a scratch copy of 3fef27d; it was not adopted, because
 its own clock tree check failed, and the grade's layout stays release 3.0's.
 The grade's Booth and texture pick proofs are in `x4_1ghz_proofs.rst`_.
+The release 4.0 run rebuilt the five released configurations with release
+3.0's final DEFs and signed the bases and ECO 1 databases off again with
+equal figures, so their rows stand.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
@@ -137,3 +142,4 @@ The grade's Booth and texture pick proofs are in `x4_1ghz_proofs.rst`_.
 .. _x4_compact_clock_tree.rst: x4_compact_clock_tree.rst
 .. _x4_1ghz_congestion.rst: x4_1ghz_congestion.rst
 .. _x4_1ghz_proofs.rst: x4_1ghz_proofs.rst
+.. _release_4_0.rst: release_4_0.rst
