@@ -2,6 +2,7 @@
 module attribute_loader (
     input  logic         clk,
     input  logic         reset,
+    input  logic         config_running,
 
     input  logic         attr_valid,
     output logic         attr_ready,
@@ -216,13 +217,15 @@ module attribute_loader (
 
     // Compute ready for the next cycle
     // A beat taken in the coming cycle spends a cycle in the port register.
-    // Ready counts it whenever ready is high now.
+    // Ready counts it whenever ready is high now. Ready stays low until the
+    // configuration side has been reset after the core reset, so that no wave
+    // starts on the program start and constants from before it.
     always_ff @(posedge clk) begin
         if (reset) begin
             attr_ready <= 1'b0;
             ready_last <= 1'b0;
         end else begin
-            attr_ready <= ((count_next + {1'b0, attr_ready}) <= 2'd1) && (in_wave_next || free_any_next);
+            attr_ready <= config_running && ((count_next + {1'b0, attr_ready}) <= 2'd1) && (in_wave_next || free_any_next);
             ready_last <= attr_ready;
         end
     end

@@ -62,6 +62,7 @@ module shader_slice #(
     logic [31:0]                  ring_write_data;
     logic                         accept_allowed;
     logic                         config_reset;
+    logic                         config_running;
     logic                         ring_reset_seen;
     logic                         config_write_valid;
     logic [8:0]                   config_write_address;
@@ -178,6 +179,7 @@ module shader_slice #(
         .clk                  (clk),
         .core_reset           (core_reset),
         .config_reset         (config_reset),
+        .config_running       (config_running),
         .config_write_valid   (config_write_valid),
         .config_write_address (config_write_address),
         .config_write_data    (config_write_data),
@@ -391,6 +393,7 @@ module shader_slice #(
     attribute_loader u_loader (
         .clk            (clk),
         .reset          (core_reset),
+        .config_running (config_running),
         .attr_valid     (attr_valid),
         .attr_ready     (attr_ready),
         .attr_data      (attr_data),

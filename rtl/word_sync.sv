@@ -10,6 +10,7 @@ module word_sync (
     input  logic        clk,
     input  logic        core_reset,
     output logic        config_reset,
+    output logic        config_running,
     output logic        config_write_valid,
     output logic [8:0]  config_write_address,
     output logic [31:0] config_write_data,
@@ -195,6 +196,13 @@ module word_sync (
             config_reset <= (next_state == RESET);
         end
     end
+
+    // Let the core run on the configuration
+    // After each core reset the machine reaches RUN only through RESET, so
+    // nothing that reads the configuration runs before it has been cleared.
+    // At power-up that waits for ring_clk, unless both resets were seen
+    // together.
+    assign config_running = (state == RUN);
 
     // Carry the ring reset into clk
     // A ring reset must drop the held even half, which lives in the core.

@@ -55,6 +55,7 @@ module config_path_tb;
     logic [31:0]  write_data;
 
     logic         config_reset;
+    logic         config_running;
     logic         config_write_valid;
     logic [8:0]   config_write_address;
     logic [31:0]  config_write_data;
@@ -108,6 +109,7 @@ module config_path_tb;
         .clk                  (clk),
         .core_reset           (core_reset),
         .config_reset         (config_reset),
+        .config_running       (config_running),
         .config_write_valid   (config_write_valid),
         .config_write_address (config_write_address),
         .config_write_data    (config_write_data),
@@ -324,10 +326,22 @@ module config_path_tb;
     logic [63:0]  model_program_data;
 
     // Core monitor
+    bit configuration_cleared = 1'b0;
+
     always @(posedge clk) begin
+        if (config_reset)
+            configuration_cleared = 1'b1;
+        else if (core_reset)
+            configuration_cleared = 1'b0;
         if (checking) begin
-            if ($isunknown({config_reset, config_write_valid, program_write_valid, u_word_sync.state}))
+            if ($isunknown({config_reset, config_running, config_write_valid, program_write_valid, u_word_sync.state}))
                 fail("unknown core control");
+
+            // The core runs on the configuration only once it was cleared
+            // In the first cycle of a core reset the state is still RUN, but
+            // the reset holds the loader then.
+            if (config_running && !core_reset && !configuration_cleared)
+                fail("config_running is high before the configuration side was reset");
 
             // Check delivered words
             if (config_write_valid) begin
