@@ -278,7 +278,7 @@ xcheck-selftest:
 # the two-lane slice whose slot the compact takes. Each run keeps its log and
 # exit status, and the reader judges both.
 SLOT_RATE_DIR       ?= $(CHECK_DIR)/slot_rate
-SLOT_RATE_LATENCIES ?= 64 88 108 128 180 200 216 236
+SLOT_RATE_LATENCIES ?= 32 48 64 80 96 108 128 144 160 180 200 236
 SLOT_RATE_SEEDS     ?= 1 2 3 4
 SLOT_RATE_THREADS   ?= 2
 SLOT_RATE_RUN        = timeout 300 $(SIM) --threads $(SLOT_RATE_THREADS) --seed 1 +test=workload $(MACRO_MODELS) \
