@@ -480,7 +480,7 @@ signoff-early: $(EARLY_INPUT)
 # Run the project's own checks, which the sign-off command does not make
 # The four-lane slice and the levels over it add the lost issue slots of the
 # workload.
-LEVEL_CHECKS = check-views check-views-selftest
+LEVEL_CHECKS = check-views check-views-selftest core-reset-wave core-reset-wave-selftest
 ifneq ($(filter shader_slice_x4 $(DERIVED_LEVELS),$(TOP)),)
 LEVEL_CHECKS += lost-slots lost-slots-selftest
 endif
@@ -507,6 +507,39 @@ lost-slots:
 
 lost-slots-selftest:
 	$(LOST_SLOTS) --selftest $(LOST_SLOTS_DIR)/lost_slots_selftest
+
+# Reset and ring write timing
+# The bench's core_reset and ring_reset runs, with a monitor bound in that
+# counts the edges from each reset pin and each accepted ring write, on the
+# base RTL and on ECO 1's copy.
+.PHONY: reset-figures
+
+reset-figures:
+	$(MAKE) eco-source ECO=eco1
+	bash tests/resets/run_figures.sh $(CHECK_DIR)/reset_figures
+
+# Core reset and the first wave after it
+# Waves offered at the first cycle that attr_ready allows after core resets of
+# 1 to 60 cycles, with and without a ring write in flight, at ring clocks 2, 4
+# and 16 times slower than clk, and at power-up with ring_clk started late.
+# The self-test takes the repair out of a copy of the RTL and must fail.
+CORE_RESET_WAVE_DIR ?= build/core_reset_wave/$(TOP)$(if $(ECO),_$(ECO))
+CORE_RESET_WAVE      = bash tests/core_reset_wave/run.sh --level $(TOP) $(if $(ECO),--eco1)
+
+.PHONY: core-reset-wave core-reset-wave-selftest
+
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
+core-reset-wave core-reset-wave-selftest: $(LEVEL_BENCH)
+endif
+ifneq ($(ECO),)
+core-reset-wave core-reset-wave-selftest: $(ECO_COPY)
+endif
+
+core-reset-wave:
+	$(CORE_RESET_WAVE) $(CORE_RESET_WAVE_DIR)
+
+core-reset-wave-selftest:
+	$(CORE_RESET_WAVE) --selftest $(CORE_RESET_WAVE_DIR)_selftest
 
 # Program load over 32 ring stages
 # Each run loads 256 words into every stage and holds the load to
@@ -608,6 +641,7 @@ signoff: flow eco1-synth
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 	  CHECK_DIR=$(BASE_SCAN_DIR) || status=1; \
 	$(MAKE) eco-reset-sim eco-reset-sim-selftest ECO=eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/6_final.v || status=1; \
+	$(MAKE) core-reset-wave ECO=eco1 || status=1; \
 	exit $$status
 endif
 
@@ -721,6 +755,13 @@ CI_COMMAND_check-floorplan-selftest-compact = $(MAKE) check-floorplan-selftest $
 CI_COMMAND_early-compact            = $(MAKE) signoff-early $(CI_COMPACT) $(CI_EARLY)
 CI_COMMAND_function-compact         = $(MAKE) signoff-function $(CI_COMPACT)
 CI_COMMAND_lost-slots-compact       = $(MAKE) lost-slots $(CI_COMPACT)
+CI_COMMAND_core-reset-wave          = $(MAKE) core-reset-wave
+CI_COMMAND_core-reset-wave-selftest = $(MAKE) core-reset-wave-selftest
+CI_COMMAND_core-reset-wave-x4       = $(MAKE) core-reset-wave TOP=shader_slice_x4
+CI_COMMAND_core-reset-wave-eco1     = $(MAKE) core-reset-wave $(CI_ECO1)
+CI_COMMAND_core-reset-wave-x4-eco1  = $(MAKE) core-reset-wave $(CI_ECO1) TOP=shader_slice_x4
+CI_COMMAND_core-reset-wave-grade    = $(MAKE) core-reset-wave $(CI_GRADE)
+CI_COMMAND_core-reset-wave-compact  = $(MAKE) core-reset-wave $(CI_COMPACT)
 
 # Queues of steps
 # The steps of a queue run one after the other, and the queues side by side,
@@ -734,9 +775,11 @@ CI_QUEUE_eco1      = eco1-source function-x4-eco1 synth-x4-eco1 early-x4-eco1 lo
                      place-grade check-floorplan-grade early-grade
 CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest equiv early function-eco1 \
                      lost-slots-selftest function
-CI_QUEUE_function  = function-grade function-x4 booth-proof booth-proof-selftest
+CI_QUEUE_function  = function-grade function-x4 booth-proof booth-proof-selftest core-reset-wave \
+                     core-reset-wave-selftest core-reset-wave-x4 core-reset-wave-eco1 core-reset-wave-x4-eco1 \
+                     core-reset-wave-grade
 CI_QUEUE_compact   = place-compact check-floorplan-compact check-floorplan-selftest-compact early-compact \
-                     function-compact lost-slots-compact
+                     function-compact lost-slots-compact core-reset-wave-compact
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
 
 # Order the steps of each queue
