@@ -117,8 +117,11 @@ in which all four configurations were signed off.
        the core reset. The Shader slice interface states that no texel for a
        request made before a core reset may arrive after it.
      - ``+test=core_reset``, in mid-traffic with the bench models reset with
-       the core and an access in the first cycle after reset
-     - passed, both levels
+       the core; ``make core-reset-wave``, with a whole wave offered in the
+       first cycle that ``attr_ready`` allows after core resets of 1 to 60
+       cycles and at power-up
+     - passed, both levels; ``make core-reset-wave`` passed at every level
+       at 3f93922
    * - R8
      - The core commits an odd half and raises its acknowledge, and a core
        reset clears the acknowledge before the ring side sees it. The request
@@ -212,9 +215,13 @@ in which all four configurations were signed off.
      - high
      - The configuration side is reset only after a quiesce handshake with
        the ring side, which first stops accepting and drains its transfer.
-       Short core resets are latched until the handshake completes.
-     - ``+test=core_reset``
-     - passed, both levels
+       Short core resets are latched until the handshake completes, and
+       ``attr_ready`` stays low until then.
+     - ``+test=core_reset``; ``make core-reset-wave``, which checks that the
+       first wave after each core reset runs at program start 0 with zero
+       constants
+     - passed, both levels; ``make core-reset-wave`` passed at every level
+       at 3f93922
    * - S3
      - The core's request synchronizer leaves a core reset at 0 while the
        detector leaves it as "request already taken". A request still high
@@ -317,14 +324,15 @@ in which all four configurations were signed off.
      - passed, four-lane record run at cb85ce5 (53.9% at the floorplan on
        the outline fixed at the freeze)
    * - X3
-     - With two FETCHes a wave and a texture latency of 200 cycles, the 16
-       quad slots keep four FETCHes in flight for L + T = 220 cycles, so a
-       wave takes 110 cycles (27.5 a quad) at four lanes. The latency hidden
-       at the full rate halves to about 108 cycles.
+     - With two FETCHes a wave, the 16 quad slots keep only four FETCHes in
+       flight, and at four lanes FETCHes issue twice as often, so the
+       texture latency hidden at the full rate falls to less than half the
+       two-lane figure, and the rate falls beyond it.
      - medium
-     - The ports and the staging memory are fixed, so the interface states
-       the bound as a condition on the texture unit, with the rate beyond
-       it.
+     - The ports and the staging memory are fixed, so the specification
+       gives the latency and the rates beyond it as measured on the
+       workload, and the interface states them as a condition on the texture
+       unit.
      - Four-lane bench, ``+test=latency`` with a latency of 200 cycles,
        which records the rate and ends without a deadlock
      - passed, four-lane record run at cb85ce5 (28.63 cycles a quad at a
@@ -514,13 +522,14 @@ in which all four configurations were signed off.
      - passed, compact, closure build (59.5% at the floorplan, no track over
        the reserve, 0 router violations)
    * - C3
-     - A two-lane slot's texture unit is held to about 236 cycles of latency,
-       where the four-lane rate needs about 108, so the compact does not give
-       twice the rate at any two-lane slot.
+     - A two-lane slot's texture unit is held only to the two-lane latency for
+       the full rate, which is far longer than the four-lane one, so the
+       compact does not give twice the rate at any two-lane slot.
      - medium
      - The integration notes state the four-lane latency bound and the doubled
        request, texel and export rates as conditions on a slot that takes the
-       compact, and give its rate at 236 cycles from the project's own run.
+       compact, and give its rate at a two-lane slot's latency from the
+       project's own run.
      - ``make slot-rate TOP=shader_slice_x4_compact`` and its self-test; the
        integration notes
      - passed, compact: 34.1 cycles a quad at 236 cycles against the two-lane

@@ -256,12 +256,12 @@ order, or bring each copy's chains to the array's scan controller. Keep chain
 open. Distribute it as a tree that reaches every copy within 5 ns of the
 shift clock edge.
 
-``rst_n`` (south edge) and ``ring_rst_n`` (west edge) are asynchronous at the
-pins. Each feeds only the two-flop synchronizer of its own domain, so you can
+``rst_n`` (south edge) and ``ring_rst_n`` (west edge) may change at any time.
+Each feeds only the two-flop synchronizer of its own domain, so you can
 distribute them as plain nets or trees without balancing. The slice times them
-to their synchronizers within 1.25 ns of the pin. The core reset must stay low
-for the time that the specification's Resets section gives, and ``ring_clk``
-must run for a core reset to complete. The attribute source, the texture unit
+to their synchronizers within 1.25 ns of the pin. Each reset must stay low
+across a rising edge of its own clock, and ``ring_clk`` must run for a core
+reset to complete (Shader slice specification, Resets). The attribute source, the texture unit
 and the render back end share the core reset with the slice.
 
 Four-lane slice
@@ -514,15 +514,13 @@ Texture latency at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The texture latency that the slice hides at the full rate is a number of core
-cycles. At four lanes with two FETCHes a wave the bound is ``L + T <= 128``
-cycles, about 108 cycles of latency (Shader slice specification, Texture
-latency at four lanes), and the grade keeps these cycles. At 1.00 ns they are
-128 ns and about 108 ns, where the four-lane slice hides about 135 ns at
-1.25 ns. A texture unit on the grade's core clock whose latency is fixed in
-cycles is therefore served as before. A latency that is fixed in time takes
-25% more cycles at the grade, and beyond about 108 ns it lowers the rate as
-the interface document describes (Shader slice interface, Conditions on the
-neighbours).
+cycles (Shader slice specification, Latency hidden at the full rate), and the
+grade reads the four-lane figures in cycles. At 1.00 ns those cycles are 20%
+less time than at 1.25 ns. A texture unit on the grade's core clock whose
+latency is fixed in cycles is therefore served as the four-lane slice is. A
+latency that is fixed in time takes 25% more cycles at the grade, and lowers
+the rate sooner, as the interface document describes (Shader slice interface,
+Conditions on the neighbours).
 
 Compact slice at a two-lane slot
 --------------------------------
@@ -630,15 +628,13 @@ Condition                                    Two-lane copy         Compact
 ============================================ ===================== =====================
 Texture unit takes a request                 every 16 cycles       every 8 cycles
 Texture unit returns a texel                 every 4 cycles        every 2 cycles
-Texture unit returns a request's last texel  ``L + T <= 256``      ``L + T <= 128``
-                                             (about 236 cycles of  (about 108 cycles of
-                                             latency)              latency)
+Texture unit returns each texel within       the two-lane latency  the four-lane latency
 Render back end takes an export quad         every 32 cycles       every 16 cycles
 ============================================ ===================== =====================
 
-The latency bound is that of the interface document (Shader slice interface,
-Conditions on the neighbours), with T, the drain, taken as about 20 cycles.
-The cycles are those of the 800 MHz core clock.
+The latencies are those that the specification gives for the full rate, and
+they depend on the program (Shader slice specification, Latency hidden at the
+full rate). The cycles are those of the 800 MHz core clock.
 
 Rate at the slot's latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,39 +643,16 @@ Rate at the slot's latency
 level's own bench with every texel returned a fixed number of cycles after
 its request, on the compact and on the two-lane slice, over seeds 1 to 4. It
 writes the table to ``build/x4_compact/flow/checks/slot_rate/slot_rate.txt``
-and fails if a run does not complete or prints no rate. The run on the RTL
-and benches of commit 0355f42 gave these cycles a quad (mean over the seeds):
+and fails if a run does not complete or prints no rate. The specification
+gives the rates of its run at commit 988cbb0 (Shader slice specification,
+Latency hidden at the full rate), and the compact reads the four-lane figures
+there exactly.
 
-=========== ============== ============== ============
-Latency     Two-lane slice Compact        Compact rate
-(cycles)                                  over two-lane
-=========== ============== ============== ============
-64          30.88          15.95          1.94
-88          32.00          17.00          1.88
-108         31.75          18.90          1.68
-128         30.75          21.04          1.46
-180         31.69          27.18          1.17
-200         33.17          29.66          1.12
-216         34.84          31.64          1.10
-236         37.31          34.10          1.09
-=========== ============== ============== ============
-
-At the two-lane slot's own bound of 236 cycles the compact takes 34.1 cycles
-a quad, which is about the two-lane rate. The two-lane slice reads 37.3 there
-in the same run. The compact's seeds lie within 0.6 cycles of each other. The
-two-lane bench's workload measures 64 quads against the four-lane bench's
-448, so its figures move by up to 1.4 cycles between latencies at which its
-rate should be flat.
-
-Note that the compact holds 16 cycles a quad in this run only up to about 64
-cycles of latency, and reads 18.9 at 108. Its rates past the knee give
-``L + T`` of about L + 37 to L + 40 cycles, not L + 20. A texture unit with a
-fixed latency near 108 cycles therefore gives about 1.7 times the two-lane
-rate, not twice.
-
-The claim that the compact doubles a two-lane copy's rate holds only at a slot
-that meets the four-lane conditions above. At a two-lane slot whose texture
-unit and render back end stay as they are, count on the two-lane rate.
+The compact doubles a two-lane copy's rate only up to about 64 cycles of
+texture latency. At 108 cycles it gives 1.68 times the two-lane rate, and at
+180 to 236 cycles, where a two-lane slot's texture unit may lie, 1.09 to 1.17
+times. At a two-lane slot whose texture unit and render back end stay as they
+are, count on about the two-lane rate.
 
 Checking a placement
 --------------------

@@ -213,7 +213,8 @@ Transfers
      - Outcome
    * - Texture request
      - Each FETCH sends four requests, one for each quad of the wave, in any
-       order.
+       order. The requests of different FETCHes leave in the order in which
+       their FETCHes issued.
    * - Texel return
      - The texel is stored for pixel ``tex_rsp_tag[1:0]`` of the quad slot in
        ``tex_rsp_tag[5:2]`` and later written into the temporaries.
@@ -280,7 +281,7 @@ texture unit, given under Conditions on the neighbours.
      - 8 cycles
      - 7 cycles
    * - EXPORT or FETCH in the slot right after another of its kind, port ready
-     - The vector pipeline holds for about four cycles, because the queue's
+     - The vector pipeline holds for four cycles, because the queue's
        single row leaves in quad order and quads 1 and 3 are complete only
        with the last pixel
      - No hold. A third one in the next slot holds for one cycle, so a run
@@ -332,10 +333,10 @@ document hold for it.
      - ``shader_slice`` column
      - ``shader_slice_x4`` column
      - ``shader_slice_x4`` column
-   * - Texture latency hidden at the full rate, two FETCHes a wave
-     - About 236 cycles
-     - About 108 cycles
-     - About 108 cycles
+   * - Texture latency hidden at the full rate
+     - The two-lane figure
+     - The four-lane figure
+     - The four-lane figure
    * - Ring stage latency
      - 1 ring cycle (ECO 1 database)
      - 1 ring cycle (ECO 1's node in the RTL)
@@ -511,23 +512,24 @@ defined outcome.
        tagged with the request's quad slot. Texels of different requests can
        come in any order and can interleave.
    * - Texture unit
-     - For the full rate, returns the last texel of a request within
-       ``L + T <= 64 x P / F`` cycles of the request, where P is 8 at two
-       lanes and 4 at four lanes, F is the number of FETCHes a wave and T,
-       the drain, is about 20 cycles. With two FETCHes a wave that is about
-       236 cycles of latency at two lanes and about 108 at four. A longer
-       latency lowers the rate without a deadlock: at four lanes and 200
-       cycles, a quad takes about 27.5 cycles instead of 16. The cycles are
-       those of the level's core clock, so the 1 GHz grade keeps the
-       four-lane figures in cycles, which is less time (Shader slice
-       integration notes, Texture latency at 1 GHz).
+     - For the full rate, returns every texel within the latency that the
+       specification gives for the level and the program (Shader slice
+       specification, Latency hidden at the full rate). A longer latency
+       lowers the rate without a deadlock. The cycles are those of the
+       level's core clock, so the 1 GHz grade keeps the four-lane figures in
+       cycles, which is less time (Shader slice integration notes, Texture
+       latency at 1 GHz).
    * - Texture unit
      - Shares the core reset. No texel for a request made before a core reset
        may arrive after it, because a new wave can reserve the same quad slot.
    * - Attribute source
-     - Shares the core reset. Sends the beats of one wave together, first to
-       last, with ``attr_last`` on the last beat, before the first beat of the
-       next wave. Sends the same ``attr_tag`` on all beats of a wave and each
+     - Shares the core reset. After ``rst_n`` falls, sends no beat until it
+       has seen ``attr_ready`` low and then high again, because
+       ``attr_ready`` keeps its value for up to three ``clk`` edges after
+       the fall. Sends all beats of one wave, with
+       ``attr_last`` on the last beat, before the first beat of the next
+       wave. Idle cycles may fall between the beats of a wave, but no beat of
+       another wave. Sends the same ``attr_tag`` on all beats of a wave and each
        pixel and group at most once in a wave.
    * - Render back end
      - Shares the core reset. Does not rely on the order of quads between
@@ -554,7 +556,8 @@ The table gives what each reset alone does at the ports.
      - Core reset alone
      - Ring reset alone
    * - ``attr_ready``, ``tex_rsp_ready``
-     - Low
+     - Low. ``attr_ready`` stays low after the reset until the configuration
+       side has been reset, which needs ``ring_clk`` to run.
      - Unchanged
    * - ``tex_req_valid``, ``exp_valid``
      - Low. Requests and quads not yet sent are dropped.

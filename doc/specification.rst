@@ -236,8 +236,9 @@ Texture path
 ------------
 
 The staging memory (two-port 64x64) holds 16 quad slots of four RGBA FP16
-texels. FETCH reserves the four lowest free quad slots at issue, one for each
-quad of the wave, and cannot issue without them. The slots are marked busy in
+texels. FETCH reserves, at issue, the four lowest quad slots that were free
+four cycles before, one for each quad of the wave, and cannot issue without
+them. The slots are marked busy in
 the cycle after issue, and the search for the next four runs in the cycles that
 follow, which is safe because two FETCHes are at least one slot apart. Each lane reads (u, v) for its
 pixels and forms one 256-bit request a quad, tagged with the quad slot. The
@@ -255,13 +256,36 @@ Latency hidden at the full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A wave of a 16-instruction program occupies the lanes for ``16 x P`` cycles,
-128 at two lanes. With F FETCHes a wave, FETCHes issue at ``F / (16 x P)`` a
-cycle, and each holds four quad slots for the texture latency L plus its drain
-time T. The 16 slots then suffice while ``4 x F x (L + T) / (16 x P) <= 16``,
-that is ``L + T <= 64 x P / F``. The drain of one FETCH writes 32 words at up to
-one texel a cycle, so T is about 20 cycles. With two FETCHes a wave the slice
-hides about 236 cycles of latency at two lanes (about 108 at four). Beyond that
-the rate falls, and waves wait at their phase boundaries without a deadlock.
+128 at two lanes. Each FETCH holds four of the 16 quad slots from its issue
+until the last word of its texels is written, which spans the time its
+requests take to leave, the texture latency L and the drain. The slots also
+stand idle while every wave that needs them waits at a phase boundary or for
+slots. Beyond the latency that the slots cover, the rate falls, and waves wait
+at their phase boundaries without a deadlock.
+
+The latency hidden at the full rate depends on the program. For the bench's
+throughput workload (``+test=workload``, two FETCHes a wave), with every
+texel returned L cycles after its request, the slice holds the full rate up to
+about 180 cycles of latency at two lanes and about 64 at four. Another program
+can be slower. The workload reads these cycles a quad (``make slot-rate
+TOP=shader_slice_x4``, mean over seeds 1 to 4, at commit 988cbb0):
+
+============== =========== ===========
+Latency L      Two lanes   Four lanes
+(cycles)
+============== =========== ===========
+64             30.88       15.95
+108            31.75       18.90
+128            30.75       21.04
+160            31.75       24.92
+180            31.69       27.18
+200            33.17       29.66
+236            37.31       34.10
+============== =========== ===========
+
+The two-lane bench measures the workload over 64 quads, so its figures move by
+up to 1.3 cycles around the full rate of 32. The grade and the compact read
+the four-lane figures exactly.
 
 Bank write ports
 ~~~~~~~~~~~~~~~~
@@ -299,9 +323,9 @@ when its row is still occupied and the first pixel of another instruction of
 its kind is in the collector or the pixel register. The row is freed when its
 last quad moves into the output register. At two lanes a slot lasts 8 cycles,
 but quads 1 and 3 of a row are complete only with pixel 7 and the row leaves
-in quad order, so an EXPORT or FETCH in the slot after another of its kind is
-held for about four cycles while the port is ready. The throughput workload
-has no such pair, so it runs without a hold.
+in quad order, so an EXPORT or FETCH in the slot after another of its kind
+holds the pipeline for four cycles while the port is ready. The throughput
+workload has no such pair, so it runs without a hold.
 
 ``exp_ready`` and ``tex_req_ready`` enable the output register's load and the
 row's pop directly, so each quad transfers exactly once. A copy of each in a
@@ -312,8 +336,9 @@ Attributes
 
 An attribute beat carries temporaries 4g to 4g+3 of one pixel of a wave. The
 loader takes a free wave slot on the wave's first beat, the lowest free slot
-first. The beats of one wave arrive together, ending with ``attr_last``, before
-the next wave's first beat. A beat waits in a two-entry buffer until both of its
+first. The beats of one wave arrive before the next wave's first beat, the last
+with ``attr_last``. Idle cycles may fall between them, but no beat of another
+wave. A beat waits in a two-entry buffer until both of its
 words have entered the write queues of their banks (two entries a bank, shared
 with the drain). The wave is launched once none of its words is left in those
 queues: its PC is set to the program start, s0 to its tag (zero-extended) and
@@ -357,19 +382,29 @@ The slice accepts a flit only while its transfer into ``clk`` is idle and the
 core's configuration side is running. The word then crosses by the handshaked
 word transfer of the GN4124 core's DMA controller (section "Synchronizers for
 control"): a level request with the address and data held stable, and a level
-acknowledge back.
+acknowledge back. The configuration registers take an accepted write at the
+fourth or fifth ``clk`` edge after the ``ring_clk`` edge that accepts it, and
+an odd half reaches the program store one ``clk`` cycle later
+(``make reset-figures``).
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, each passes a
-two-flop synchronizer of its own domain, and every flip-flop then resets
-synchronously.
+``rst_n`` and ``ring_rst_n`` may change at any time. Each is sampled by a
+two-flop synchronizer of its own domain, which has no reset, and every
+flip-flop then resets synchronously. A reset is therefore seen only if its low
+time spans a rising edge of its own clock while that clock runs, so it must
+last at least one period of that clock. A shorter pulse between two edges can
+be missed. The slice sees each pin two edges late, so its ports keep their
+values for up to three ``clk`` edges after ``rst_n`` falls, and a beat taken
+there is dropped by the reset.
 
 A core reset alone clears the waves, queues, quad slots, the constants and the
 program start. The program store keeps its contents. While the core is in
 reset, ``attr_ready``, ``tex_rsp_ready``, ``exp_valid`` and ``tex_req_valid``
-are low.
+are low. ``attr_ready`` stays low after the core reset until the configuration
+side has been reset, as below, so that no wave runs on the constants and
+program start from before the reset.
 
 The configuration side (the core half of the word transfer and config_regs) is
 reset through a four-phase handshake with the ring side, so that no write is
@@ -390,11 +425,70 @@ RELEASE   Quiesce request dropped. When quiet is seen low, back to RUN. A
 A core reset of a single cycle still runs the whole sequence. While both
 resets are asserted together, the ring side accepts nothing, so the sequencer
 enters RESET directly, which also gives it a known state at power-up. A write
-whose transfer is in flight when both resets are asserted can then be lost. The configuration
-side is reset about three ring cycles and five core cycles after the core
-reset, so ``ring_clk`` must run for a core reset to complete. The core's
-request synchronizer resets to 1 and its request detector to "request already
-taken", so a request still high after a reset is never taken as a new word.
+whose transfer is in flight when both resets are asserted can then be lost.
+The handshake crosses into ``ring_clk`` and back, so ``ring_clk`` must run for
+a core reset to complete, and ``attr_ready`` stays low until it does, also at
+power-up. The core's request synchronizer resets to 1 and its request detector
+to "request already taken", so a request still high after a reset is never
+taken as a new word.
+
+``ring_clk`` may stop, without a glitch, while no ring write is in flight. The
+core runs on, the ring resumes when the clock starts again, and a core reset
+made in the meantime completes once ``ring_clk`` runs.
+
+The reset figures are these. Edges are rising edges counted after the pin
+changes. The ranges were measured with ``ring_clk`` running 2, 4 or 16 times
+slower than ``clk`` and its phase moving (``make core-reset-wave`` and
+``make reset-figures``, at commit 988cbb0's RTL):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Value
+     - Clocks that must run
+   * - Shortest low time of ``rst_n``
+     - One ``clk`` period, spanning a ``clk`` edge
+     - ``clk``
+   * - Shortest low time of ``ring_rst_n``
+     - One ``ring_clk`` period, spanning a ``ring_clk`` edge
+     - ``ring_clk``
+   * - ``rst_n`` rising to ``tex_rsp_ready`` high
+     - High from the third ``clk`` edge
+     - ``clk``
+   * - ``rst_n`` rising to ``attr_ready`` high
+     - High once the configuration side is back in RUN, as in the table
+       below
+     - ``clk`` and ``ring_clk``
+   * - Core reset to the ring side accepting again
+     - From the 7th to 13th ``ring_clk`` edge after ``rst_n`` falls for a
+       reset of up to about 20 ``clk`` cycles, and from the 4th or 5th
+       ``ring_clk`` edge after ``rst_n`` rises from a longer one (``ring_clk``
+       4 times slower)
+     - ``clk`` and ``ring_clk``
+   * - ``ring_rst_n`` rising to the first flit forwarded and accepted
+     - A flit on ``ring_in`` at the third ``ring_clk`` edge is taken and
+       forwarded, and a write is accepted from the fifth or sixth edge
+     - ``ring_clk``
+
+``attr_ready`` rises these many ``clk`` cycles after ``rst_n`` rises, at 1.25
+ns over the 800 MHz levels. The grade's figures at 1.00 ns lie within the same
+ranges. A reset longer than the handshake gives the low end, and a write in
+flight when the reset starts adds to the high end.
+
+============================ ===================== =====================
+``ring_clk`` period          No ring write in      Ring write in flight
+                             flight
+============================ ===================== =====================
+2 ``clk`` periods            12 to 21              12 to 27
+4 ``clk`` periods            16 to 29              17 to 38
+16 ``clk`` periods           48 to 95              81 to 141
+============================ ===================== =====================
+
+At power-up, with ``ring_clk`` started after ``rst_n`` has risen, ``attr_ready``
+rises 18, 27 and 94 ``clk`` cycles after ``ring_clk`` starts at the three
+ratios.
 
 A ring reset alone clears the ring stage and the ring half of the transfer,
 and, through a synchronizer into ``clk``, the held even half. The address and
@@ -746,14 +840,10 @@ Texture latency at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ports and the staging memory are those of the two-lane slice, so 16 quad
-slots stay in flight at most. With P = 4 and two FETCHes a wave, the bound of
-Latency hidden at the full rate becomes ``L + T <= 128`` cycles, so the slice
-hides about 108 cycles of texture latency at four lanes against about 236 at
-two. Beyond it the quad slots limit the rate. The 16 slots keep four FETCHes
-in flight, each for L + T cycles, so with a latency of 200 cycles (L + T of
-about 220) a wave's two FETCHes take ``2 x 220 / 4 = 110`` cycles, about 27.5
-cycles a quad. Waves then wait at their phase boundaries without a deadlock. The
-interface document states the bound as a condition on the texture unit.
+slots stay in flight at most, while FETCHes issue twice as often. The slice
+therefore hides less texture latency at four lanes, and beyond it the quad
+slots limit the rate. Latency hidden at the full rate gives the figures, and
+the interface document states them as a condition on the texture unit.
 
 The bound holds only if T, the drain from the last texel to the free quad
 slot, stays short. At four lanes one FMA-class result fills one bank of every
