@@ -13,7 +13,7 @@ SDC_FILE ?= constraints/shader_slice.sdc
 # values that a make of the two-lane slice exports are not taken over, so
 # that a make for one level called from the other gets the right ones; only
 # the command line can set them.
-LEVEL_SETTINGS =
+LEVEL_SETTINGS = flow/settings_two_lane.tcl
 LEVEL_VIEWS    =
 ifeq ($(TOP),shader_slice_x4)
 ifneq ($(origin LANES),command line)

@@ -277,7 +277,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaf_swaps leaf buffers in RVT"
 
-# Legalize the memory and gate buffers
+# Delay the whole tree
+# A level whose port groups must meet another level's mean insertion delays
+# can take its tree later by cells in front of the root buffer, which move
+# every sink alike and leave the skew as built. They stand beside the root
+# buffer, so that the pin still drives the long wire and each cell adds only
+# its own delay.
+set root_delays 0
+foreach cell $clock_root_delay {
+  set root_box [[[lindex [$clock_net getITerms] 0] getInst] getBBox]
+  set root_x [expr {[$root_box xCenter] / double($dbu)}]
+  set root_y [expr {[$root_box yCenter] / double($dbu)}]
+  insert_buffer -buffer_cell $cell -net [$clock_net getName] -location [list $root_x $root_y] \
+    -buffer_name clkbuf_root_delay_$root_delays -net_name clknet_root_delay_$root_delays
+  incr root_delays
+}
+puts "cts: $root_delays delay cells at the clk root"
+
+# Legalize the memory, gate and root buffers
 detailed_placement
 
 # Time the tree

@@ -153,6 +153,9 @@ set gate_clone_least    16
 set gate_leaves_before_tree 0
 set clock_max_latency   350
 
+# No delay cells between the clk pin and the root of the tree
+set clock_root_delay    {}
+
 # Skew limits of the clock tree check
 # The 80 ps hold over every register and memory clock pin, the input captures
 # clocked early on purpose among them, and over the balanced sinks alone. The
@@ -218,6 +221,12 @@ foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# Two-lane slice
+# Its own settings override the ones above.
+if {$::env(TOP) eq "shader_slice"} {
+  source flow/settings_two_lane.tcl
 }
 
 # Four-lane derivative, its 1 GHz grade and the compact
