@@ -14,11 +14,13 @@ From release 2.1 the views of each level come from its ECO 1 database, in
 which a ring flit spends one ring cycle in each slice instead of two (Shader
 slice specification, ECO 1, the single-register ring stage). The base
 databases stay buildable and signed off, but are not handed off. The outline,
-pins and supply straps are those of release 2.0. The insertion delays and
-chain lengths given below are those of the release 2.1 views. The ring hop
-slacks and IR drop were measured on the views of release 2.0 and earlier,
-before the spare cells and ECO 1, and the release record in ``runs/`` gives
-those of the release 2.1 views. ``make check-views``
+pins and supply straps are those of release 2.0. Release 4.1 lays every
+level out again with the core-reset repair. The insertion delays given below
+are those of the release 4.1 views, and the chain lengths, which the repair
+did not change, those of the release 2.1 views. The ring hop slacks and IR
+drop were measured on the views of release 2.0 and earlier, before the spare
+cells and ECO 1, and the core-reset repair's record in ``runs/`` gives the
+sign-off figures of the release 4.1 layouts. ``make check-views``
 checks the rules against the views (see `Checking a placement`_).
 
 Views
@@ -166,13 +168,13 @@ the early arrival; Mean and Latest are late arrivals, with the 5% OCV derate.
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       344     244.1     296.8   312.9   139.3     168.8   179.0
-West attributes   clk       153     242.9     296.3   301.4   137.6     167.2   171.3
-East export       clk       282     249.1     294.1   312.7   140.7     165.8   176.1
-Ring              ring_clk  138     113.4     136.2   137.6   63.7      75.9    76.8
+North texture     clk       344     255.9     308.4   323.5   143.3     171.4   181.0
+West attributes   clk       153     259.0     319.6   323.2   146.9     180.3   183.3
+East export       clk       282     257.5     307.4   329.5   142.9     170.8   186.1
+Ring              ring_clk  138     116.1     139.0   140.4   65.0      77.4    78.2
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
-Times are in ps, from the release 2.1 views. The ring group counts the 48
+Times are in ps, from the release 4.1 views. The ring group counts the 48
 input flip-flops that ECO 1 bypasses, which are clocked as before.
 
 Ring
@@ -272,7 +274,8 @@ LEF macro, Liberty cell and netlist module are named ``shader_slice_x4``, and
 its Liberty libraries ``shader_slice_x4_ss`` and ``shader_slice_x4_ff``. The
 rules of the sections above hold for it, except for the figures given here.
 They come from the four-lane record run at commit 10cf5a1, its views and its
-sign-off.
+sign-off, except the insertion delays, which are those of the release 4.1
+views.
 
 Four-lane placement
 ~~~~~~~~~~~~~~~~~~~
@@ -359,10 +362,10 @@ Four-lane clocks
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     258.4     317.0   339.7   143.7     178.7   190.6
-West attributes   clk       153     257.6     305.7   317.1   146.6     173.0   179.8
-East export       clk       287     259.0     307.4   329.5   146.6     172.8   186.4
-Ring              ring_clk  138     118.7     143.5   146.0   66.1      79.8    81.7
+North texture     clk       349     252.7     311.3   336.0   144.2     175.2   187.5
+West attributes   clk       153     255.7     304.9   308.3   146.5     175.0   178.7
+East export       clk       287     258.5     306.1   318.6   147.1     173.7   178.4
+Ring              ring_clk  138     119.6     142.4   143.9   67.9      79.6    80.0
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.
@@ -411,7 +414,8 @@ The grade is built from the RTL that ECO 1's patches make, so its ring node has
 one register a slice from synthesis on and its netlist holds no bypassed input
 flip-flops. Its views come from its own final layout. Figures in this section
 are from the grade's first full pass (the layout made at commit 92644f3, its
-views and its sign-off) unless a figure names another run.
+views and its sign-off) unless a figure names another run. The insertion
+delays are those of the release 4.1 views.
 
 Clocks and budgets at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,10 +446,10 @@ the neighbours with these insertion delays from
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     230.3     285.8   298.2   132.5     161.9   168.3
-West attributes   clk       153     230.2     277.3   280.4   131.8     160.1   163.1
-East export       clk       287     229.8     282.8   291.4   131.8     160.9   165.6
-Ring              ring_clk  90      95.8      115.0   115.7   53.4      63.3    63.9
+North texture     clk       349     229.9     285.2   299.1   129.6     159.4   167.9
+West attributes   clk       153     228.5     273.7   282.1   129.3     153.6   156.5
+East export       clk       287     234.1     288.8   307.2   132.1     158.3   166.5
+Ring              ring_clk  90      96.5      117.3   120.0   53.8      64.2    65.0
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate. The ring group counts 90 registers
@@ -585,34 +589,36 @@ tree to the copies' ``clk`` pins, and clock each neighbour at the copy's
 that it faces. The compact writes these delays into
 ``shader_slice_x4_compact_insertion_ss.rpt`` and
 ``shader_slice_x4_compact_insertion_ff.rpt``. The figures below are those of
-the signed-off layout of commit 7008b3c, which the release 4.0 run rebuilt.
+the release 4.1 views.
 
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     248.3     298.8   322.4   141.6     167.9   178.8
-West attributes   clk       153     247.9     296.0   304.3   142.3     168.6   173.1
-East export       clk       287     244.4     293.1   302.5   140.2     166.6   170.8
-Ring              ring_clk  90      109.0     135.0   139.1   62.7      75.7    77.3
+North texture     clk       349     254.9     309.5   325.6   142.9     172.7   183.4
+West attributes   clk       153     258.5     311.8   320.4   147.7     176.8   182.7
+East export       clk       287     256.0     304.2   321.5   144.7     171.5   178.4
+Ring              ring_clk  90      108.1     134.7   138.8   62.3      75.8    77.6
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.
 
 A two-lane slot clocks its neighbours at the two-lane means. The compact's
 tree is planned to those means, within 10 ps at SS and 6 ps at FF, and meets
-them for every group, so a slot can keep its neighbours' clocks:
+them for every group, so a slot can keep its neighbours' clocks. The two-lane
+slice takes its tree about 20 ps later with a delay cell at its root, so that
+its groups meet the compact's:
 
 ================= ============ ============== ============ ==============
 Group             Two-lane SS  Compact SS     Two-lane FF  Compact FF
                   mean         mean           mean         mean
 ================= ============ ============== ============ ==============
-North texture     296.8        298.8 (+2.0)   168.8        167.9 (-0.9)
-West attributes   296.3        296.0 (-0.3)   167.2        168.6 (+1.4)
-East export       294.1        293.1 (-1.0)   165.8        166.6 (+0.8)
+North texture     308.4        309.5 (+1.1)   171.4        172.7 (+1.3)
+West attributes   319.6        311.8 (-7.8)   180.3        176.8 (-3.5)
+East export       307.4        304.2 (-3.2)   170.8        171.5 (+0.7)
 ================= ============ ============== ============ ==============
 
 The views check compares these reports with the two-lane slice's and fails
-outside the windows. The ring group is within 2 ps of the two-lane slice's at
+outside the windows. The ring group is within 5 ps of the two-lane slice's at
 both corners.
 
 Four-lane conditions on the slot

@@ -359,7 +359,7 @@ In the hand-off databases, those of ECO 1 (see ECO 1, the single-register
 ring stage), only ``ring_out`` is registered. The write strobe, address, data
 and next hop are decoded from ``ring_in`` directly, so a flit on ``ring_in``
 in ring cycle n leaves on ``ring_out`` in cycle n+1, one ring cycle a slice.
-In the base databases, built from the RTL as frozen, every ring input also
+In the base databases, built from the base RTL, every ring input also
 has its own flip-flop, the decode reads that register, and the flit leaves in
 cycle n+2. The latency to a slice and the time to load a program are given in
 the interface document (Shader slice interface, Ring timing).
@@ -485,6 +485,9 @@ flight when the reset starts adds to the high end.
 4 ``clk`` periods            16 to 29              17 to 38
 16 ``clk`` periods           48 to 95              81 to 141
 ============================ ===================== =====================
+
+The bench's own ``core_reset`` run, with ``ring_clk`` about 4 times slower and
+resets placed across a ring transfer, reads 15 to 49 cycles.
 
 At power-up, with ``ring_clk`` started after ``rst_n`` has risen, ``attr_ready``
 rises 18, 27 and 94 ``clk`` cycles after ``ring_clk`` starts at the three
@@ -714,7 +717,9 @@ Clocking
 --------
 
 The clock tree of ``clk`` starts at the north pin, is built in LVT buffers and
-routed on M5 and above. The memories' clock pins are hung on the register tree
+routed on M5 and above. At two lanes an RVT BUFx2 stands in front of the root
+buffer, so that the port groups meet the compact's (see Four-lane slice in the
+two-lane outline). The memories' clock pins are hung on the register tree
 rather than on a tree of their own, so that they arrive with the registers. The
 insertion delay must stay within 350 ps at SS, to balance with the neighbouring
 slices and the texture unit, and the skew within 80 ps. The farthest sink is
@@ -1120,9 +1125,10 @@ ECO 1, the single-register ring stage
 -------------------------------------
 
 Release 2.1 brings the ring to one register a slice with a metal-only change
-on each level's routed base database, ECO 1. The frozen RTL and the layout
+on each level's routed base database, ECO 1. The base RTL and the layout
 scripts stay as they are, so make still rebuilds each base, and the bases stay
-signed off. The hand-off views of both levels are written from the ECO 1
+signed off. Release 4.1 lays the bases out again with the core-reset repair,
+and ECO 1's scripts apply it to the new bases. The hand-off views of both levels are written from the ECO 1
 databases.
 
 In the base ring node every ring input and output is registered, so a flit
@@ -1229,8 +1235,7 @@ array at the same pitch. Its top, in ``rtl/x4_1ghz/``, instantiates
 layout and views carry only its own name. It is built from the RTL copy that
 ECO 1's patches make, so its ring node is ECO 1's, with one register a slice.
 
-The grade's structures are chosen by ``GRADE_1GHZ`` alone. With the setting
-at 0 the released levels synthesize to netlists byte-equal to release 2.1's.
+The grade's structures are chosen by ``GRADE_1GHZ`` alone.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1328,7 +1333,9 @@ RTL freeze
 The grade's RTL was frozen at commit 410cc99, on a placed trial at SS with
 every path met (worst +61.2 ps, no SLVT cell) and a stall report that passed
 on its trial clock tree. A later change to the grade's RTL needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. The core-reset repair (988cbb0), which
+a failing test called for, is the one such change, and it applies to every
+level.
 
 Four-lane slice in the two-lane outline
 ---------------------------------------
@@ -1385,14 +1392,18 @@ The four-lane tree plan holds: insertion at most 350 ps at SS, skew at most
 captures at most 20 ps ahead, and no SLVT cell in the tree. At a two-lane slot
 the array clocks the compact's neighbours at the copy's clock arrival plus the
 two-lane slice's port-group mean insertion delays, so the compact's means must
-lie within 10 ps of 296.8, 296.3 and 294.1 ps at SS (north, west, east) and
-within 6 ps of 168.8, 167.2 and 165.8 ps at FF.
+lie within 10 ps of the two-lane slice's at SS and within 6 ps at FF, group by
+group. The integration notes give both levels' means (Shader slice
+integration notes, Clocks at a compact slot).
 
 The compact meets them with two changes to the four-lane tree. Every gated net
 gets its leaf buffer before the tree is built, so that the tree builder
 balances the gated branches with that buffer in place, and the leaf buffers of
 the early input captures are RVT like the other leaves. ``runs/x4_compact_clock_tree.rst``
-gives the cause and the figures.
+gives the cause and the figures. The two-lane tree, which came out about 20 ps
+earlier than the compact's once the core-reset repair was laid out, has a
+delay cell in front of its root buffer (an RVT BUFx2), which moves every sink
+alike and leaves its skew as built.
 
 Size and power
 ~~~~~~~~~~~~~~
