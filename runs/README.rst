@@ -76,6 +76,17 @@ Compact first pass      4       signoff +81   0     +10  0        0    11485    
 Compact tree plan       4       final   +72   0     +10  0        0    11275    7008b3c `x4_compact_clock_tree.rst`_
 Compact tree, signoff   4       signoff +87   0     +10  0        0    11291    7008b3c `x4_compact_clock_tree.rst`_
 Release 4.0, compact    4       signoff +87   0     +10  0        0    11291    4a49fa0 `release_4_0.rst`_
+Reset repair, rebuilt   2       final   +35   0     +10  1                      988cbb0 `core_reset_repair.rst`_
+x4 reset repair         4       final   +68   0     +11  13                     988cbb0 `core_reset_repair.rst`_
+1 GHz reset repair      4       final   +67   0     +13  5                      988cbb0 `core_reset_repair.rst`_
+Compact reset repair    4       final   +69   0     +11  0                      988cbb0 `core_reset_repair.rst`_
+Two-lane root delay     2       final   +36   0     +10  1                      4f774bc `core_reset_repair.rst`_
+Release 4.1, signoff    2       signoff +42   0     +10  1        0    8602     4f774bc `core_reset_repair.rst`_
+Release 4.1, ECO 1      2       signoff +42   0     +10  1        0    8602     4f774bc `core_reset_repair.rst`_
+Release 4.1, x4         4       signoff +77   0     +10  13       0    11564    4f774bc `core_reset_repair.rst`_
+Release 4.1, x4 ECO 1   4       signoff +77   0     +10  13       0    11564    4f774bc `core_reset_repair.rst`_
+Release 4.1, 1 GHz      4       signoff +79   0     +12  5        0    12050    4f774bc `core_reset_repair.rst`_
+Release 4.1, compact    4       signoff +80   0     +11  0        0    11560    4f774bc `core_reset_repair.rst`_
 ======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -112,6 +123,11 @@ The grade's Booth and texture pick proofs are in `x4_1ghz_proofs.rst`_.
 The release 4.0 run rebuilt the five released configurations with release
 3.0's final DEFs and signed the bases and ECO 1 databases off again with
 equal figures, so their rows stand.
+The rows named reset repair are every level laid out again with the
+core-reset repair, which replaces all six released layouts; the root delay
+row is the two-lane layout with the delay cell in front of its root buffer,
+which the release 4.1 sign-off rows then took. A clean clone of 4f774bc
+rebuilt all six final DEFs byte for byte.
 
 .. _four_lane_congestion.rst: four_lane_congestion.rst
 .. _four_lane_seeds.rst: four_lane_seeds.rst
@@ -138,6 +154,7 @@ equal figures, so their rows stand.
 .. _release_3_0.rst: release_3_0.rst
 .. _x4_compact_feasibility.rst: x4_compact_feasibility.rst
 .. _x4_compact_grid.rst: x4_compact_grid.rst
+.. _core_reset_repair.rst: core_reset_repair.rst
 .. _x4_compact_first_pass.rst: x4_compact_first_pass.rst
 .. _x4_compact_clock_tree.rst: x4_compact_clock_tree.rst
 .. _x4_1ghz_congestion.rst: x4_1ghz_congestion.rst
