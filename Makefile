@@ -480,7 +480,8 @@ signoff-early: $(EARLY_INPUT)
 # Run the project's own checks, which the sign-off command does not make
 # The four-lane slice and the levels over it add the lost issue slots of the
 # workload.
-LEVEL_CHECKS = check-views check-views-selftest core-reset-wave core-reset-wave-selftest
+LEVEL_CHECKS = check-views check-views-selftest core-reset-wave core-reset-wave-selftest \
+               core-reset-ports core-reset-ports-selftest
 ifneq ($(filter shader_slice_x4 $(DERIVED_LEVELS),$(TOP)),)
 LEVEL_CHECKS += lost-slots lost-slots-selftest
 endif
@@ -540,6 +541,31 @@ core-reset-wave:
 
 core-reset-wave-selftest:
 	$(CORE_RESET_WAVE) --selftest $(CORE_RESET_WAVE_DIR)_selftest
+
+# Handshake ports at core resets of one and two cycles
+# The neighbours leave reset at the first edge that samples rst_n high and
+# drive right after it. A one-beat wave offered then must run on the cleared
+# configuration, a quad and a request waiting at their ports must not transfer
+# after the reset, and no handshake output may be high at an edge that ends a
+# cycle of the synchronized reset. The self-test takes the port gate out of a
+# copy of the RTL and must fail.
+CORE_RESET_PORTS_DIR ?= build/core_reset_ports/$(TOP)$(if $(ECO),_$(ECO))
+CORE_RESET_PORTS      = bash tests/core_reset_ports/run.sh --level $(TOP) $(if $(ECO),--eco1)
+
+.PHONY: core-reset-ports core-reset-ports-selftest
+
+ifneq ($(filter $(DERIVED_LEVELS),$(TOP)),)
+core-reset-ports core-reset-ports-selftest: $(LEVEL_BENCH)
+endif
+ifneq ($(ECO),)
+core-reset-ports core-reset-ports-selftest: $(ECO_COPY)
+endif
+
+core-reset-ports:
+	$(CORE_RESET_PORTS) $(CORE_RESET_PORTS_DIR)
+
+core-reset-ports-selftest:
+	$(CORE_RESET_PORTS) --selftest $(CORE_RESET_PORTS_DIR)_selftest
 
 # Program load over 32 ring stages
 # Each run loads 256 words into every stage and holds the load to
@@ -642,6 +668,7 @@ signoff: flow eco1-synth
 	  CHECK_DIR=$(BASE_SCAN_DIR) || status=1; \
 	$(MAKE) eco-reset-sim eco-reset-sim-selftest ECO=eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/6_final.v || status=1; \
 	$(MAKE) core-reset-wave ECO=eco1 || status=1; \
+	$(MAKE) core-reset-ports ECO=eco1 || status=1; \
 	exit $$status
 endif
 
@@ -762,6 +789,13 @@ CI_COMMAND_core-reset-wave-eco1     = $(MAKE) core-reset-wave $(CI_ECO1)
 CI_COMMAND_core-reset-wave-x4-eco1  = $(MAKE) core-reset-wave $(CI_ECO1) TOP=shader_slice_x4
 CI_COMMAND_core-reset-wave-grade    = $(MAKE) core-reset-wave $(CI_GRADE)
 CI_COMMAND_core-reset-wave-compact  = $(MAKE) core-reset-wave $(CI_COMPACT)
+CI_COMMAND_core-reset-ports          = $(MAKE) core-reset-ports
+CI_COMMAND_core-reset-ports-selftest = $(MAKE) core-reset-ports-selftest
+CI_COMMAND_core-reset-ports-x4       = $(MAKE) core-reset-ports TOP=shader_slice_x4
+CI_COMMAND_core-reset-ports-eco1     = $(MAKE) core-reset-ports $(CI_ECO1)
+CI_COMMAND_core-reset-ports-x4-eco1  = $(MAKE) core-reset-ports $(CI_ECO1) TOP=shader_slice_x4
+CI_COMMAND_core-reset-ports-grade    = $(MAKE) core-reset-ports $(CI_GRADE)
+CI_COMMAND_core-reset-ports-compact  = $(MAKE) core-reset-ports $(CI_COMPACT)
 
 # Queues of steps
 # The steps of a queue run one after the other, and the queues side by side,
@@ -777,9 +811,10 @@ CI_QUEUE_layout    = place check-place check-floorplan check-floorplan-selftest 
                      lost-slots-selftest function
 CI_QUEUE_function  = function-grade function-x4 booth-proof booth-proof-selftest core-reset-wave \
                      core-reset-wave-selftest core-reset-wave-x4 core-reset-wave-eco1 core-reset-wave-x4-eco1 \
-                     core-reset-wave-grade
+                     core-reset-wave-grade core-reset-ports core-reset-ports-selftest core-reset-ports-x4 \
+                     core-reset-ports-eco1 core-reset-ports-x4-eco1 core-reset-ports-grade
 CI_QUEUE_compact   = place-compact check-floorplan-compact check-floorplan-selftest-compact early-compact \
-                     function-compact lost-slots-compact core-reset-wave-compact
+                     function-compact lost-slots-compact core-reset-wave-compact core-reset-ports-compact
 CI_STEPS = $(foreach queue,$(CI_QUEUES),$(CI_QUEUE_$(queue)))
 
 # Order the steps of each queue

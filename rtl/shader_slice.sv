@@ -57,6 +57,11 @@ module shader_slice #(
     logic                         core_reset;
     logic                         ring_reset;
 
+    logic                         tex_req_valid_register;
+    logic                         tex_rsp_ready_register;
+    logic                         exp_valid_register;
+    logic                         attr_ready_register;
+
     logic                         ring_write_valid;
     logic [8:0]                   ring_write_address;
     logic [31:0]                  ring_write_data;
@@ -148,6 +153,16 @@ module shader_slice #(
         .reset_n_in (ring_rst_n),
         .reset      (ring_reset)
     );
+
+    // Close the handshake ports while the core is in reset
+    // The port registers reset on the synchronized reset, so in its first
+    // cycle they still hold their values from before it. A neighbour that
+    // shares rst_n can drive in that cycle, so each of the four handshake
+    // outputs is forced low whenever the synchronized reset is asserted.
+    assign tex_req_valid = tex_req_valid_register && !core_reset;
+    assign tex_rsp_ready = tex_rsp_ready_register && !core_reset;
+    assign exp_valid     = exp_valid_register && !core_reset;
+    assign attr_ready    = attr_ready_register && !core_reset;
 
     // Configuration ring
     ring_node u_ring_node (
@@ -355,13 +370,13 @@ module shader_slice #(
         .request_slots   (slot_meta[0]),
         .request_sampler (slot_sampler[0]),
         .overflow_next   (request_overflow),
-        .tex_req_valid   (tex_req_valid),
+        .tex_req_valid   (tex_req_valid_register),
         .tex_req_ready   (tex_req_ready),
         .tex_req_data    (tex_req_data),
         .tex_req_tag     (tex_req_tag),
         .tex_req_sampler (tex_req_sampler),
         .tex_rsp_valid   (tex_rsp_valid),
-        .tex_rsp_ready   (tex_rsp_ready),
+        .tex_rsp_ready   (tex_rsp_ready_register),
         .tex_rsp_data    (tex_rsp_data),
         .tex_rsp_tag     (tex_rsp_tag),
         .drain_valid     (drain_valid),
@@ -383,7 +398,7 @@ module shader_slice #(
         .start_next    (export_start_next[0]),
         .wave_tag      (slot_meta[0]),
         .overflow_next (export_overflow),
-        .exp_valid     (exp_valid),
+        .exp_valid     (exp_valid_register),
         .exp_ready     (exp_ready),
         .exp_data      (exp_data),
         .exp_tag       (exp_tag),
@@ -395,7 +410,7 @@ module shader_slice #(
         .reset          (core_reset),
         .config_running (config_running),
         .attr_valid     (attr_valid),
-        .attr_ready     (attr_ready),
+        .attr_ready     (attr_ready_register),
         .attr_data      (attr_data),
         .attr_pixel     (attr_pixel),
         .attr_group     (attr_group),

@@ -164,10 +164,9 @@ module core_reset_wave_tb;
         cycle++;
 
         // Check attr_ready while the reset acts
-        // rst_n passes two flops, so attr_ready is forced low from the fourth
-        // edge after rst_n falls to the third after it rises, and before that
-        // keeps its value from before the reset.
-        if (reset_watch && cycle >= fall_cycle + 4 && cycle <= fall_cycle + longint'(reset_width) + 3
+        // rst_n passes two flops, so attr_ready is low from the third edge
+        // after rst_n falls to the third after it rises.
+        if (reset_watch && cycle >= fall_cycle + 3 && cycle <= fall_cycle + longint'(reset_width) + 3
             && attr_ready !== 1'b0)
             ready_in_reset++;
 
@@ -192,10 +191,9 @@ module core_reset_wave_tb;
 
     // Reset of the attribute source
     // The source shares the core reset through a two-flop synchronizer like
-    // the slice's and starts no wave until both stages are clear. After a
-    // pulse of one or two cycles, attr_ready is still high from before the
-    // reset at the first edges after rst_n rises, and a beat taken there is
-    // dropped when the synchronized reset arrives.
+    // the slice's and starts no wave until both stages are clear. A source
+    // that leaves reset at the first edge that samples rst_n high is the case
+    // of make core-reset-ports.
     logic source_first = 1'b1;
     logic source_reset = 1'b1;
 
