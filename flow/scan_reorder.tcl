@@ -2,6 +2,16 @@
 
 set chain_count [expr {$core_chains + 1}]
 
+# Cells that a chain may pass
+# Placement can drive a flop's functional load through a clock inverter as
+# well as a plain one, and the chain can pass either.
+proc scan_reorder_inverter {master} {
+  expr {[string match INV* $master] || [string match CKINV* $master]}
+}
+proc scan_reorder_passes {master} {
+  expr {[string match BUF* $master] || [scan_reorder_inverter $master]}
+}
+
 # Trace a net forward through buffers and inverters
 # Each end is a scan input or a scan output port, with the inverters passed.
 # Other ports are left out, because the last flop of a chain can also drive
@@ -14,10 +24,10 @@ proc scan_reorder_ends {net {inversions 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    if {[scan_reorder_passes $master]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
-        lappend ends {*}[scan_reorder_ends [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+        lappend ends {*}[scan_reorder_ends [$output getNet] [expr {$inversions + [scan_reorder_inverter $master]}]]
       }
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend ends [list iterm $iterm $inversions]
@@ -324,7 +334,7 @@ while {[llength $pending] > 0} {
     continue
   }
   set master [[$driver getMaster] getName]
-  if {![string match BUF* $master] && ![string match INV* $master]} {
+  if {![scan_reorder_passes $master]} {
     continue
   }
   set input [[$driver findITerm A] getNet]
