@@ -150,7 +150,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Hang the memories on the register tree
 # Each memory clock pin gets a buffer of its own beside it, fed from the net
-# two levels above the nearest leaf that clocks flip-flops. A memory clock pin
+# memory_clock_levels above the nearest leaf that clocks flip-flops (two by
+# default). A memory clock pin
 # loads 25 fF, so joining a leaf net directly would make that leaf and the
 # memory late, and a buffer one level above the leaf clocked the memories up
 # to 64 ps after the registers' median. Leaves that drive only clock gates are
@@ -218,9 +219,12 @@ dict for {memory pins} $memories {
     }
   }
   set parent [[$leaf_driver findITerm A] getNet]
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
+  for {set level 1} {$level < $memory_clock_levels} {incr level} {
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
     }
   }
 

@@ -147,6 +147,9 @@ set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew      25
 set memory_clock_buffer BUFx12_ASAP7_75t_L
+# Each memory clock buffer is fed from the net this many levels above the
+# nearest register leaf
+set memory_clock_levels 2
 set gate_leaf_buffer    BUFx6f_ASAP7_75t_L
 set gate_clone_spread   60
 set gate_clone_least    16

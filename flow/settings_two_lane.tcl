@@ -4,8 +4,8 @@
 # Clock tree
 # The compact takes a two-lane copy's place, so the two-lane port groups must
 # sit within 10 ps at SS and 6 ps at FF of the compact's mean insertion
-# delays. With no delay at the root the two-lane groups arrive 21 to 28 ps
-# before the compact's at SS (11 to 16 ps at FF), so an RVT BUFx2 beside the
-# root buffer takes the whole tree later by about 20 ps at SS. The insertion
-# delay stays within the 350 ps target.
-set clock_root_delay {BUFx2_ASAP7_75t_R}
+# delays. The two-lane tree has no delay at the root: with an RVT BUFx2 there
+# its insertion delay was 353.7 ps, over the 350 ps target, and its groups
+# arrived 40 to 46 ps after the compact's at SS. The compact carries the
+# delay cell instead (see its settings).
+set clock_root_delay {}

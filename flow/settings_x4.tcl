@@ -29,6 +29,12 @@ set mesh_pitch   7.2
 set clock_balanced_skew_limit   55
 set clock_capture_advance_limit 20
 
+# Every gated net gets its leaf buffer before the tree is built, as in the
+# compact. Added after the tree, that buffer left the registers of the 170
+# gates that the builder drove directly one buffer late: all 3,196 sinks over
+# 345 ps hung on such a buffer, and the insertion delay was 364.9 ps.
+set gate_leaves_before_tree 1
+
 # Global routing
 # Four lanes need no lower reserve on M2, and M6 keeps 15%.
 set route_layer_adjustments {M6 0.15}

@@ -10,6 +10,17 @@
 # the banks' clock pins 79 ps ahead.
 set clock_max_skew 32
 
+# The grade's gated nets are buffered after the tree, as in release 3.0: its
+# builder drives 53 gates directly, and the gated registers stay within the
+# balanced skew.
+set gate_leaves_before_tree 0
+
+# Each memory clock buffer is fed from the net one level above its nearest
+# register leaf. Fed two levels up, the net there lay on the trunk (level 4
+# of the tree), and the banks' clock pins arrived first, 71.5 ps of balanced
+# skew against the 55 ps limit.
+set memory_clock_levels 1
+
 # Timing repair
 # Setup repair may use SLVT cells, up to the 25% of the cells that the
 # project allows. Synthesis, the clock tree and the spare islands take none.

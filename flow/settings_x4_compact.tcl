@@ -41,6 +41,14 @@ set stack_rows 2
 # groups lie within 9 ps of each other.
 set gate_leaves_before_tree 1
 
+# The port groups must meet the two-lane slot's mean insertion delays within
+# 10 ps at SS and 6 ps at FF. With no delay at the root the compact's groups
+# arrived 11.6 to 17.8 ps before the two-lane ones at SS and 5.7 to 8.9 ps at
+# FF, and an RVT BUFx2 beside the root buffer took them 27 ps later at SS and
+# 13 ps at FF, past the windows on the other side. An LVT BUFx6f, the fastest
+# single buffer, takes the tree later by about 18 ps at SS and 9 ps at FF.
+set clock_root_delay {BUFx6f_ASAP7_75t_L}
+
 # The input captures' leaf buffers are RVT, as the other leaves of the tree
 # are. In LVT the west captures arrived 7 ps before the registers' mean at SS
 # and with it at FF, and the west group, which is all captures, read 9.3 ps
