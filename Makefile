@@ -515,9 +515,23 @@ lost-slots-selftest:
 # base RTL and on ECO 1's copy.
 .PHONY: reset-figures
 
+RESET_LATENCY_JOBS  ?= 4
+RESET_LATENCY_SEEDS ?= 500
+
 reset-figures:
 	$(MAKE) eco-source ECO=eco1
 	bash tests/resets/run_figures.sh $(CHECK_DIR)/reset_figures
+
+# attr_ready latency after core resets and at power-up
+# Resets of 1 to 300 cycles with rst_n falling at every third of a clk period
+# across a ring cycle, with the ring idle or up to three ring cycles after an
+# accepted write, and 500 power-ups from random flip-flop values per ring
+# clock ratio. Figures only: it fails when the slice does not come back.
+.PHONY: reset-latency
+
+reset-latency:
+	$(if $(filter $(DERIVED_LEVELS),$(TOP)),$(MAKE) eco-source ECO=eco1)
+	bash tests/resets/run_latency.sh --level $(TOP) --jobs $(RESET_LATENCY_JOBS) --seeds $(RESET_LATENCY_SEEDS) $(CHECK_DIR)/attr_ready_latency
 
 # Core reset and the first wave after it
 # Waves offered at the first cycle that attr_ready allows after core resets of

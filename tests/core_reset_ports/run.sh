@@ -88,7 +88,8 @@ fi
 
 bench_top=core_reset_ports_tb
 
-# Build the bench on one RTL folder and run it at each ratio
+# Run the bench on one RTL folder at each ratio
+# The simulator compiles and runs in one call (tools/sim_bench.sh).
 # Sets passed, failed and logs.
 run_test() {
     local source=$1 folder=$2
@@ -112,21 +113,12 @@ run_test() {
         echo tests/core_reset_ports/core_reset_ports_tb.sv
     } > "$folder/files.f"
 
-    echo "building $bench_top for $level from $source in $folder"
-    if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DDUT="$level" \
-            --top-module "$bench_top" -Mdir "$folder/obj" -o "$bench_top" \
-            -f "$folder/files.f" > "$folder/logs/build.log" 2>&1; then
-        tail -n 30 "$folder/logs/build.log"
-        echo "core_reset_ports: the build failed, see $folder/logs/build.log"
-        failed=1
-        return
-    fi
-
     for ratio in $ratios; do
         log="$folder/logs/ratio$ratio.log"
         logs+=("$log")
         echo "running $level at clk $period_ns ns, ring_clk $ratio times slower"
-        timeout 600 "$folder/obj/$bench_top" +period_ns="$period_ns" +ratio="$ratio" +level="$level" 2>&1 \
+        timeout 600 bash tools/sim_bench.sh "$folder/files.f" "$bench_top" DUT="$level" -- \
+            +period_ns="$period_ns" +ratio="$ratio" +level="$level" 2>&1 \
             | tee "$log" | grep --line-buffered -E '^(pass|FAIL) '
         status=${PIPESTATUS[0]}
         summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
