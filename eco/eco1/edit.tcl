@@ -22,12 +22,26 @@ if {[llength $flops] != 48} {
 # Find the inverting spares
 # An inverter takes its input on A; NAND, NOR, AOI22 and OAI22 invert with
 # all their inputs joined.
+#
+# A level can keep named spares free. At four lanes the abutting
+# spare_07_0_INVx2 and spare_07_1_INVx2 face each other with their A pins
+# 36 nm apart. On the base laid out for the port gate, with both taken the
+# router left three M2 shorts between their two tap nets and a bypass net
+# there, also after a second pass, and with spare_07_1 kept free one short
+# between spare_07_0's tap net and the tie on spare_07_1's pin. Both stay
+# free.
+set kept_free [dict create shader_slice_x4 {spare_07_0_INVx2 spare_07_1_INVx2}]
+set free_names {}
+if {[dict exists $kept_free $::env(TOP)]} {
+  set free_names [dict get $kept_free $::env(TOP)]
+}
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_\d+_(INV|NAND2|NOR2|AOI22|OAI22)} [$inst getName]]} {
+  if {[regexp {^spare_\d+_\d+_(INV|NAND2|NOR2|AOI22|OAI22)} [$inst getName]] && [$inst getName] ni $free_names} {
     lappend spares $inst
   }
 }
+puts "eco1: [llength $spares] inverting spares, [llength $free_names] kept free"
 
 proc center {inst} {
   set box [$inst getBBox]
