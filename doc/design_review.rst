@@ -119,9 +119,11 @@ in which all four configurations were signed off.
      - ``+test=core_reset``, in mid-traffic with the bench models reset with
        the core; ``make core-reset-wave``, with a whole wave offered in the
        first cycle that ``attr_ready`` allows after core resets of 1 to 60
-       cycles and at power-up
+       cycles and at power-up; ``make core-reset-ports``, with a quad and a
+       request waiting at their ports and neighbours that leave a reset of
+       one or two cycles at the first edge that samples ``rst_n`` high
      - passed, both levels; ``make core-reset-wave`` passed at every level
-       at 3f93922
+       at 3f93922, ``make core-reset-ports`` at every level at f21eb97
    * - R8
      - The core commits an odd half and raises its acknowledge, and a core
        reset clears the acknowledge before the ring side sees it. The request

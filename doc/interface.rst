@@ -523,10 +523,7 @@ defined outcome.
      - Shares the core reset. No texel for a request made before a core reset
        may arrive after it, because a new wave can reserve the same quad slot.
    * - Attribute source
-     - Shares the core reset. After ``rst_n`` falls, sends no beat until it
-       has seen ``attr_ready`` low and then high again, because
-       ``attr_ready`` keeps its value for up to three ``clk`` edges after
-       the fall. Sends all beats of one wave, with
+     - Shares the core reset. Sends all beats of one wave, with
        ``attr_last`` on the last beat, before the first beat of the next
        wave. Idle cycles may fall between the beats of a wave, but no beat of
        another wave. Sends the same ``attr_tag`` on all beats of a wave and each
@@ -556,11 +553,13 @@ The table gives what each reset alone does at the ports.
      - Core reset alone
      - Ring reset alone
    * - ``attr_ready``, ``tex_rsp_ready``
-     - Low. ``attr_ready`` stays low after the reset until the configuration
-       side has been reset, which needs ``ring_clk`` to run.
+     - Low from the third ``clk`` edge after ``rst_n`` falls. ``attr_ready``
+       stays low after the reset until the configuration side has been
+       reset, which needs ``ring_clk`` to run.
      - Unchanged
    * - ``tex_req_valid``, ``exp_valid``
-     - Low. Requests and quads not yet sent are dropped.
+     - Low from the third ``clk`` edge after ``rst_n`` falls. Requests and
+       quads not yet sent are dropped.
      - Unchanged
    * - ``ring_out_*``
      - Flits pass, none is accepted

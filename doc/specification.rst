@@ -395,9 +395,13 @@ two-flop synchronizer of its own domain, which has no reset, and every
 flip-flop then resets synchronously. A reset is therefore seen only if its low
 time spans a rising edge of its own clock while that clock runs, so it must
 last at least one period of that clock. A shorter pulse between two edges can
-be missed. The slice sees each pin two edges late, so its ports keep their
-values for up to three ``clk`` edges after ``rst_n`` falls, and a beat taken
-there is dropped by the reset.
+be missed. The slice sees each pin two edges late: a handshake can still
+complete at the first two ``clk`` edges after ``rst_n`` falls, and what it
+hands over is dropped by the reset. From the third edge, ``attr_ready``,
+``tex_rsp_ready``, ``exp_valid`` and ``tex_req_valid`` are low for as long as
+the synchronized core reset is asserted, so a neighbour that shares ``rst_n``
+and leaves reset at the first edge that samples it high completes no
+handshake until the slice has left reset (``make core-reset-ports``).
 
 A core reset alone clears the waves, queues, quad slots, the constants and the
 program start. The program store keeps its contents. While the core is in
@@ -427,8 +431,14 @@ resets are asserted together, the ring side accepts nothing, so the sequencer
 enters RESET directly, which also gives it a known state at power-up. A write
 whose transfer is in flight when both resets are asserted can then be lost.
 The handshake crosses into ``ring_clk`` and back, so ``ring_clk`` must run for
-a core reset to complete, and ``attr_ready`` stays low until it does, also at
-power-up. The core's request synchronizer resets to 1 and its request detector
+a core reset to complete, and ``attr_ready`` stays low until it does. At
+power-up ``attr_ready`` rises once the configuration side has been cleared,
+which can be before ``ring_clk`` runs: the power-up state of the sequencer and
+of the ring side's flip-flops decides it. Otherwise it rises within 10
+``ring_clk`` periods and 12 ``clk`` periods of the first ``ring_clk`` edge,
+whatever the power-up state, with both resets asserted from power-up: the
+longest path, RELEASE with a core reset kept, runs the handshake twice. The
+core's request synchronizer resets to 1 and its request detector
 to "request already taken", so a request still high after a reset is never
 taken as a new word.
 
@@ -438,8 +448,8 @@ made in the meantime completes once ``ring_clk`` runs.
 
 The reset figures are these. Edges are rising edges counted after the pin
 changes. The ranges were measured with ``ring_clk`` running 2, 4 or 16 times
-slower than ``clk`` and its phase moving (``make core-reset-wave`` and
-``make reset-figures``, at commit 988cbb0's RTL):
+slower than ``clk`` and its phase moving (``make reset-latency`` and ``make
+reset-figures``, at commit f21eb97's RTL):
 
 .. list-table::
    :header-rows: 1
@@ -472,26 +482,29 @@ slower than ``clk`` and its phase moving (``make core-reset-wave`` and
        forwarded, and a write is accepted from the fifth or sixth edge
      - ``ring_clk``
 
-``attr_ready`` rises these many ``clk`` cycles after ``rst_n`` rises, at 1.25
-ns over the 800 MHz levels. The grade's figures at 1.00 ns lie within the same
-ranges. A reset longer than the handshake gives the low end, and a write in
-flight when the reset starts adds to the high end.
+``attr_ready`` rises these many ``clk`` cycles after ``rst_n`` rises,
+measured at each of the four tops (the grade at 1.00 ns) for resets of 1 to
+300 cycles, with ``rst_n`` falling at every third of a ``clk`` period across a
+ring cycle and with a write accepted in the same ring cycle as the fall or up
+to three ring cycles before it. A reset longer than the handshake gives the
+low end; a reset of one or two cycles, and a write in flight, the high end.
 
 ============================ ===================== =====================
 ``ring_clk`` period          No ring write in      Ring write in flight
                              flight
 ============================ ===================== =====================
-2 ``clk`` periods            12 to 21              12 to 27
-4 ``clk`` periods            16 to 29              17 to 38
-16 ``clk`` periods           48 to 95              81 to 141
+2 ``clk`` periods            12 to 21              12 to 28
+4 ``clk`` periods            16 to 31              16 to 41
+16 ``clk`` periods           40 to 103             40 to 149
 ============================ ===================== =====================
 
 The bench's own ``core_reset`` run, with ``ring_clk`` about 4 times slower and
 resets placed across a ring transfer, reads 15 to 49 cycles.
 
-At power-up, with ``ring_clk`` started after ``rst_n`` has risen, ``attr_ready``
-rises 18, 27 and 94 ``clk`` cycles after ``ring_clk`` starts at the three
-ratios.
+At power-up with ``ring_clk`` stopped, ``attr_ready`` rose before ``ring_clk``
+ran in 176 to 183 of 500 random power-up states at each top, and in the
+others 5 to 29, 5 to 37 and 5 to 134 ``clk`` cycles after the first
+``ring_clk`` edge at the three ratios, within the bound above.
 
 A ring reset alone clears the ring stage and the ring half of the transfer,
 and, through a synchronizer into ``clk``, the held even half. The address and
