@@ -10,15 +10,13 @@
 # the banks' clock pins 79 ps ahead.
 set clock_max_skew 32
 
-# The grade's gated nets are buffered after the tree, as in release 3.0: its
-# builder drives 53 gates directly, and the gated registers stay within the
-# balanced skew.
-set gate_leaves_before_tree 0
-
-# Each memory clock buffer is fed from the net one level above its nearest
-# register leaf. Fed two levels up, the net there lay on the trunk (level 4
-# of the tree), and the banks' clock pins arrived first, 71.5 ps of balanced
-# skew against the 55 ps limit.
+# The grade builds its tree as the four-lane slice does, with every gated
+# net's leaf buffer in place first: with the gated nets buffered after the
+# tree, the loader's gated queue registers came last (55.9 ps of balanced
+# skew against 55). Its memory clock buffers are fed from the net one level
+# above the nearest register leaf. Fed two levels up, they hung on the trunk
+# and the banks' clock pins came 34 to 50 ps before the earliest register
+# (84.5 ps of skew).
 set memory_clock_levels 1
 
 # Timing repair
