@@ -14,13 +14,13 @@ From release 2.1 the views of each level come from its ECO 1 database, in
 which a ring flit spends one ring cycle in each slice instead of two (Shader
 slice specification, ECO 1, the single-register ring stage). The base
 databases stay buildable and signed off, but are not handed off. The outline,
-pins and supply straps are those of release 2.0. Release 4.1 lays every
-level out again with the core-reset repair. The insertion delays given below
-are those of the release 4.1 views, and the chain lengths, which the repair
-did not change, those of the release 2.1 views. The ring hop slacks and IR
-drop were measured on the views of release 2.0 and earlier, before the spare
-cells and ECO 1, and the core-reset repair's record in ``runs/`` gives the
-sign-off figures of the release 4.1 layouts. ``make check-views``
+pins and supply straps are those of release 2.0. Release 4.2 lays every
+level out again with the core-reset port repair. The insertion delays given
+below are those of the release 4.2 views, and the chain lengths, which the
+repairs did not change, those of the release 2.1 views. The ring hop slacks
+and IR drop were measured on the views of release 2.0 and earlier, before the
+spare cells and ECO 1, and the port repair's record in ``runs/`` gives the
+sign-off figures of the release 4.2 layouts. ``make check-views``
 checks the rules against the views (see `Checking a placement`_).
 
 Views
@@ -168,13 +168,13 @@ the early arrival; Mean and Latest are late arrivals, with the 5% OCV derate.
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       344     255.9     308.4   323.5   143.3     171.4   181.0
-West attributes   clk       153     259.0     319.6   323.2   146.9     180.3   183.3
-East export       clk       282     257.5     307.4   329.5   142.9     170.8   186.1
-Ring              ring_clk  138     116.1     139.0   140.4   65.0      77.4    78.2
+North texture     clk       345     235.4     291.0   312.4   136.3     165.5   180.9
+West attributes   clk       154     244.3     292.5   300.8   142.3     169.8   173.4
+East export       clk       283     241.3     292.2   308.7   137.8     164.9   175.0
+Ring              ring_clk  138     116.2     140.1   141.8   65.0      78.0    79.5
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
-Times are in ps, from the release 4.1 views. The ring group counts the 48
+Times are in ps, from the release 4.2 views. The ring group counts the 48
 input flip-flops that ECO 1 bypasses, which are clocked as before.
 
 Ring
@@ -274,7 +274,7 @@ LEF macro, Liberty cell and netlist module are named ``shader_slice_x4``, and
 its Liberty libraries ``shader_slice_x4_ss`` and ``shader_slice_x4_ff``. The
 rules of the sections above hold for it, except for the figures given here.
 They come from the four-lane record run at commit 10cf5a1, its views and its
-sign-off, except the insertion delays, which are those of the release 4.1
+sign-off, except the insertion delays, which are those of the release 4.2
 views.
 
 Four-lane placement
@@ -362,10 +362,10 @@ Four-lane clocks
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     252.7     311.3   336.0   144.2     175.2   187.5
-West attributes   clk       153     255.7     304.9   308.3   146.5     175.0   178.7
-East export       clk       287     258.5     306.1   318.6   147.1     173.7   178.4
-Ring              ring_clk  138     119.6     142.4   143.9   67.9      79.6    80.0
+North texture     clk       350     255.0     304.4   319.6   142.8     170.3   180.8
+West attributes   clk       154     238.6     293.3   319.6   137.8     168.1   180.8
+East export       clk       288     255.8     303.6   319.6   144.2     171.2   180.8
+Ring              ring_clk  138     113.2     142.2   145.9   64.5      79.3    81.6
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.
@@ -415,7 +415,7 @@ one register a slice from synthesis on and its netlist holds no bypassed input
 flip-flops. Its views come from its own final layout. Figures in this section
 are from the grade's first full pass (the layout made at commit 92644f3, its
 views and its sign-off) unless a figure names another run. The insertion
-delays are those of the release 4.1 views.
+delays are those of the release 4.2 views.
 
 Clocks and budgets at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,10 +446,10 @@ the neighbours with these insertion delays from
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     229.9     285.2   299.1   129.6     159.4   167.9
-West attributes   clk       153     228.5     273.7   282.1   129.3     153.6   156.5
-East export       clk       287     234.1     288.8   307.2   132.1     158.3   166.5
-Ring              ring_clk  90      96.5      117.3   120.0   53.8      64.2    65.0
+North texture     clk       350     218.1     289.2   312.4   124.6     159.7   172.7
+West attributes   clk       154     214.5     258.6   286.5   121.9     147.7   160.8
+East export       clk       288     218.6     276.6   280.3   123.7     152.6   155.7
+Ring              ring_clk  90      109.8     136.8   140.6   63.0      76.6    78.0
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate. The ring group counts 90 registers
@@ -589,37 +589,39 @@ tree to the copies' ``clk`` pins, and clock each neighbour at the copy's
 that it faces. The compact writes these delays into
 ``shader_slice_x4_compact_insertion_ss.rpt`` and
 ``shader_slice_x4_compact_insertion_ff.rpt``. The figures below are those of
-the release 4.1 views.
+the release 4.2 views.
 
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 Group             Clock     Regs.   SS early  SS mean SS late FF early  FF mean FF late
 ================= ========= ======= ========= ======= ======= ========= ======= =======
-North texture     clk       349     254.9     309.5   325.6   142.9     172.7   183.4
-West attributes   clk       153     258.5     311.8   320.4   147.7     176.8   182.7
-East export       clk       287     256.0     304.2   321.5   144.7     171.5   178.4
-Ring              ring_clk  90      108.1     134.7   138.8   62.3      75.8    77.6
+North texture     clk       350     242.7     295.9   311.9   140.8     169.4   177.6
+West attributes   clk       154     244.6     297.0   303.8   141.9     171.1   175.5
+East export       clk       288     235.8     290.7   302.2   136.2     166.1   171.5
+Ring              ring_clk  90      94.2      117.6   121.2   53.5      64.9    67.0
 ================= ========= ======= ========= ======= ======= ========= ======= =======
 
 Times are in ps, with the 5% OCV derate.
 
 A two-lane slot clocks its neighbours at the two-lane means. The compact's
 tree is planned to those means, within 10 ps at SS and 6 ps at FF, and meets
-them for every group, so a slot can keep its neighbours' clocks. The two-lane
-slice takes its tree about 20 ps later with a delay cell at its root, so that
-its groups meet the compact's:
+them for every group, so a slot can keep its neighbours' clocks. The compact
+takes its tree about 18 ps later at SS with a delay cell at its root, so that
+its groups meet the two-lane slice's:
 
 ================= ============ ============== ============ ==============
 Group             Two-lane SS  Compact SS     Two-lane FF  Compact FF
                   mean         mean           mean         mean
 ================= ============ ============== ============ ==============
-North texture     308.4        309.5 (+1.1)   171.4        172.7 (+1.3)
-West attributes   319.6        311.8 (-7.8)   180.3        176.8 (-3.5)
-East export       307.4        304.2 (-3.2)   170.8        171.5 (+0.7)
+North texture     291.0        295.9 (+4.9)   165.5        169.4 (+3.9)
+West attributes   292.5        297.0 (+4.5)   169.8        171.1 (+1.3)
+East export       292.2        290.7 (-1.5)   164.9        166.1 (+1.2)
 ================= ============ ============== ============ ==============
 
 The views check compares these reports with the two-lane slice's and fails
-outside the windows. The ring group is within 5 ps of the two-lane slice's at
-both corners.
+outside the windows. It leaves the ring group out, since a ring hop's
+neighbours are other copies: the compact's arrives 22.5 ps before the
+two-lane slice's at SS and 13.1 ps before it at FF, against budgets of half a
+ring cycle.
 
 Four-lane conditions on the slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -730,9 +730,7 @@ Clocking
 --------
 
 The clock tree of ``clk`` starts at the north pin, is built in LVT buffers and
-routed on M5 and above. At two lanes an RVT BUFx2 stands in front of the root
-buffer, so that the port groups meet the compact's (see Four-lane slice in the
-two-lane outline). The memories' clock pins are hung on the register tree
+routed on M5 and above. The memories' clock pins are hung on the register tree
 rather than on a tree of their own, so that they arrive with the registers. The
 insertion delay must stay within 350 ps at SS, to balance with the neighbouring
 slices and the texture unit, and the skew within 80 ps. The farthest sink is
@@ -1140,9 +1138,10 @@ ECO 1, the single-register ring stage
 Release 2.1 brings the ring to one register a slice with a metal-only change
 on each level's routed base database, ECO 1. The base RTL and the layout
 scripts stay as they are, so make still rebuilds each base, and the bases stay
-signed off. Release 4.1 lays the bases out again with the core-reset repair,
-and ECO 1's scripts apply it to the new bases. The hand-off views of both levels are written from the ECO 1
-databases.
+signed off. Release 4.2 lays the bases out again with the core-reset port
+repair, and ECO 1's scripts apply it to the new bases; at four lanes they keep
+two abutting spares free, whose input pins face each other. The hand-off views
+of both levels are written from the ECO 1 databases.
 
 In the base ring node every ring input and output is registered, so a flit
 takes two ring cycles a slice. The ring master keeps one write a slice
@@ -1346,9 +1345,9 @@ RTL freeze
 The grade's RTL was frozen at commit 410cc99, on a placed trial at SS with
 every path met (worst +61.2 ps, no SLVT cell) and a stall report that passed
 on its trial clock tree. A later change to the grade's RTL needs a reason from
-a report, a review or a failing test. The core-reset repair (988cbb0), which
-a failing test called for, is the one such change, and it applies to every
-level.
+a report, a review or a failing test. The core-reset repair (988cbb0) and
+the core-reset port repair (f21eb97), which failing tests called for, are the
+two such changes, and they apply to every level.
 
 Four-lane slice in the two-lane outline
 ---------------------------------------
@@ -1409,14 +1408,15 @@ lie within 10 ps of the two-lane slice's at SS and within 6 ps at FF, group by
 group. The integration notes give both levels' means (Shader slice
 integration notes, Clocks at a compact slot).
 
-The compact meets them with two changes to the four-lane tree. Every gated net
-gets its leaf buffer before the tree is built, so that the tree builder
-balances the gated branches with that buffer in place, and the leaf buffers of
-the early input captures are RVT like the other leaves. ``runs/x4_compact_clock_tree.rst``
-gives the cause and the figures. The two-lane tree, which came out about 20 ps
-earlier than the compact's once the core-reset repair was laid out, has a
-delay cell in front of its root buffer (an RVT BUFx2), which moves every sink
-alike and leaves its skew as built.
+The compact meets them with three changes to the four-lane tree. Every gated
+net gets its leaf buffer before the tree is built, so that the tree builder
+balances the gated branches with that buffer in place (the four-lane slice and
+the grade now build their trees so too), and the leaf buffers of the early
+input captures are RVT like the other leaves. ``runs/x4_compact_clock_tree.rst``
+gives the cause and the figures. Its tree has a delay cell in front of its root
+buffer (an LVT BUFx6f), which moves every sink alike and leaves its skew as
+built, so that its groups arrive with the two-lane slice's
+(``runs/core_reset_ports.rst``).
 
 Size and power
 ~~~~~~~~~~~~~~

@@ -398,6 +398,10 @@ module core_reset_wave_tb;
     endtask
 
     // Power-up with ring_clk started late
+    // The simulation starts every flip-flop at zero. From that state the
+    // configuration side can be cleared only once ring_clk runs, so attr_ready
+    // must stay low until then; from other power-up states it can rise
+    // earlier (make reset-latency counts them).
     task automatic power_up();
         string failure;
         longint ring_start_cycle;
