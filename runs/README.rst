@@ -87,6 +87,17 @@ Release 4.1, x4         4       signoff +77   0     +10  13       0    11564    
 Release 4.1, x4 ECO 1   4       signoff +77   0     +10  13       0    11564    4f774bc `core_reset_repair.rst`_
 Release 4.1, 1 GHz      4       signoff +79   0     +12  5        0    12050    4f774bc `core_reset_repair.rst`_
 Release 4.1, compact    4       signoff +80   0     +11  0        0    11560    4f774bc `core_reset_repair.rst`_
+Port gate, two lanes    2       final   +34   0     +10                         f21eb97 `core_reset_ports.rst`_
+Two lanes, no root cell 2       final   +36   0     +10  1        0    8569     a541c51 `core_reset_ports.rst`_
+x4 gated leaves first   4       final   +68   0     +9   1        0    11320    276370c `core_reset_ports.rst`_
+Compact LVT root cell   4       final   +67   0     +10  1        0    11284    a541c51 `core_reset_ports.rst`_
+1 GHz memories, leaves  4       final   +61   0     +11  4        0    11825    1297865 `core_reset_ports.rst`_
+Release 4.2, signoff    2       signoff +51   0     +10  1        0    8583     1297865 `core_reset_ports.rst`_
+Release 4.2, ECO 1      2       signoff +51   0     +10  1        0    8583     1297865 `core_reset_ports.rst`_
+Release 4.2, x4         4       signoff +76   0     +9   1        0    11335    1297865 `core_reset_ports.rst`_
+Release 4.2, x4 ECO 1   4       signoff +76   0     +9   1        0    11335    1297865 `core_reset_ports.rst`_
+Release 4.2, 1 GHz      4       signoff +71   0     +10  4        0    11842    1297865 `core_reset_ports.rst`_
+Release 4.2, compact    4       signoff +78   0     +10  1        0    11299    1297865 `core_reset_ports.rst`_
 ======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -155,6 +166,7 @@ rebuilt all six final DEFs byte for byte.
 .. _x4_compact_feasibility.rst: x4_compact_feasibility.rst
 .. _x4_compact_grid.rst: x4_compact_grid.rst
 .. _core_reset_repair.rst: core_reset_repair.rst
+.. _core_reset_ports.rst: core_reset_ports.rst
 .. _x4_compact_first_pass.rst: x4_compact_first_pass.rst
 .. _x4_compact_clock_tree.rst: x4_compact_clock_tree.rst
 .. _x4_1ghz_congestion.rst: x4_1ghz_congestion.rst
