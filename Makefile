@@ -524,9 +524,12 @@ reset-figures:
 
 # attr_ready latency after core resets and at power-up
 # Resets of 1 to 300 cycles with rst_n falling at every third of a clk period
-# across a ring cycle, with the ring idle or up to three ring cycles after an
-# accepted write, and 500 power-ups from random flip-flop values per ring
-# clock ratio. Figures only: it fails when the slice does not come back.
+# across a ring cycle, with no write, a write accepted up to five ring cycles
+# before the fall, or flits sent for the first to sixth ring edge after it, at
+# three fixed ring_clk phases and with ring_clk 0.6% slow or fast; and 500
+# power-ups from random flip-flop values per ring clock ratio. Figures only: it
+# fails when the slice does not come back or the sweep after the fall stops
+# short.
 .PHONY: reset-latency
 
 reset-latency:

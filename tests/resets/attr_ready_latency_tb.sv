@@ -2,17 +2,27 @@
 // A measurement bench: it prints FIGURE lines and fails only when the slice
 // does not come back.
 //
-// +mode=reset: for each width of rst_n low (in clk edges), rst_n falls at a
-// series of offsets, stepping a third of a clk period, either with the ring
-// idle or from a ring edge that accepts a write up to three ring cycles later.
-// Each figure is the count of clk edges from rst_n rising to the first edge
-// at which attr_ready is high, as in the specification's table.
+// +mode=reset: ring_clk runs +ratio times slower than clk, its rising edges
+// +phase clk periods after clk's, and +ppm parts per million slower still, so
+// that with +ppm not 0 the phase keeps moving. For each width of rst_n low (in
+// clk edges), rst_n falls at every third of a clk period across a ring cycle
+// in three families:
+//   none    the ring idle;
+//   before  a write accepted up to five ring cycles before the fall;
+//   after   a write flit sent for the first to sixth ring_clk edge after the
+//           fall, which the slice takes or forwards.
+// A write is accepted at the ring_clk edge that sets ring_out_ack. Each figure
+// is the count of clk edges from rst_n rising to the edge that drives
+// attr_ready high (a beat can be taken from the edge after it), as in the
+// specification's table, with the accepting edge counted from the fall (1 is
+// the first edge after it, 0 the last edge before it).
 //
 // +mode=power_up: both resets are asserted from time 0, ring_clk does not run,
 // rst_n rises after 40 clk cycles and 600 cycles are watched; then ring_clk
 // starts, ring_rst_n rises after 4 ring_clk edges, and the figure is the
-// count of clk edges from the first ring_clk edge to attr_ready high. Built
-// with random initial values, each seed is one power-up state.
+// count of clk edges from the first ring_clk edge to the edge that drives
+// attr_ready high. Built with random initial values, each seed is one
+// power-up state.
 `timescale 1ns / 1ps
 
 `ifndef DUT
@@ -74,6 +84,8 @@ module attr_ready_latency_tb;
 
     real clock_period = 1.25;
     int ratio = 4;
+    real phase = 0.5;
+    int ppm = 6000;
     real ring_period = 5.0;
     bit ring_running = 1'b0;
     string mode;
@@ -82,6 +94,8 @@ module attr_ready_latency_tb;
     longint cycle = 0;
     longint ring_cycle = 0;
     real accept_time = -1.0;
+    longint accept_ring = -1;
+    longint fall_ring = 0;
 
     bit ready_watch = 1'b0;
     longint ready_cycle = -1;
@@ -90,6 +104,7 @@ module attr_ready_latency_tb;
     event accepted;
 
     // Sample attr_ready at each clk edge, as the neighbour does
+    // A value sampled high at an edge was driven by the edge before it.
     always @(posedge clk) begin
         cycle++;
         if (ready_watch && ready_cycle < 0 && attr_ready === 1'b1)
@@ -103,6 +118,7 @@ module attr_ready_latency_tb;
         ring_cycle++;
         if (`SLICE.ring_write_valid === 1'b1 && `SLICE.accept_allowed === 1'b1) begin
             accept_time = $realtime;
+            accept_ring = ring_cycle;
             -> accepted;
         end
     end
@@ -111,6 +127,15 @@ module attr_ready_latency_tb;
         forever begin
             #(ring_period / 2.0) ring_clk = 1'b1;
             #(ring_period / 2.0) ring_clk = 1'b0;
+        end
+    endtask
+
+    // Run ring_clk with its first rising edge at the given time
+    task automatic ring_clock_from(input real first_rise);
+        #(first_rise - $realtime) ring_clk = 1'b1;
+        forever begin
+            #(ring_period / 2.0) ring_clk = 1'b0;
+            #(ring_period / 2.0) ring_clk = 1'b1;
         end
     endtask
 
@@ -138,7 +163,7 @@ module attr_ready_latency_tb;
     endtask
 
     // Reset of width edges, rst_n falling at the given time
-    // Returns the edges from the rise to the first edge with attr_ready high.
+    // Returns the edges from the rise to the edge that drives attr_ready high.
     task automatic pulse(input real fall, input int width, output int latency);
         longint rise_cycle;
         longint start;
@@ -150,6 +175,7 @@ module attr_ready_latency_tb;
         end
         #(fall - $realtime);
         rst_n = 1'b0;
+        fall_ring = ring_cycle;
         repeat (width) @(posedge clk);
         #(0.1 * clock_period);
         rst_n = 1'b1;
@@ -166,7 +192,35 @@ module attr_ready_latency_tb;
             @(negedge clk);
         ready_watch = 1'b0;
         if (ready_cycle >= 0)
-            latency = int'(ready_cycle - rise_cycle);
+            latency = int'(ready_cycle - 1 - rise_cycle);
+    endtask
+
+    // Print one figure, or count a slice that did not come back
+    task automatic report(input string family, input int sent, input int width, input real offset,
+                          input int latency);
+        string write;
+        string name;
+        int edge_index;
+        write = family;
+        edge_index = 0;
+        if (family != "none") begin
+            if (accept_ring < 0) begin
+                write = "refused";
+            end else begin
+                edge_index = int'(accept_ring - fall_ring);
+                write = edge_index >= 1 ? "after" : "before";
+            end
+        end
+        name = $sformatf("ratio %0d phase %0.2f ppm %0d width %0d %s offset %0.3f", ratio, phase, ppm, width,
+                         family, offset);
+        if (latency < 0) begin
+            $display("FAIL  %s: attr_ready never rose", name);
+            failed++;
+        end else begin
+            $display("FIGURE attr_ready_after_rise ratio=%0d phase=%0.2f ppm=%0d width=%0d family=%s sent=%0d write=%s edge=%0d offset_ns=%0.3f cycles=%0d",
+                     ratio, phase, ppm, width, family, sent, write, edge_index, offset, latency);
+        end
+        settle(name);
     endtask
 
     task automatic reset_mode();
@@ -174,7 +228,7 @@ module attr_ready_latency_tb;
         int steps;
         int latency;
         real offset;
-        string name;
+        real start;
         steps = 3 * ratio;
         ring_rst_n = 1'b1;
         rst_n = 1'b1;
@@ -183,37 +237,49 @@ module attr_ready_latency_tb;
             // Ring idle: the fall steps across one ring cycle
             for (int s = 0; s < steps; s++) begin
                 @(posedge ring_clk);
-                offset = real'(s) * clock_period / 3.0 + 0.05;
+                offset = real'(s) * clock_period / 3.0 + 0.02 * clock_period;
+                accept_ring = -1;
                 pulse($realtime + offset, widths[w], latency);
-                name = $sformatf("ratio %0d width %0d idle step %0d", ratio, widths[w], s);
-                if (latency < 0) begin
-                    $display("FAIL  %s: attr_ready never rose", name);
-                    failed++;
-                end else begin
-                    $display("FIGURE attr_ready_after_rise ratio=%0d width=%0d write=none offset_ns=%0.3f cycles=%0d",
-                             ratio, widths[w], offset, latency);
-                end
-                settle(name);
+                report("none", 0, widths[w], offset, latency);
             end
 
-            // Write accepted 0 to 3 ring cycles before the fall
-            for (int s = 0; s < 3 * steps; s++) begin
+            // Write accepted 0 to 5 ring cycles before the fall
+            for (int s = 0; s < 5 * steps; s++) begin
                 accept_time = -1.0;
+                accept_ring = -1;
                 fork
                     ring_send(CONSTANT_ADDRESS, 32'(s));
                 join_none
                 @(accepted);
-                offset = real'(s) * clock_period / 3.0 + 0.05;
+                offset = real'(s) * clock_period / 3.0 + 0.02 * clock_period;
                 pulse(accept_time + offset, widths[w], latency);
-                name = $sformatf("ratio %0d width %0d write step %0d", ratio, widths[w], s);
-                if (latency < 0) begin
-                    $display("FAIL  %s: attr_ready never rose", name);
-                    failed++;
-                end else begin
-                    $display("FIGURE attr_ready_after_rise ratio=%0d width=%0d write=accepted offset_ns=%0.3f ring_cycles=%0d cycles=%0d",
-                             ratio, widths[w], offset, int'($floor(offset / ring_period)), latency);
+                report("before", 0, widths[w], offset, latency);
+            end
+
+            // Write sent for the first to sixth ring edge after the fall
+            // The flit is on ring_in at the ring edge before the one that
+            // would accept it (one edge earlier where the ring inputs bypass
+            // their flip-flops, as in ECO 1's copy).
+            for (int j = 1; j <= 6; j++) begin
+                for (int s = 0; s < steps; s++) begin
+                    @(posedge ring_clk);
+                    accept_ring = -1;
+                    fork
+                        begin
+                            repeat (j) @(negedge ring_clk);
+                            ring_in_valid = 1'b1;
+                            ring_in_addr = CONSTANT_ADDRESS;
+                            ring_in_data = 32'(s);
+                            @(negedge ring_clk);
+                            ring_in_valid = 1'b0;
+                        end
+                    join_none
+                    @(posedge ring_clk);
+                    start = $realtime;
+                    offset = real'(s) * clock_period / 3.0 + 0.02 * clock_period;
+                    pulse(start + offset, widths[w], latency);
+                    report("after", j, widths[w], offset, latency);
                 end
-                settle(name);
             end
         end
     endtask
@@ -255,7 +321,7 @@ module attr_ready_latency_tb;
             failed++;
         end else begin
             $display("FIGURE power_up_after_ring_start ratio=%0d already_high=%0d cycles=%0d", ratio, high > 0,
-                     ready_cycle - ring_start);
+                     ready_cycle - 1 - ring_start);
         end
     endtask
 
@@ -266,16 +332,20 @@ module attr_ready_latency_tb;
             ratio = 4;
         if (!$value$plusargs("mode=%s", mode))
             mode = "reset";
-        // The ring clock runs 0.6% slow so that its phase to clk keeps moving
-        ring_period = real'(ratio) * clock_period * 1.006;
+        if (!$value$plusargs("phase=%f", phase))
+            phase = 0.5;
+        if (!$value$plusargs("ppm=%d", ppm))
+            ppm = 6000;
+        ring_period = real'(ratio) * clock_period * (1.0 + real'(ppm) * 1.0e-6);
         fork
             forever #(clock_period / 2.0) clk = !clk;
         join_none
         if (mode == "power_up") begin
             power_up_mode();
         end else begin
+            // clk rises at half a period and then every period
             fork
-                ring_clock();
+                ring_clock_from((2.5 + phase) * clock_period);
             join_none
             repeat (20) @(posedge clk);
             #(0.1 * clock_period);
