@@ -23,9 +23,10 @@ databases.
 The data ports run on ``clk`` and use valid and ready. A transfer happens at a
 rising edge of ``clk`` at which valid and ready are both high. Once the slice
 raises a valid output, it holds valid and the payload unchanged until the
-transfer. Its ready outputs come from flip-flops and do not depend on the valid
-inputs in the same cycle, so you can make your valid wait for the slice's ready
-or your ready wait for the slice's valid. The ring ports run on ``ring_clk`` and
+transfer. Its ready outputs come from flip-flops, gated only by the
+synchronized core reset, and do not depend on the valid inputs in the same
+cycle, so you can make your valid wait for the slice's ready or your ready
+wait for the slice's valid. The ring ports run on ``ring_clk`` and
 carry flits, which have no ready.
 
 Ports
@@ -135,14 +136,16 @@ Port registers and the ready exception
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each input goes first into a flip-flop, with at most a buffer between, and
-each output comes from a flip-flop. The kit's scan flip-flops have only an
-inverted output, so in the layout each output port is driven by an inverter
-and then the port buffer. ``exp_ready`` and
-``tex_req_ready`` are the stated exception. Each feeds a port flip-flop, which
-drives the pipeline hold, and also directly enables the load of its output
-register and the pop of its queue. A ready seen only through a flip-flop would
-reach the output register one cycle late, and the register would then send a
-quad twice or skip one. With the direct enable, each quad transfers exactly
+each output comes from a flip-flop; ``attr_ready``, ``tex_rsp_ready``,
+``exp_valid`` and ``tex_req_valid`` pass one gate with the synchronized core
+reset first. The kit's scan flip-flops have only an inverted output, so in
+the layout each output port is driven by an inverter, or for those four by an
+AND2 or NOR2 gate that takes the reset, and then the port buffer.
+``exp_ready`` and ``tex_req_ready`` are the stated exception. Each feeds a
+port flip-flop, which drives the pipeline hold, and also directly enables the
+load of its output register and the pop of its queue. A ready seen only
+through a flip-flop would reach the output register one cycle late, and the
+register would then send a quad twice or skip one. With the direct enable, each quad transfers exactly
 once.
 
 The path from these two pins to their enables has what is left of the cycle

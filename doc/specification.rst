@@ -447,9 +447,10 @@ core runs on, the ring resumes when the clock starts again, and a core reset
 made in the meantime completes once ``ring_clk`` runs.
 
 The reset figures are these. Edges are rising edges counted after the pin
-changes. The ranges were measured with ``ring_clk`` running 2, 4 or 16 times
-slower than ``clk`` and its phase moving (``make reset-latency`` and ``make
-reset-figures``, at commit f21eb97's RTL):
+changes, and an output is counted to the edge that drives it. The ranges were
+measured with ``ring_clk`` running 2, 4 or 16 times slower than ``clk`` on
+the RTL of commit f21eb97 (``make reset-latency`` at commit 6658f05, ``make
+reset-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -482,28 +483,47 @@ reset-figures``, at commit f21eb97's RTL):
        forwarded, and a write is accepted from the fifth or sixth edge
      - ``ring_clk``
 
-``attr_ready`` rises these many ``clk`` cycles after ``rst_n`` rises,
-measured at each of the four tops (the grade at 1.00 ns) for resets of 1 to
-300 cycles, with ``rst_n`` falling at every third of a ``clk`` period across a
-ring cycle and with a write accepted in the same ring cycle as the fall or up
-to three ring cycles before it. A reset longer than the handshake gives the
-low end; a reset of one or two cycles, and a write in flight, the high end.
+``attr_ready`` rises at these many ``clk`` edges after ``rst_n`` rises (a
+beat can be taken from the next edge), at each of the four tops (the grade at
+1.00 ns), for resets of 1 to 300 cycles with ``rst_n`` falling at every third
+of a ``clk`` period across a ring cycle, with ``ring_clk`` edges 0.05, 0.56
+and 0.95 ``clk`` periods after ``clk`` edges, and with ``ring_clk`` 0.6% slow
+or fast so that its phase moves. A write is accepted at the ``ring_clk`` edge
+that sets ``ring_out_ack``. A ring master cannot see ``rst_n``, and the slice
+still accepts a write at the first ``ring_clk`` edges after the fall, up to
+the third (the fourth at 2 periods), until the quiesce request reaches the
+ring side. The three fixed phases gave equal ranges, each end at most one edge
+inside the table's; the moving phase gives the table's ends.
 
-============================ ===================== =====================
-``ring_clk`` period          No ring write in      Ring write in flight
-                             flight
-============================ ===================== =====================
-2 ``clk`` periods            12 to 21              12 to 28
-4 ``clk`` periods            16 to 31              16 to 41
-16 ``clk`` periods           40 to 103             40 to 149
-============================ ===================== =====================
+============================ ============ ================ ================
+``ring_clk`` period          No write     Write accepted   Write accepted
+                             accepted     before the fall  after the fall
+============================ ============ ================ ================
+2 ``clk`` periods            11 to 19     11 to 28         11 to 34
+4 ``clk`` periods            14 to 30     14 to 41         14 to 50
+16 ``clk`` periods           38 to 102    38 to 148        38 to 182
+============================ ============ ================ ================
+
+A reset that lasts until the configuration side is in reset gives 11 to 13,
+14 to 19 and 38 to 55 edges, by where ``rst_n`` rises in the ring cycle; at
+16 periods that took 48 cycles with no write, 100 with a write before the
+fall and 150 with one after it, of the widths run. A reset of one cycle with
+a write accepted at the last edge that accepts it gives the high end. For any
+ratio and phase, the handshake's edge count (not a proof) puts the edge that
+drives ``attr_ready`` high more than 2 ``ring_clk`` periods and 5 ``clk``
+periods after ``rst_n`` rises, and at most 6, 9 or 11 ``ring_clk`` periods
+plus 10, 14 or 16 ``clk`` periods after it in the three columns. The measured
+figures come from zero-delay simulation, in which a synchronizer takes a
+change at the first edge after it however close. In silicon a crossing whose
+edges fall close together can take one edge of its receiving clock more, so
+a figure can lie outside the table, but within these bounds.
 
 The bench's own ``core_reset`` run, with ``ring_clk`` about 4 times slower and
-resets placed across a ring transfer, reads 15 to 49 cycles.
+resets placed across a ring transfer, reads 15 to 49 edges.
 
 At power-up with ``ring_clk`` stopped, ``attr_ready`` rose before ``ring_clk``
 ran in 176 to 183 of 500 random power-up states at each top, and in the
-others 5 to 29, 5 to 37 and 5 to 134 ``clk`` cycles after the first
+others at 4 to 28, 4 to 36 and 4 to 133 ``clk`` edges after the first
 ``ring_clk`` edge at the three ratios, within the bound above.
 
 A ring reset alone clears the ring stage and the ring half of the transfer,

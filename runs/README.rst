@@ -98,6 +98,7 @@ Release 4.2, x4         4       signoff +76   0     +9   1        0    11335    
 Release 4.2, x4 ECO 1   4       signoff +76   0     +9   1        0    11335    1297865 `core_reset_ports.rst`_
 Release 4.2, 1 GHz      4       signoff +71   0     +10  4        0    11842    1297865 `core_reset_ports.rst`_
 Release 4.2, compact    4       signoff +78   0     +10  1        0    11299    1297865 `core_reset_ports.rst`_
+attr_ready latency      4 and 2 bench                                           6658f05 `attr_ready_latency.rst`_
 ======================= ======= ======= ===== ===== ==== ======== ==== ======== ======= ========================
 
 The four-lane route rows were made on RTL that was still changing and stopped
@@ -172,3 +173,4 @@ rebuilt all six final DEFs byte for byte.
 .. _x4_1ghz_congestion.rst: x4_1ghz_congestion.rst
 .. _x4_1ghz_proofs.rst: x4_1ghz_proofs.rst
 .. _release_4_0.rst: release_4_0.rst
+.. _attr_ready_latency.rst: attr_ready_latency.rst

@@ -68,20 +68,20 @@ clock trees, and three of the four failed the project's clock tree check or
 the compact's views windows at first:
 
 =============== ======================================================= ==================================================
-Level           First run on the repaired RTL                           Cause and change (a541c51, 276370c, grade below)
+Level           First run on the repaired RTL                            Cause and change (a541c51, 276370c, grade below)
 =============== ======================================================= ==================================================
-Two lanes       insertion 353.7 ps (target 350) with the RVT BUFx2 at  the root delay cell taken out: 327.6 ps, means
-                the root; port-group means 40 to 46 ps after the       291.0, 292.5, 292.2 ps at SS
+Two lanes       insertion 353.7 ps (target 350) with the RVT BUFx2 at   the root delay cell taken out: 327.6 ps, means
+                the root; port-group means 40 to 46 ps after the        291.0, 292.5, 292.2 ps at SS
                 compact's at SS
-Compact         tree 33 ps earlier than release 4.1's                  an LVT BUFx6f at the root (an RVT BUFx2 gave 27 ps
-                                                                       at SS and overshot): +4.9, +4.5, -1.5 ps at SS and
-                                                                       +3.9, +1.3, +1.2 ps at FF from the two-lane means
-Four lanes      insertion 364.9 ps: the builder drove 170 gates'       gated nets buffered before the tree, as in the
-                registers directly and the buffer added below each     compact: insertion 321.7 ps, balanced skew 44.5 ps
+Compact         tree 33 ps earlier than release 4.1's                   an LVT BUFx6f at the root (an RVT BUFx2 gave 27 ps
+                                                                        at SS and overshot): +4.9, +4.5, -1.5 ps at SS and
+                                                                        +3.9, +1.3, +1.2 ps at FF from the two-lane means
+Four lanes      insertion 364.9 ps: the builder drove 170 gates'        gated nets buffered before the tree, as in the
+                registers directly and the buffer added below each      compact: insertion 321.7 ps, balanced skew 44.5 ps
                 gate made all 3,196 sinks over 345 ps one buffer late
-Four lanes,     three M2 shorts at spare island 7, where two spares'   both spares kept free: routed with no violation
+Four lanes,     three M2 shorts at spare island 7, where two spares'    both spares kept free: routed with no violation
 ECO 1           A pins face each other 36 nm apart
-1 GHz grade     balanced skew 71.5 ps (limit 55): memory buffers fed   see below
+1 GHz grade     balanced skew 71.5 ps (limit 55): memory buffers fed    see below
                 two levels above the leaf sat on the trunk
 =============== ======================================================= ==================================================
 
@@ -145,3 +145,7 @@ in the others it rose 5-29, 5-37 and 5-134 cycles after the first
 ``ring_clk`` edge, within the bound of 10 ``ring_clk`` and 12 ``clk`` periods
 that the handshake's edge count gives. ``make reset-figures`` read 15 to 49
 cycles in the bench's own ``core_reset`` run, as before.
+
+These figures count to the first edge that samples ``attr_ready`` high and
+leave out writes accepted after the fall; the attr_ready latency sweep record
+replaces them.
